@@ -1,0 +1,167 @@
+Holbaek-FEC interface
+=====================
+
+This is what is seen at the ports and registers of ``holbaek_fec`` and of
+its partition ``fec_module``. Port directions are those of the block. All
+resets are active low. Vector ports are little-endian.
+
+Top-level ports
+---------------
+
+``<m>`` is the module number, 0 to 3.
+
+==========================  ===  =====  ==============  =========================================
+port                        dir  width  clock           function
+==========================  ===  =====  ==============  =========================================
+``core_clk``                in   1      -               core clock, 1.0 GHz
+``core_rst_n``              in   1      async           core reset
+``rx_clk<m>``               in   1      -               module m's PHY receive clock, 1.0 GHz
+``rx_rst<m>_n``             in   1      async           module m's receive reset
+``apb_clk``                 in   1      -               APB clock, 100 MHz
+``apb_rst_n``               in   1      async           APB reset
+``phy_rx<m>_data``          in   256    ``rx_clk<m>``   received coded beat
+``phy_rx<m>_valid``         in   1      ``rx_clk<m>``   beat valid
+``phy_rx<m>_start``         in   1      ``rx_clk<m>``   first beat of a coded flit
+``phy_tx<m>_data``          out  256    ``core_clk``    transmitted coded beat
+``phy_tx<m>_valid``         out  1      ``core_clk``    beat valid
+``phy_tx<m>_start``         out  1      ``core_clk``    first beat of a coded flit
+``adp_tx<m>_data``          in   256    ``core_clk``    flit beat from the adapter
+``adp_tx<m>_valid``         in   1      ``core_clk``    beat valid
+``adp_tx<m>_ready``         out  1      ``core_clk``    beat accepted when valid and ready
+``adp_rx<m>_data``          out  256    ``core_clk``    delivered flit beat
+``adp_rx<m>_valid``         out  1      ``core_clk``    beat valid
+``adp_rx<m>_ready``         in   1      ``core_clk``    beat taken when valid and ready
+``apb_psel``                in   1      ``apb_clk``     APB3 select
+``apb_penable``             in   1      ``apb_clk``     APB3 enable
+``apb_pwrite``              in   1      ``apb_clk``     APB3 write
+``apb_paddr``               in   12     ``apb_clk``     byte address
+``apb_pwdata``              in   32     ``apb_clk``     write data
+``apb_prdata``              out  32     ``apb_clk``     read data
+``apb_pready``              out  1      ``apb_clk``     transfer complete
+``apb_pslverr``             out  1      ``apb_clk``     transfer error
+``scan_en``                 in   1      -               scan shift enable
+``scan_mode``               in   1      -               scan mode (reset bypass, macros held)
+``scan_in``                 in   20     chain's clock   scan chain inputs
+``scan_out``                out  20     chain's clock   scan chain outputs
+==========================  ===  =====  ==============  =========================================
+
+The adapter ports are valid/ready streams. A flit is eight beats, and the
+first beat accepted after reset, after a link restart's flit boundary, or
+after eight beats of the previous flit, is beat 0 of the next flit. The
+adapter may lower valid within a flit. Bytes 0 and 1 of beat 0 are the link
+header's place. They are ignored on ``adp_tx<m>_data`` and are zero on
+``adp_rx<m>_data``. ``adp_rx<m>_valid`` does not depend on
+``adp_rx<m>_ready``, and data and valid hold while valid is high and ready
+is low.
+
+The PHY ports have no backpressure. ``phy_tx<m>_valid`` is high in every
+cycle after the end of core reset, and ``phy_tx<m>_start`` marks beat 0 of
+each nine-beat frame, or of a replay frame that cut a frame short.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the port registers, because
+the PHY's and the adapter's clock trees are matched to this block's. Every
+port is registered inside the block (scan and reset ports aside).
+
+===============  =============  =======================================
+interface        budget         drive and load
+===============  =============  =======================================
+PHY              350 ps in/out  driven by ``BUFx4_ASAP7_75t_R``, 5 fF
+adapter          500 ps in/out  driven by ``BUFx4_ASAP7_75t_R``, 10 fF
+APB              4 ns in/out    driven by ``BUFx4_ASAP7_75t_R``, 10 fF
+scan, resets     shift mode     driven by ``BUFx4_ASAP7_75t_R``, 10 fF
+===============  =============  =======================================
+
+Partition ports
+---------------
+
+``fec_module`` has a parameter ``NUM_SOLVERS`` (4 to 8), which the top does
+not override.
+
+=================  ===  =====  ============  ==============================================
+port               dir  width  clock         function
+=================  ===  =====  ============  ==============================================
+``core_clk``       in   1      -             core clock
+``core_srst_n``    in   1      ``core_clk``  synchronous core reset from the top's pipeline
+``rx_clk``         in   1      -             PHY receive clock
+``rx_rst_n``       in   1      async         receive reset, synchronized inside
+``phy_rx_data``    in   256    ``rx_clk``    as at the top
+``phy_rx_valid``   in   1      ``rx_clk``    as at the top
+``phy_rx_start``   in   1      ``rx_clk``    as at the top
+``phy_tx_data``    out  256    ``core_clk``  as at the top
+``phy_tx_valid``   out  1      ``core_clk``  as at the top
+``phy_tx_start``   out  1      ``core_clk``  as at the top
+``tx_data``        in   256    ``core_clk``  data beat of the flit to encode
+``tx_valid``       in   1      ``core_clk``  beat valid
+``tx_start``       in   1      ``core_clk``  beat 0 of a flit
+``hdr_data``       out  16     ``core_clk``  corrected link header
+``hdr_valid``      out  1      ``core_clk``  one cycle for each captured flit
+``hdr_status``     out  6      ``core_clk``  flit status (below)
+``dec_data``       out  256    ``core_clk``  corrected data beat
+``dec_valid``      out  1      ``core_clk``  beat valid
+``dec_start``      out  1      ``core_clk``  beat 0 of a flit
+``dec_status``     out  6      ``core_clk``  flit status, with ``dec_start``
+``dec_ready``      in   1      ``core_clk``  registered ready from the top
+``scan_en``        in   1      -             scan shift enable
+``scan_mode``      in   1      -             scan mode
+``scan_in``        in   4      chain clock   chains 0-2 ``core_clk``, 3 ``rx_clk``
+``scan_out``       out  4      chain clock   as ``scan_in``
+=================  ===  =====  ============  ==============================================
+
+The flit status is ``{uncorrectable, corrected_symbols[4:0]}``, where
+``corrected_symbols`` counts the bytes changed over all eight codewords (0
+to 16) and is zero for an uncorrectable flit.
+
+The top sends a flit to the partition as eight ``tx_valid`` beats, the
+first with ``tx_start``, followed by at least one idle cycle, in which the
+partition sends the parity beat. A ``tx_start`` before eight beats abandons
+the flit in progress, and no parity is sent for it. The partition's
+``phy_tx_*`` follows ``tx_*`` by three cycles (input register, encoder
+register, output register), and the parity beat follows the eighth data beat.
+
+``hdr_valid`` is high for one cycle for each flit that the core side
+captured, in the order of arrival, and the same flits later appear on
+``dec_*`` in the same order, each as eight beats. A flit's ``dec_start``
+comes at least two cycles after its ``hdr_valid``. ``dec_*`` advances in a
+cycle in which ``dec_valid`` is high only if ``dec_ready``, as registered by
+the partition in the previous cycle, was high, so the top must keep room for
+two beats behind a low ``dec_ready``.
+
+Registers
+---------
+
+The registers live in ``core_clk``. An APB access is carried into
+``core_clk`` by a request toggle, performed there, and answered by an
+acknowledge toggle, so ``apb_pready`` is low for several ``apb_clk`` cycles.
+An access to an address that is not listed completes with ``apb_pslverr``,
+reads zero and has no effect. An access during a core reset completes at
+once with ``apb_pslverr``, reads zero and has no effect.
+
+=======================  =======  ======  ============  ==================================================
+register                 address  access  reset         function
+=======================  =======  ======  ============  ==================================================
+``ID``                   0x000    RO      0x48464543    block identifier
+``CONTROL``              0x004    RW      0x00000100    [11:0] ``replay_timeout`` in core cycles, at
+                                                        least one link round trip
+``STATUS``               0x008    RO      0             4 bits for each module m at [4m+3:4m]: active,
+                                                        peer confirmed, replay in progress, waiting for
+                                                        a replay
+``CORRECTED<m>``         0x010    RO/W1C  0             corrected symbols of module m
+                         +0x10m
+``UNCORRECTABLE<m>``     0x014    RO/W1C  0             uncorrectable flits received by module m
+                         +0x10m
+``REPLAY_REQUESTS<m>``   0x018    RO/W1C  0             new replay requests made by module m's receiver
+                         +0x10m
+``REPLAYS<m>``           0x01C    RO/W1C  0             replays started by module m's transmitter
+                         +0x10m
+=======================  =======  ======  ============  ==================================================
+
+The counters are 32 bits wide and saturate. They count flits seen on
+``hdr_*``, whether delivered or not, and they count in the active link state
+only. A write of any value to a counter clears it. If the counter is
+incremented in the cycle of the write, it takes the value of that increment
+alone, so no event is lost. A write to ``ID`` or ``STATUS`` completes without
+an error and has no effect. A write of ``replay_timeout`` takes effect for
+the next timer start.

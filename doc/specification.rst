@@ -1,0 +1,367 @@
+Holbaek-FEC specification
+=========================
+
+Holbaek-FEC protects one long-reach x64 UCIe link of the retimer with a
+Reed-Solomon code and a local replay. The block has four module partitions
+(``fec_module``, instances ``u_module0`` to ``u_module3`` from west to east),
+one for each 16-lane module, and a shared top (``holbaek_fec``). It is built
+in ASAP7 for a 1.0 GHz core clock and signed off at SS (0.63 V, 100 C) with
+5% OCV, with hold also checked at FF.
+
+Each module carries its own link. The adapter hands the top 256-byte flits as
+eight 256-bit beats. The top adds a two-byte link header, stores the flit in
+the module's replay memory and passes it to the partition, which appends 32
+parity bytes and sends nine beats to the PHY. In the other direction the
+partition decodes the nine received beats, corrects up to two bytes in each
+of the eight codewords and returns the flit to the top, which checks its
+sequence number and delivers it to the adapter. A flit that cannot be
+corrected is requested again from the far end and never reaches the adapter.
+
+The ports and registers are given in the interface specification
+(``doc/interface.rst``).
+
+Code and flit format
+--------------------
+
+The code is RS(36,32) over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and primitive element alpha = 0x02. The
+generator polynomial is g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3).
+The code is systematic. A codeword is written as 36 symbols c_0 to c_35 in
+the order of transmission, where c_i is the coefficient of x^(35-i). Symbols
+c_0 to c_31 are data, and c_32 to c_35 are the remainder of the data
+polynomial times x^4 divided by g(x). The syndromes are S_k = c(alpha^k) for
+k = 0 to 3, and an error in symbol i has the locator alpha^(35-i).
+
+Byte j of a 256-bit beat is bits 8j+7 to 8j. A flit is spread over eight
+codewords byte by byte:
+
+================  ==============================================
+beat              mapping
+================  ==============================================
+data beat b, 0-7  byte j is symbol 4b + j/8 of codeword j mod 8
+parity beat 8     byte j is symbol 32 + j/8 of codeword j mod 8
+================  ==============================================
+
+Each beat therefore carries four consecutive symbols of every codeword, so
+an encoder or syndrome unit handles four symbols of each codeword per cycle.
+A burst of up to 16 consecutive bytes in a beat is corrected, because it
+places at most two bytes in each codeword.
+
+Link header
+-----------
+
+Bytes 0 and 1 of beat 0 form the link header. The adapter sends them as
+zero, and the top delivers them as zero. The header is the 16-bit value
+{byte 1, byte 0}:
+
+======  =======  ==================================================
+bits    field    meaning
+======  =======  ==================================================
+1:0     type     0 NOP, 1 data, 2 init, 3 init with the peer seen
+7:2     seq      sequence number of a data flit; for a NOP, the
+                 number that the next new data flit will take
+13:8    ack      the sequence number that the sender's receiver
+                 expects next, which acknowledges every earlier flit
+14      nak      1 while the sender's receiver waits for a replay
+                 from ``ack``
+15      req      toggled by the receiver for each new replay request
+======  =======  ==================================================
+
+Init flits carry zero in every other field, and so do the payload bytes of
+NOP and init flits. The sequence space has 64 numbers, twice the 32-flit
+replay window. Arithmetic on sequence numbers is modulo 64.
+
+Transmit path
+-------------
+
+Adapter beats are accepted into a flit buffer of ``TX_BUFFER_BEATS`` (10)
+entries for each module. ``adp_tx<m>_ready`` is registered and is high while
+the buffer has room for the beats that can still arrive behind it. The
+adapter may pause within a flit. The top counts accepted beats, so the first
+beat of every flit is known, and a data frame starts only when the buffer
+holds every beat of the flit that the frame needs. While the buffer drains,
+it refills, so one flit per nine cycles is sustained with ready held high.
+
+The PHY transmit port sends frames of nine cycles back to back from the end
+of reset. Each frame's type is decided at its start, in this order:
+
+#. a pending replay gives a replay frame of the next flit to replay;
+#. a flit that the buffer holds whole, with fewer than 32 flits
+   unacknowledged and the peer confirmed, gives a data frame;
+#. in the init state, an init frame;
+#. otherwise a NOP frame, so that acknowledgements keep flowing.
+
+The top issues one operation a cycle on the module's replay memory
+(``fakeram7_256x256``, one port). Flit s is stored at addresses
+{s[4:0], beat[2:0]}. In the first eight cycles of a frame the top either
+reads beat b from the memory or takes it from the flit buffer and writes it
+to the memory, and the ninth cycle is idle. A beat that is sent for the
+first time is written in the same cycle, so a beat is held either in the
+buffer or in the memory, and every accepted beat is written exactly once.
+Replayed beats are read back. Because a frame never reads a beat that is
+still in the buffer, no write-back buffer or bypass is needed.
+
+The sequence number is assigned when a flit's data frame starts and written
+into beat 0 before the beat is stored. The ack, nak and req fields are
+written into beat 0 at the transmit mux register, so replayed flits carry
+current ones. The partition registers ``tx_*`` at its south edge, runs eight
+four-symbol-parallel encoders, passes the eight data beats through and sends
+the parity beat in the ninth cycle. ``phy_tx<m>_*`` is registered at the
+north edge.
+
+A frame can be abandoned by a replay request (see below). The top then
+starts the replay frame at once, and the partition drops the encoder state
+of the abandoned flit and starts on the new ``tx_start``. The far end
+discards the incomplete flit. If the abandoned frame was the first
+transmission of a flit, the beats that it had written stay in the memory,
+its other beats stay in the buffer, and the flit is resumed as a data frame
+after the replay, reading its first beats from the memory and taking the
+rest from the buffer.
+
+Receive path
+------------
+
+#. ``phy_rx<m>_start`` marks the first of a flit's nine beats. Beats are
+   counted on ``phy_rx<m>_valid``, which can drop between beats. A start
+   before the ninth beat ends the flit in progress, which is discarded.
+#. On ``rx_clk`` the partition accumulates the 32 syndromes (8 codewords by
+   4 symbols) and writes the eight data beats into one 8-beat slot of the
+   decode buffer (four ``fakeregfile_64x64`` side by side, 8 slots).
+#. At the end of a flit the syndromes and the raw header bytes are loaded
+   into a holding register, and a request toggle is sent to ``core_clk``
+   through a two-stage synchronizer. The core side captures the holding
+   register and returns an acknowledge toggle, which frees it. The request
+   toggle also marks the slot as full.
+#. On ``core_clk`` a dispatcher hands the eight codewords to the
+   ``NUM_SOLVERS`` Berlekamp-Massey solvers, two codewords to each solver at
+   the planned four. A solver takes four cycles a codeword, one iteration a
+   cycle. A codeword with zero syndromes still takes its turn, so every flit
+   has the same decode schedule.
+#. Chien search and Forney evaluation give up to two error positions and
+   values for each codeword, and flag a codeword that cannot be corrected.
+#. When all eight codewords are solved, the corrected header and the flit's
+   status go to the top on ``hdr_*``. The status flags the flit as
+   uncorrectable if any codeword is. The top decides there whether the flit
+   is delivered, and acts on its ack and NAK fields.
+#. The correction stage reads the slot beat by beat, adds the error pattern
+   and registers the beat at the south edge (``dec_*``). The first beat of a
+   flit leaves at least two cycles after the flit's ``hdr_valid``.
+#. The top delivers or drops each flit as decided, and delivered beats go
+   to an output FIFO of ``RX_FIFO_BEATS`` (8) entries that drives
+   ``adp_rx<m>_*``. The FIFO is bypassed when it is empty. ``dec_ready``
+   follows its free count, so the whole ready loop (port register,
+   ``dec_ready`` register, ``dec_*`` register) never loses a beat.
+
+A slot is free only when its beats have been read and its solved pattern is
+no longer needed, so a flit's syndromes are never overwritten before its
+beats are read out. A flit that finds no free slot, or a busy holding
+register, at its first beat is dropped whole on the ``rx_clk`` side. The top
+then sees a sequence gap and requests a replay, so adapter backpressure never
+corrupts data. During a stall long enough to fill the buffer, the headers of
+dropped flits are lost too, so acknowledgements stop and the transmit window
+can fill. The transmit side then waits until the stall ends and the replay
+has completed.
+
+Delivery rules
+--------------
+
+The receiver keeps the sequence number that it expects next, a flag that it
+waits for a replay, the req bit and a replay timer. For each flit on
+``hdr_*``:
+
+==================================  ==============================================
+flit                                action
+==================================  ==============================================
+uncorrectable                       drop; a new request unless one is waiting
+data, seq equal to the expected     deliver; expected + 1; the wait ends
+data, seq 1 to 32 behind            drop as a duplicate
+data or NOP, any other seq          drop; a new request unless one is waiting
+NOP, seq equal to the expected      drop
+==================================  ==============================================
+
+A new request sets the wait flag, toggles req and restarts the timer. While
+the wait flag is set, every transmitted header has nak = 1 and ack equal to
+the expected number, so a lost NAK is repeated. If the timer reaches the
+replay timeout (``CONTROL.replay_timeout``) before the expected flit arrives,
+a new request is made. Only correctable flits update the transmitter's
+state from their ack, nak and req fields.
+
+Replay and acknowledgement
+--------------------------
+
+The transmitter keeps the oldest unacknowledged sequence number, the number
+of flits that are fully stored, and the last req value that it has seen. An
+ack value between the oldest unacknowledged and the next new number, both
+included, releases every flit before it. Other values are ignored.
+
+A header with nak = 1 whose req differs from the last one seen is a new
+replay request. The transmitter then abandons the frame in progress and
+replays from the flit named by ack, up to the last fully stored flit. A new
+request during a replay restarts it from the new point. A header with
+nak = 0 updates the last req value without a replay.
+
+Replay latency counts from the cycle in which the corrected header that
+carries the NAK leaves the partition (``hdr_valid``) to the first replayed
+beat at ``phy_tx<m>_data``. The top registers the header (1), issues the
+memory read (1), reads (1) and registers the transmit mux (1). The partition
+registers ``tx_*`` (1), encodes (1) and registers ``phy_tx`` (1). The total
+of 7 cycles meets the limit of 8.
+
+Link initialization
+-------------------
+
+Each end has two link states, init and active. A core reset puts both the
+transmitter and the receiver of every module in init. Each end sends init
+flits, with type 2 until it has received an init flit of the peer and type 3
+after that.
+
+An end that leaves core reset first discards every received flit for one
+replay timeout. Flits from the peer's earlier session are still in flight for
+up to one round trip, and this flush keeps them from being taken as
+confirmation. The replay timeout must therefore be at least one link round
+trip.
+
+=================================  ============================================
+event in init                      action
+=================================  ============================================
+init flit of type 2                the peer is seen; send type 3 from now on
+init flit of type 3                the peer is seen and has seen this end; go
+                                   active
+NOP or data after the peer is seen go active; the flit is dropped
+NOP or data before that            drop
+=================================  ============================================
+
+In the active state an end starts with expected, next and oldest
+unacknowledged numbers at zero, and sends NOP frames. It takes adapter
+data, and starts data frames, only once it has received a correctable NOP or
+data flit in the active state, because only then has the peer confirmed the
+init as well. Until then ``adp_tx<m>_ready`` stays low. An init flit of
+type 3 in the active state is the peer's last init and is ignored. An init
+flit of type 2 in the active state means that the peer has been reset. The
+end then restarts: it clears its sequence and acknowledgement state, drops
+the flits that were not acknowledged together with the beats in its flit
+buffer, goes to init with the peer seen, and drops further adapter beats up
+to the next flit boundary. A core reset at one end is therefore a link
+reset, and flits that were in flight are lost. No flit that an end has
+accepted after both inits were confirmed is lost to the handshake, because
+neither end accepts adapter data before that point.
+
+The two Murphi models of the link protocol and of the replay pipeline
+(``make model``) check these rules. What they found is recorded in the
+section on model checking below.
+
+Latency budgets
+---------------
+
+Decode latency counts from a flit's first beat at ``phy_rx<m>_data`` to its
+first corrected beat at ``adp_rx<m>_data`` and is limited to 34 core cycles.
+
+=============================================================  ======
+step                                                           cycles
+=============================================================  ======
+nine beats, input register, last syndrome update               11
+syndrome crossing, including phase                             3
+eight codewords over four solvers                              8
+Chien search and Forney evaluation                             3
+buffer read, correction, ``dec_*`` register                    2
+output FIFO bypass to the adapter port                         2
+total                                                          29
+=============================================================  ======
+
+``hdr_valid`` of a flit comes at least ``HDR_DEPTH_MIN`` (20) core cycles
+after the flit's first beat at ``phy_rx<m>_data``, and exactly that many in
+the fastest phase of the crossing. A testbench, which sees only the ports,
+measures replay latency from the first beat of the NAK-carrying flit at
+``phy_rx<m>_data`` plus ``HDR_DEPTH_MIN``, so that its figure is never below
+the true latency.
+
+Clocks, resets and crossings
+----------------------------
+
+============  ==========================  ==============================
+clock         source                      domain
+============  ==========================  ==============================
+``core_clk``  retimer PLL, southwest      top logic, partition decode,
+              corner, 1.0 GHz             correction and transmit
+``rx_clk<m>`` module m's PHY, 1.0 GHz,    partition m's syndromes and
+              asynchronous                decode-buffer write side
+``apb_clk``   management, 100 MHz,        APB interface
+              asynchronous
+============  ==========================  ==============================
+
+The crossings are the decode buffer (data in the macros, slot state by
+toggle and Gray pointer), the syndrome holding register (qualified by its
+toggle), the free-slot pointer back to ``rx_clk``, the reset state of each
+side of a crossing into the other, and APB accesses. Every synchronizer has
+two stages.
+
+``core_rst_n`` is synchronized once at the top and sent through pipelines of
+equal depth to the top logic and to each partition (``core_srst_n``), so
+that every part leaves reset in the same cycle. ``rx_rst<m>_n`` is
+synchronized in partition m. ``apb_rst_n`` is synchronized at the top. Only
+the reset synchronizers use flops with an asynchronous reset, and the rest
+of the logic is reset synchronously.
+
+=====================  ==========================================================
+reset alone            effect
+=====================  ==========================================================
+``core_rst_n``         link reset of every module (see link initialization);
+                       the decode buffer, holding registers and output FIFOs
+                       are cleared, and the rx side of each partition drops
+                       incoming flits until the core side is out of reset;
+                       APB accesses during it complete at once with
+                       ``apb_pslverr`` and no effect
+``rx_rst<m>_n``        partition m's rx side is cleared and drops incoming
+                       flits; the core side first delivers every flit whose
+                       syndromes it had captured, then clears its copies of
+                       the crossing state, and only then lets the rx side
+                       leave reset; the link state is kept, and flits lost
+                       at the rx side are recovered by replay
+``apb_rst_n``          the APB side is cleared; an access that the core side
+                       had started completes there without a response
+=====================  ==========================================================
+
+The minimum length of ``core_rst_n`` is 40 ns, four ``apb_clk`` periods, so
+that the APB side sees every core reset. The minimum length of
+``rx_rst<m>_n`` and ``apb_rst_n`` is four periods of their own clock. Each
+crossing holds both of its ends cleared until both sides are out of reset,
+so a reset at its minimum length clears every pipeline and handshake that it
+touches. No port accepts a transfer while the logic behind it is in reset:
+``adp_tx<m>_ready`` is low, ``adp_rx<m>_valid`` is low, PHY beats are dropped
+and ``apb_pready`` answers with an error.
+
+Scan
+----
+
+In the ``shift`` mode every clock runs at 100 MHz from its own port.
+``scan_mode`` bypasses the reset synchronizers and holds the macros'
+enables low. ``scan_en`` is the test enable of every clock gate and selects
+the scan input of every flop. Each chain holds the flops of one clock domain,
+so no lockup latch is needed.
+
+==============  =====  ======================================
+level           chain  clock
+==============  =====  ======================================
+``fec_module``  0-2    ``core_clk``
+``fec_module``  3      ``rx_clk``
+``holbaek_fec`` 0-15   partition m's chains at 4m to 4m+3
+``holbaek_fec`` 16-18  ``core_clk``
+``holbaek_fec`` 19     ``apb_clk``
+==============  =====  ======================================
+
+Memories
+--------
+
+==================  =====================  =====  =========================
+memory              macro                  count  clocks
+==================  =====================  =====  =========================
+decode buffer       ``fakeregfile_64x64``  4 per  write ``rx_clk``,
+(64 x 256 bits)     (1R1W)                 part.  read ``core_clk``
+replay buffer       ``fakeram7_256x256``   4 at   ``core_clk``
+(256 x 256 bits)    (one port)             top
+==================  =====================  =====  =========================
+
+Both macros have a typical view only, so timing carries a 10% derate on
+them. Their read data (218 ps) is registered next to the macro. Every macro
+sits behind a wrapper module. The project supplies the simulation model of
+``fakeregfile_64x64``, because the one shipped with the kit has other ports.
