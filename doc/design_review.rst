@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run (``+test=NAME``) or flow run that
+covers it. Rows DR-1 to DR-14 come from the first review of the plan, and
+DR-15 to DR-20 from a second review of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The adapter lowers ``adp_rx_ready``. The registered ready reaches
+       the partition two cycles later, and two or three beats arrive with
+       no entry free. Two entries on a four-cycle loop also halve the rate.
+     - serious
+     - Output FIFO of eight entries, bypassed when empty, with
+       ``dec_ready`` from its free count.
+     - ``stalls`` (random short and long ready stalls, scoreboard)
+   * - DR-2
+     - With the adapter stalled, later flits still find slots, but their
+       syndromes pass a one-deep holding register and overwrite an earlier
+       flit's pattern.
+     - serious
+     - A slot is free only when its data and pattern are used, the holding
+       register is freed by an acknowledge toggle, and a flit that finds no
+       slot or holding register is dropped whole.
+     - ``stalls`` (400-cycle stall, errors in every codeword)
+   * - DR-3
+     - The header check sat behind the stalled output buffer, so
+       acknowledgements stopped and the far end's window filled.
+     - serious
+     - The corrected header goes to the top from the solve stage
+       (``hdr_*``). Loss of headers of dropped flits during a long stall is
+       specified.
+     - ``stalls`` (transmit resumes and delivers in order after the stall)
+   * - DR-4
+     - A replayed flit is corrupted again. The receiver repeats NAK(5),
+       the transmitter ignores it as a repeat, and the window fills.
+     - serious
+     - A req bit in the header, toggled for each new request, including a
+       replay-timer expiry.
+     - message model; ``replay`` (corrupted replay, corrupted NAK header)
+   * - DR-5
+     - Beats accepted in the NAK cycle were never written to the replay
+       memory.
+     - serious
+     - Replaced by the flit buffer of DR-15: a beat is written when it is
+       first sent, and a replay never waits on a write.
+     - pipeline model; ``nak_positions`` (NAK in every beat position)
+   * - DR-6
+     - A flit that starts during a NOP frame had nowhere to wait.
+     - serious
+     - Replaced by the flit buffer of DR-15: a data frame starts only with
+       the whole flit held.
+     - ``nak_positions`` (idle gaps of 0 to 9 cycles)
+   * - DR-7
+     - APB handshake toggles were cleared by different resets, so an access
+       after ``core_rst_n`` alone completed with stale data.
+     - serious
+     - Each side's reset state is synchronized into the other, both ends are
+       cleared when either resets, and an access during core reset completes
+       at once with ``apb_pslverr``.
+     - ``reset_core``, ``reset_apb``, ``apb``
+   * - DR-8
+     - After a one-sided init, the far end's old flits took new sequence
+       numbers and new flits were dropped as duplicates.
+     - serious
+     - Two-way init with a flush of one replay timeout after core reset
+       (see DR-19).
+     - message model; ``init``, ``reset_core``
+   * - DR-9
+     - A core reset alone left the decode-buffer crossing out of step, and
+       an rx reset alone could send a false handover.
+     - serious
+     - Every crossing sees both resets and holds both ends until both sides
+       are out of reset. Minimum reset lengths cover the synchronizers.
+     - ``reset_core``, ``reset_rx``, ``resets_together``
+   * - DR-10
+     - The replay memory fills the strip height, and its pins never face
+       north.
+     - serious
+     - The memory stands at one side of its module's column in R0 or MY,
+       with its pin edge facing the column's logic.
+     - floorplan check in CI, placed layout picture
+   * - DR-11
+     - An even west/east split of the partition overfills the receive half.
+     - serious
+     - Regions sized by cell area from synthesis.
+     - placement run record (per-region utilization)
+   * - DR-12
+     - No room under the 600 ps insertion limit for late offsets.
+     - serious
+     - Double-width M6/M7 trunk with matched wire RC, a planned latest sink
+       of 520 ps, and early-only offsets in the partitions.
+     - insertion and skew script after clock tree synthesis and routing
+   * - DR-13
+     - The PHY transmit budget was timed from an ideal clock edge.
+     - none
+     - Budgets count from the mean clock arrival at the port registers.
+     - sign-off port budget check
+   * - DR-14
+     - Replay latency had no defined start under backpressure.
+     - minor
+     - It counts from ``hdr_valid``, and the testbench measures from port
+       events with ``HDR_DEPTH_MIN``, never below the true latency.
+     - ``workload``, ``replay``
+   * - DR-15
+     - The adapter pauses within a flit. A fixed nine-cycle frame with beats
+       passed straight through has no beat to send, and stale data goes
+       out under valid parity.
+     - serious
+     - A flit buffer per module. A data frame starts only when the buffer
+       holds every beat it needs, and the buffer refills while it drains.
+     - pipeline model; ``nak_positions`` (pauses within a flit)
+   * - DR-16
+     - A flit is acknowledged from its header before its uncorrectable
+       status is known, is released by the far end, and is then lost.
+     - serious
+     - ``hdr_*`` is sent only when all eight codewords are solved, with the
+       flit's status, and a flit is accepted only if every codeword is
+       correctable.
+     - ``replay`` (uncorrectable codeword 7 under an adapter stall),
+       ``stalls``
+   * - DR-17
+     - A replay reads a beat that is still in the write-back buffer and
+       sends stale memory data under valid parity.
+     - serious
+     - With the flit buffer, a frame never reads a beat that was not
+       written. The write-back buffer is gone.
+     - pipeline model; ``nak_positions`` (NAK while a new flit is partly
+       sent)
+   * - DR-18
+     - An rx reset alone clears the crossing and loses flits that the top
+       had already accepted and acknowledged.
+     - serious
+     - The core side first delivers every flit whose syndromes it captured,
+       and holds the rx side in reset until then.
+     - ``reset_rx``
+   * - DR-19
+     - When both ends are reset, the init exchange can hang, or an end
+       accepts adapter data that the other then discards.
+     - serious
+     - Symmetric init with flit types 2 and 3, a flush of one replay
+       timeout after reset, and no adapter data until the peer has
+       confirmed.
+     - message model (resets of both ends at every offset); ``init``
+   * - DR-20
+     - Port budgets counted from planned early offsets at port registers
+       hide up to 120 ps that the adapter's tree does not share.
+     - serious
+     - No planned offset at port registers. Offsets are allowed only at
+       SRAM clock pins and solver loop registers.
+     - sign-off port skew check, clock skew script
