@@ -365,3 +365,58 @@ Both macros have a typical view only, so timing carries a 10% derate on
 them. Their read data (218 ps) is registered next to the macro. Every macro
 sits behind a wrapper module. The project supplies the simulation model of
 ``fakeregfile_64x64``, because the one shipped with the kit has other ports.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1, about 510 by 170 um at the estimate,
+and is fixed at RTL freeze from the final layout so that the partitions'
+cells, taps and macros over their core reach 54%. The four partitions, about
+118 by 76 um each, stand in a row along the north edge with channels of
+10 um (12 um at most), and each abuts its PHY module. Below them the top's
+strip is about 90 um high. Each module has a column of the strip under its
+partition. The column's replay memory (33.25 by 84 um, pins on M4 along one
+side edge) stands at one side of the column in R0 or MY, with its pin edge
+facing the module's top logic, which fills the rest of the column (about
+85 um wide).
+
+Adapter pins are on the south edge under their modules in module order, off
+the memories' spans. ``core_clk``, ``apb_*``, ``core_rst_n``, ``apb_rst_n``,
+the rx resets and the scan pins are at the southwest corner. PHY pins and
+``rx_clk<m>`` are on the north edge, directly on the partition pins.
+
+Inside a partition the receive path takes the west part and the transmit
+path a column on the east, each sized by its cell area from synthesis
+(about 95 and 23 um at the estimate). Data flows north to south on receive
+and south to north on transmit. The four decode-buffer macros stand in the
+middle of the receive part, between the syndrome logic and the correction
+stage. ``rx_clk`` enters at the north edge above the syndrome logic, and
+``core_clk`` at the south edge in the middle.
+
+Partitions route on M1 to M5 and the top on M1 to M7. The partition grid has
+M1 and M2 rails, M5 straps and M6 straps as its supply pins. The top adds
+M7 straps and an M8 and M9 mesh fed from bump sites. The static IR drop
+limit of 3% is shared as 2.2% at the top and 0.8% in a partition, with 2 mW
+for each ``fakeregfile_64x64`` and 8 mW for each ``fakeram7_256x256``.
+
+Clock trees
+-----------
+
+``core_clk`` runs from its pin to the middle of the strip and then through a
+buffered H-tree on M6 and M7 with double-width wires to the four partition
+pins and the four module columns of the strip. The tree builder's wire
+resistance is set to match those layers. The partition pins are balanced
+against each other and against the strip's sinks, allowing for each
+partition's own insertion delay. The partition tree takes about 220 ps from
+its pin and the trunk about 280 ps, so the latest sink is planned at 520 ps
+at SS with the late derate, against the limit of 600 ps. Planned offsets
+inside the partitions are therefore early ones.
+
+A planned offset is allowed only at an SRAM clock pin or a solver loop
+register group, never at a port register, and is at most 120 ps. Port
+budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival``), because the adapter's and the PHY's trees are matched
+to this block's. With no offset at port registers, that mean equals the
+tree's own latency, which is what the neighbours match, and the port skew
+check holds every port register to it. The skew schedule lists each planned
+offset with the path that it serves.
