@@ -1,0 +1,594 @@
+`timescale 1ns/1ps
+
+module link_partner #(
+  parameter int INDEX = 0
+) (
+  input  logic         core_clk,
+  input  logic         rx_clk,
+  input  logic [255:0] phy_tx_data,
+  input  logic         phy_tx_valid,
+  input  logic         phy_tx_start,
+  output logic [255:0] phy_rx_data,
+  output logic         phy_rx_valid,
+  output logic         phy_rx_start
+);
+
+  import holbaek_tb_pkg::*;
+
+  // link and receiver state, written on core_clk
+
+  bit active = 0;
+  bit peer_seen = 0;
+  bit confirmed = 0;
+  int flush = 0;
+  bit [5:0] expected = 0;
+  bit waiting = 0;
+  bit req_bit = 0;
+  int timer = 0;
+  bit [5:0] oldest = 0;
+  bit [5:0] last_req_seen = 0;
+  int request_count = 0;
+  bit [5:0] request_from = 0;
+  int restart_count = 0;
+  int seen_force_request = 0;
+  int seen_drop_dut_data = 0;
+  int seen_corrupt_dut_replay = 0;
+  int seen_corrupt_dut_nak = 0;
+  bit [31:0] rx_random = 1;
+
+  // transmit state, written on rx_clk
+
+  bit [5:0] next_seq = 0;
+  bit [31:0] store_tag [64];
+  bit [5:0] replay_ptr = 0;
+  bit [5:0] replay_end = 0;
+  int request_handled = 0;
+  int restart_handled = 0;
+  int seen_cut = 0;
+  int seen_corrupt_far_data = 0;
+  int seen_corrupt_far_replay = 0;
+  int seen_corrupt_far_nak = 0;
+  frame_t frame = '0;
+  int beat = 9;
+  int beats_to_send = 9;
+  bit frame_lost = 0;
+  bit last_sent_req = 0;
+  bit [31:0] tx_random = 1;
+
+  // phy_tx monitor
+
+  frame_t raw = '0;
+  int raw_beats = 0;
+  bit in_frame = 0;
+  bit started = 0;
+  bit start_late_reported = 0;
+  real raw_start_time = 0.0;
+  int dut_resets_seen = 0;
+  bit [5:0] dut_next_estimate = 0;
+  real seq_done_time [64];
+  bit seq_done [64];
+  bit [5:0] nak_ack = 0;
+  real nak_time = 0.0;
+  int nak_done = 0;
+  bit dut_req_last = 0;
+  bit raw_is_replay = 0;
+
+  initial begin
+    phy_rx_data = '0;
+    phy_rx_valid = 0;
+    phy_rx_start = 0;
+    for (int s = 0; s < 64; s++) begin
+      store_tag[s] = 0;
+      seq_done_time[s] = 0.0;
+      seq_done[s] = 0;
+    end
+    wait (seeds_ready);
+    rx_random = seed_for(100 + INDEX);
+    tx_random = seed_for(200 + INDEX);
+  end
+
+  function automatic bit [5:0] distance(bit [5:0] from, bit [5:0] to);
+    return to - from;
+  endfunction
+
+  function automatic void clear_link();
+    active = 0;
+    peer_seen = 0;
+    confirmed = 0;
+    expected = 0;
+    waiting = 0;
+    req_bit = 0;
+    timer = 0;
+    oldest = 0;
+    last_req_seen = 0;
+    dut_req_last = 0;
+    far_active[INDEX] = 0;
+    far_confirmed[INDEX] = 0;
+  endfunction
+
+  function automatic void new_request();
+    waiting = 1;
+    req_bit = !req_bit;
+    timer = 0;
+    far_requests[INDEX]++;
+  endfunction
+
+  // both active and restart begin a new sequence space; the transmit side clears its own part
+  function automatic void go_active();
+    active = 1;
+    confirmed = 0;
+    expected = 0;
+    waiting = 0;
+    req_bit = 0;
+    timer = 0;
+    oldest = 0;
+    last_req_seen = 0;
+    dut_req_last = 0;
+    restart_count++;
+    far_active[INDEX] = 1;
+    far_active_time[INDEX] = $realtime;
+    dut_in_init[INDEX] = 0;
+    far_confirmed[INDEX] = 0;
+  endfunction
+
+  function automatic void restart();
+    clear_link();
+    peer_seen = 1;
+    restart_count++;
+    far_restarts[INDEX]++;
+    sb_mark_loss(TO_ADAPTER, INDEX);
+  endfunction
+
+  function automatic void deliver(flit_t flit);
+    bit [31:0] tag;
+    tag = flit[47:16];
+    sb_deliver(TO_FAR, INDEX, tag, $realtime);
+  endfunction
+
+  // link rules for one received flit
+  function automatic void receive(bit [15:0] header, flit_t flit, bit correctable);
+    int kind;
+    bit [5:0] seq;
+    bit [5:0] ack;
+    bit nak;
+    bit req;
+    bit [5:0] behind;
+    kind = int'(header[1:0]);
+    seq = header[7:2];
+    ack = header[13:8];
+    nak = header[14];
+    req = header[15];
+    if (flush > 0)
+      return;
+
+    if (!active) begin
+      if (!correctable)
+        return;
+      if (kind == TYPE_INIT)
+        peer_seen = 1;
+      else if (kind == TYPE_INIT_SEEN || peer_seen) begin
+        peer_seen = 1;
+        go_active();
+      end
+      return;
+    end
+
+    if (!correctable) begin
+      if (!waiting)
+        new_request();
+      return;
+    end
+    if (kind == TYPE_INIT) begin
+      restart();
+      return;
+    end
+    if (kind == TYPE_INIT_SEEN)
+      return;
+    confirmed = 1;
+    far_confirmed[INDEX] = 1;
+
+    // transmitter side: acknowledgement and replay request
+    if (distance(oldest, ack) <= distance(oldest, next_seq))
+      oldest = ack;
+    if (req != dut_req_last) begin
+      dut_req_toggles[INDEX]++;
+      if (dut_req_toggle_time[INDEX] > 0.0)
+        dut_req_toggle_interval[INDEX] = $realtime - dut_req_toggle_time[INDEX];
+      dut_req_toggle_time[INDEX] = $realtime;
+      dut_req_last = req;
+    end
+    if (nak && req != last_req_seen) begin
+      request_from = ack;
+      request_count++;
+    end
+    last_req_seen = req;
+
+    // receiver side
+    behind = distance(seq, expected);
+    if (kind == TYPE_DATA && behind == 0) begin
+      deliver(flit);
+      expected = expected + 1;
+      waiting = 0;
+    end else if (kind == TYPE_DATA && behind >= 1 && behind <= WINDOW) begin
+    end else if (kind == TYPE_NOP && behind == 0) begin
+    end else if (!waiting)
+      new_request();
+  endfunction
+
+  // checks on a complete frame as the dut sent it
+  function automatic void check_raw(frame_t frame_in, bit [255:0] syndrome);
+    bit [15:0] header;
+    bit [31:0] tag;
+    flit_t expected_flit;
+    int kind;
+    header = frame_in[15:0];
+    kind = int'(header[1:0]);
+    if (syndrome != 0) begin
+      fail($sformatf("module %0d: phy_tx frame with wrong parity (header %h)", INDEX, header));
+      return;
+    end
+    if (kind == TYPE_INIT || kind == TYPE_INIT_SEEN) begin
+      if (header[15:2] != 0)
+        fail($sformatf("module %0d: init frame with nonzero fields %h", INDEX, header));
+      if (frame_in[2047:16] != 0)
+        fail($sformatf("module %0d: init frame with nonzero payload", INDEX));
+    end else if (kind == TYPE_NOP) begin
+      if (frame_in[2047:16] != 0)
+        fail($sformatf("module %0d: NOP frame with nonzero payload", INDEX));
+    end else begin
+      tag = frame_in[47:16];
+      expected_flit = make_flit(tag);
+      if (frame_in[2047:16] != expected_flit[2047:16])
+        fail($sformatf("module %0d: phy_tx data frame seq %0d carries wrong payload (tag %h)", INDEX, header[7:2], tag));
+    end
+  endfunction
+
+  // frame starts as the dut sent them: sequence order and replay latency
+  function automatic void check_start(bit [15:0] header, real launch);
+    int kind;
+    bit [5:0] seq;
+    int latency;
+    kind = int'(header[1:0]);
+    seq = header[7:2];
+    raw_is_replay = 0;
+    if (kind == TYPE_INIT || kind == TYPE_INIT_SEEN) begin
+      dut_next_estimate = 0;
+      for (int s = 0; s < 64; s++)
+        seq_done[s] = 0;
+      return;
+    end
+    if (kind == TYPE_NOP && seq != dut_next_estimate)
+      fail($sformatf("module %0d: NOP carries seq %0d, but the next new flit is %0d", INDEX, seq, dut_next_estimate));
+    if (kind == TYPE_DATA) begin
+      if (seq == dut_next_estimate) begin
+        dut_next_estimate = seq + 1;
+        seq_done[6'(seq + 32)] = 0;
+      end else if (distance(seq, dut_next_estimate) == 0 || distance(seq, dut_next_estimate) > WINDOW)
+        fail($sformatf("module %0d: data frame seq %0d outside the window (next new %0d)", INDEX, seq, dut_next_estimate));
+      else begin
+        dut_replayed_frames[INDEX]++;
+        raw_is_replay = 1;
+      end
+    end
+
+    if (nak_done != far_nak_id[INDEX]) begin
+      if (kind == TYPE_DATA && seq == nak_ack && seq_done[seq] && seq_done_time[seq] < nak_time + HDR_DEPTH_MIN * core_period) begin
+        // core edges come a whole number of cycles apart, so hdr_valid is no earlier than this
+        latency = int'($floor((launch - nak_time) / core_period + 0.001)) - HDR_DEPTH_MIN;
+        if (verbose > 0 && latency > 8)
+          $display("module %0d: replay of seq %0d %0d cycles after the NAK at %0.3f ns", INDEX, seq, latency, nak_time);
+        replay_samples[INDEX]++;
+        if (latency > replay_latency_max[INDEX])
+          replay_latency_max[INDEX] = latency;
+        nak_done = far_nak_id[INDEX];
+      end else if (launch > nak_time + (HDR_DEPTH_MIN + 40) * core_period) begin
+        if (measure_replay[INDEX] && seq_done[nak_ack] && seq_done_time[nak_ack] < nak_time + HDR_DEPTH_MIN * core_period)
+          fail($sformatf("module %0d: no replay of seq %0d within 40 cycles of the NAK", INDEX, nak_ack));
+        nak_done = far_nak_id[INDEX];
+      end
+    end
+  endfunction
+
+  // receive side on core_clk
+
+  bit [255:0] syndrome = '0;
+  frame_t received = '0;
+  flit_t decoded = '0;
+
+  always @(posedge core_clk) begin
+    bit [15:0] header;
+    int corrected;
+    bit lost;
+    bit correctable;
+    int kind;
+
+    // phy_tx stream checks
+    if (dut_in_reset || dut_resets == 0) begin
+      in_frame = 0;
+      started = 0;
+      start_late_reported = 0;
+      raw_beats = 0;
+    end else begin
+      if (!started) begin
+        if (phy_tx_valid) begin
+          started = 1;
+          if (!phy_tx_start)
+            fail($sformatf("module %0d: first phy_tx beat after reset without start", INDEX));
+        end else if ($realtime > dut_release_time + 24 * core_period && !start_late_reported) begin
+          fail($sformatf("module %0d: phy_tx valid not high 24 cycles after core reset", INDEX));
+          start_late_reported = 1;
+        end
+      end else if (!phy_tx_valid)
+        fail($sformatf("module %0d: phy_tx valid low after reset", INDEX));
+
+      if (started && phy_tx_valid) begin
+        if (phy_tx_start) begin
+          if (in_frame && raw_beats < 9) begin
+            if (verbose > 1)
+              $display("module %0d: dut frame %h cut after %0d beats", INDEX, raw[15:0], raw_beats);
+            dut_cut_frames[INDEX]++;
+            if (raw[1:0] == 2'(TYPE_DATA))
+              dut_cut_data_frames[INDEX]++;
+          end
+          in_frame = 1;
+          raw_beats = 0;
+          raw_start_time = $realtime - core_period;
+          check_start(phy_tx_data[15:0], raw_start_time);
+        end else if (!in_frame || raw_beats == 9) begin
+          fail($sformatf("module %0d: phy_tx beat without start after a complete frame", INDEX));
+          in_frame = 0;
+        end
+        if (in_frame) begin
+          raw[256 * raw_beats +: 256] = phy_tx_data;
+          raw_beats++;
+        end
+      end
+    end
+
+    // link side of the far end
+    if (far_reset[INDEX]) begin
+      clear_link();
+      flush = far_timeout[INDEX];
+      seen_force_request = cmd_force_request[INDEX];
+    end else begin
+      if (flush > 0)
+        flush--;
+      if (active && waiting) begin
+        timer++;
+        if (timer >= far_timeout[INDEX])
+          new_request();
+      end
+      if (seen_force_request != cmd_force_request[INDEX]) begin
+        seen_force_request = cmd_force_request[INDEX];
+        if (active)
+          new_request();
+      end
+    end
+
+    if (in_frame && raw_beats == 9) begin
+      in_frame = 0;
+      syndrome = frame_syndromes(raw);
+      check_raw(raw, syndrome);
+      header = raw[15:0];
+      kind = int'(header[1:0]);
+      dut_frames[INDEX]++;
+      if (kind == TYPE_DATA) begin
+        seq_done[header[7:2]] = 1;
+        seq_done_time[header[7:2]] = $realtime;
+      end
+      if (kind == TYPE_INIT || kind == TYPE_INIT_SEEN) begin
+        dut_init_frames[INDEX]++;
+        if (!active || kind == TYPE_INIT)
+          dut_in_init[INDEX] = 1;
+        if (!dut_init_allowed[INDEX])
+          fail($sformatf("module %0d: the dut sent an init frame with no reset at either end", INDEX));
+        if (kind == TYPE_INIT_SEEN && raw_start_time < dut_flush_until)
+          fail($sformatf("module %0d: init type 3 %0.1f cycles after core reset, within the flush of one replay timeout",
+                         INDEX, (raw_start_time - dut_release_time) / core_period));
+        // flits that the dut accepted before it restarted are dropped with it
+        sb_mark_loss(TO_FAR, INDEX);
+      end
+
+      // channel from the dut
+      lost = 0;
+      correctable = (syndrome == 0);
+      received = raw;
+      if (kind == TYPE_DATA && seen_drop_dut_data != cmd_drop_dut_data[INDEX]) begin
+        seen_drop_dut_data = cmd_drop_dut_data[INDEX];
+        lost = 1;
+      end else if (kind == TYPE_DATA && raw_is_replay && seen_corrupt_dut_replay != cmd_corrupt_dut_replay[INDEX]) begin
+        seen_corrupt_dut_replay = cmd_corrupt_dut_replay[INDEX];
+        correctable = 0;
+      end else if (header[14] && header[15] != last_req_seen && seen_corrupt_dut_nak != cmd_corrupt_dut_nak[INDEX]) begin
+        seen_corrupt_dut_nak = cmd_corrupt_dut_nak[INDEX];
+        correctable = 0;
+      end else if (below(rx_random, 1000) < tx_lost_permille[INDEX])
+        lost = 1;
+      else if (below(rx_random, 1000) < tx_uncorrectable_permille[INDEX])
+        correctable = 0;
+      else if (below(rx_random, 1000) < tx_correctable_permille[INDEX]) begin
+        received = raw ^ pattern_codewords(rx_random, 0, 2);
+        corrected = decode_frame(received, decoded);
+        if (corrected <= 0 || decoded != raw[2047:0])
+          fail($sformatf("module %0d: testbench decoder did not restore a frame", INDEX));
+      end
+      if (!lost && !far_reset[INDEX])
+        receive(header, raw[2047:0], correctable);
+    end
+  end
+
+  // transmit side on rx_clk
+
+  function automatic void build_frame();
+    flit_t flit;
+    frame_t mask;
+    bit [15:0] header;
+    bit [31:0] tag;
+    bit [5:0] seq;
+    int kind;
+    bit replay;
+    bit vector;
+    bit clean;
+    int count;
+    bit [33:0] key;
+
+    kind = TYPE_NOP;
+    seq = next_seq;
+    tag = 0;
+    replay = 0;
+    vector = 0;
+    if (!active) begin
+      kind = peer_seen ? TYPE_INIT_SEEN : TYPE_INIT;
+      seq = 0;
+    end else if (replay_ptr != replay_end) begin
+      kind = TYPE_DATA;
+      seq = replay_ptr;
+      tag = store_tag[replay_ptr];
+      replay_ptr = replay_ptr + 1;
+      replay = 1;
+    end else if (confirmed && far_source_on[INDEX] && far_source_count[INDEX] < far_source_limit[INDEX]
+                 && distance(oldest, next_seq) < WINDOW) begin
+      kind = TYPE_DATA;
+      seq = next_seq;
+      if (far_source_count[INDEX] >= far_vector_start[INDEX]
+          && far_source_count[INDEX] < far_vector_start[INDEX] + far_vector_count[INDEX]) begin
+        tag = vector_tag(far_vector_first[INDEX] + far_source_count[INDEX] - far_vector_start[INDEX]);
+        vector = 1;
+      end else
+        tag = random_tag(TO_ADAPTER, INDEX, far_source_count[INDEX]);
+      far_source_count[INDEX]++;
+      store_tag[next_seq] = tag;
+      next_seq = next_seq + 1;
+      sb_push(TO_ADAPTER, INDEX, tag);
+    end
+
+    if (kind == TYPE_INIT || kind == TYPE_INIT_SEEN)
+      header = make_header(kind, 0, 0, 0, 0);
+    else
+      header = make_header(kind, seq, expected, waiting, req_bit);
+    flit = (kind == TYPE_DATA) ? make_flit(tag) : '0;
+    flit[15:0] = header;
+    frame = encode_flit(flit);
+
+    // channel into the dut
+    mask = '0;
+    frame_lost = 0;
+    beats_to_send = 9;
+    if (kind == TYPE_DATA && !replay && !vector && seen_corrupt_far_data != cmd_corrupt_far_data[INDEX]) begin
+      seen_corrupt_far_data = cmd_corrupt_far_data[INDEX];
+      mask = pattern_uncorrectable(tx_random);
+    end else if (replay && seen_corrupt_far_replay != cmd_corrupt_far_replay[INDEX]) begin
+      seen_corrupt_far_replay = cmd_corrupt_far_replay[INDEX];
+      mask = pattern_uncorrectable(tx_random);
+    end else if (active && header[14] && header[15] != last_sent_req && seen_corrupt_far_nak != cmd_corrupt_far_nak[INDEX]) begin
+      seen_corrupt_far_nak = cmd_corrupt_far_nak[INDEX];
+      mask = pattern_uncorrectable(tx_random);
+    end else if (vector && !replay)
+      mask = vector_errors(int'(tag[5:0]));
+    else if (below(tx_random, 1000) < rx_lost_permille[INDEX])
+      frame_lost = 1;
+    else if (below(tx_random, 1000) < rx_cut_permille[INDEX])
+      beats_to_send = 1 + below(tx_random, 8);
+    else if (below(tx_random, 1000) < rx_uncorrectable_permille[INDEX])
+      mask = pattern_uncorrectable(tx_random);
+    else if (below(tx_random, 1000) < rx_correctable_permille[INDEX]) begin
+      if (rx_single_byte[INDEX]) begin
+        mask = '0;
+        hit_symbol(mask, tx_random, below(tx_random, 8), below(tx_random, 36));
+      end else if (below(tx_random, 1000) < rx_burst_permille[INDEX])
+        mask = pattern_burst(tx_random);
+      else
+        mask = pattern_codewords(tx_random, rx_every_codeword[INDEX], rx_most_per_codeword[INDEX]);
+    end
+    frame = frame ^ mask;
+
+    key = {2'(INDEX), tag};
+    if (kind == TYPE_DATA)
+      tag_sends[key] = tag_sends.exists(key) ? tag_sends[key] + 1 : 1;
+    if (frame_lost || beats_to_send < 9)
+      return;
+    if (mask == 0)
+      count = 0;
+    else
+      count = decode_frame(frame, flit);
+    clean = (count >= 0);
+    if (count > 0 && count_errors[INDEX])
+      injected_corrected[INDEX] += count;
+    if (!clean && count_errors[INDEX])
+      injected_uncorrectable[INDEX]++;
+    if (verbose > 2 && mask != 0)
+      $display("module %0d: frame %h with %0d corrected symbols", INDEX, header, count);
+    if (kind == TYPE_DATA && clean)
+      tag_launch[key] = $realtime;
+    if (clean && active) begin
+      if (header[14] && header[15] != last_sent_req) begin
+        if (verbose > 1)
+          $display("module %0d: far end NAK from seq %0d, header %h", INDEX, header[13:8], header);
+        far_announced[INDEX]++;
+        nak_ack = header[13:8];
+        nak_time = $realtime;
+        far_nak_time[INDEX] = $realtime;
+        far_nak_id[INDEX]++;
+      end
+      last_sent_req = header[15];
+    end
+  endfunction
+
+  always @(posedge rx_clk) begin
+    if (far_reset[INDEX]) begin
+      phy_rx_valid <= 0;
+      phy_rx_start <= 0;
+      next_seq = 0;
+      replay_ptr = 0;
+      replay_end = 0;
+      beat = 9;
+      beats_to_send = 9;
+      last_sent_req = 0;
+      request_handled = request_count;
+      restart_handled = restart_count;
+      seen_cut = cmd_cut_far_frame[INDEX];
+    end else begin
+      if (restart_handled != restart_count) begin
+        restart_handled = restart_count;
+        request_handled = request_count;
+        next_seq = 0;
+        replay_ptr = 0;
+        replay_end = 0;
+        last_sent_req = 0;
+        beat = 9;
+      end
+      if (request_handled != request_count) begin
+        request_handled = request_count;
+        replay_ptr = request_from;
+        replay_end = next_seq;
+        if (far_abandon[INDEX])
+          beat = 9;
+      end
+      if (seen_cut != cmd_cut_far_frame[INDEX]) begin
+        seen_cut = cmd_cut_far_frame[INDEX];
+        beat = 9;
+      end
+
+      if (beat >= beats_to_send)
+        beat = 9;
+      if (below(tx_random, 1000) < far_gap_permille[INDEX]) begin
+        phy_rx_valid <= 0;
+        phy_rx_start <= 0;
+      end else begin
+        if (beat == 9) begin
+          build_frame();
+          beat = 0;
+        end
+        phy_rx_data <= frame[256 * beat +: 256];
+        phy_rx_valid <= !frame_lost;
+        phy_rx_start <= !frame_lost && beat == 0;
+        if (beat == 0) begin
+          far_frame_starts[INDEX]++;
+          far_frame_time[INDEX] = $realtime;
+        end
+        beat++;
+      end
+    end
+  end
+
+endmodule

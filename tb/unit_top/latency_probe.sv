@@ -1,0 +1,75 @@
+// watches one module's new replay requests at hdr_valid and the first beat of
+// the requested flit at phy_tx, and the transmit frame phase when the request lands
+module latency_probe (
+  input logic         clk,
+  input logic         hdr_valid,
+  input logic [15:0]  hdr_data,
+  input logic [5:0]   hdr_status,
+  input logic         phy_tx_start,
+  input logic [255:0] phy_tx_data,
+  input logic [3:0]   phase,
+  input logic [1:0]   frame_kind,
+  input logic         resumed,
+  input logic         link_active
+);
+
+  longint cycle = 0;
+  bit     last_req = 0;
+  bit     searching = 0;
+  bit     sample_phase = 0;
+  longint request_cycle = 0;
+  logic [5:0] request_ack = 0;
+  int     measured = 0;
+  int     unmatched = 0;
+  int     worst = 0;
+  int     best = 1000;
+  int     data_phase_hits [9];
+  int     other_hits = 0;
+  int     resumes = 0;
+
+  initial begin
+    for (int p = 0; p < 9; p++) begin
+      data_phase_hits[p] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (resumed) begin
+      resumes <= resumes + 1;
+    end
+    if (sample_phase) begin
+      sample_phase <= 0;
+      if (frame_kind == 2'd2) begin
+        data_phase_hits[phase] <= data_phase_hits[phase] + 1;
+      end else begin
+        other_hits <= other_hits + 1;
+      end
+    end
+    if (searching && phy_tx_start && phy_tx_data[1:0] == 2'd1 && phy_tx_data[7:2] == request_ack) begin
+      searching <= 0;
+      measured <= measured + 1;
+      if (int'(cycle - request_cycle) > worst) begin
+        worst <= int'(cycle - request_cycle);
+      end
+      if (int'(cycle - request_cycle) < best) begin
+        best <= int'(cycle - request_cycle);
+      end
+    end
+    if (!link_active) begin
+      last_req <= 0;
+    end else if (hdr_valid && !hdr_status[5] && hdr_data[1] == 1'b0) begin
+      last_req <= hdr_data[15];
+      if (hdr_data[14] && hdr_data[15] != last_req) begin
+        if (searching) begin
+          unmatched <= unmatched + 1;
+        end
+        searching <= 1;
+        sample_phase <= 1;
+        request_cycle <= cycle;
+        request_ack <= hdr_data[13:8];
+      end
+    end
+  end
+
+endmodule
