@@ -111,8 +111,10 @@ port               dir  width  clock         function
 =================  ===  =====  ============  ==============================================
 
 The flit status is ``{uncorrectable, corrected_symbols[4:0]}``, where
-``corrected_symbols`` counts the bytes changed over all eight codewords (0
-to 16) and is zero for an uncorrectable flit.
+``corrected_symbols`` counts the symbols changed over all eight codewords,
+parity symbols included (0 to 16), and is zero for an uncorrectable flit.
+The codewords of an uncorrectable flit that can be corrected are still
+corrected on ``dec_*``.
 
 The top sends a flit to the partition as eight ``tx_valid`` beats, the
 first with ``tx_start``, followed by at least one idle cycle, in which the

@@ -154,8 +154,11 @@ Receive path
 
 A slot is free only when its beats have been read and its solved pattern is
 no longer needed, so a flit's syndromes are never overwritten before its
-beats are read out. A flit that finds no free slot, or a busy holding
-register, at its first beat is dropped whole on the ``rx_clk`` side. The top
+beats are read out. A flit that finds no free slot at its first beat, or finds the holding
+register still busy at its last beat, is dropped whole on the ``rx_clk``
+side, and its slot is reused. (Testing the holding register at the first
+beat would drop every second flit of a back-to-back stream, because the
+previous flit's syndromes are still being handed over then.) The top
 then sees a sequence gap and requests a replay, so adapter backpressure never
 corrupts data. During a stall long enough to fill the buffer, the headers of
 dropped flits are lost too, so acknowledgements stop and the transmit window
@@ -268,9 +271,12 @@ output FIFO bypass to the adapter port                         2
 total                                                          29
 =============================================================  ======
 
-``hdr_valid`` of a flit comes at least ``HDR_DEPTH_MIN`` (20) core cycles
-after the flit's first beat at ``phy_rx<m>_data``, and exactly that many in
-the fastest phase of the crossing. A testbench, which sees only the ports,
+``hdr_valid`` of a flit comes at least ``HDR_DEPTH_MIN`` core cycles after
+the flit's first beat at ``phy_rx<m>_data``, and exactly that many in the
+fastest phase of the crossing. ``HDR_DEPTH_MIN`` is 23 for ``NUM_SOLVERS``
+of 4 to 7 and 19 for 8. The partition's own share of the decode latency,
+from the first beat at ``phy_rx`` to the first beat on ``dec_*``, is 25 or 26
+cycles with four solvers. A testbench, which sees only the ports,
 measures replay latency from the first beat of the NAK-carrying flit at
 ``phy_rx<m>_data`` plus ``HDR_DEPTH_MIN``, so that its figure is never below
 the true latency.

@@ -9,7 +9,7 @@ package holbaek_tb_pkg;
   localparam int MODULES = 4;
   localparam int TO_FAR = 0;
   localparam int TO_ADAPTER = 1;
-  localparam int HDR_DEPTH_MIN = 20;
+  localparam int HDR_DEPTH_MIN = 23;
   localparam int WINDOW = 32;
   localparam int TYPE_NOP = 0;
   localparam int TYPE_DATA = 1;
