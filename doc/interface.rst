@@ -63,7 +63,11 @@ Port timing
 
 Budgets count from the mean clock arrival at the port registers, because
 the PHY's and the adapter's clock trees are matched to this block's. Every
-port is registered inside the block (scan and reset ports aside).
+port is registered inside the block (scan and reset ports aside), except
+``adp_rx<m>_ready``. It drives the enable of the output register and the
+FIFO's read pointer directly, because a registered ready would let the
+output stage advance only every other cycle. Its 500 ps budget leaves about
+six gate levels inside the block.
 
 ===============  =============  =======================================
 interface        budget         drive and load
@@ -139,7 +143,11 @@ The registers live in ``core_clk``. An APB access is carried into
 acknowledge toggle, so ``apb_pready`` is low for several ``apb_clk`` cycles.
 An access to an address that is not listed completes with ``apb_pslverr``,
 reads zero and has no effect. An access during a core reset completes at
-once with ``apb_pslverr``, reads zero and has no effect.
+once with ``apb_pslverr``, reads zero and has no effect. The APB side holds
+the crossing until it has seen the core side leave reset, so an access in
+the first four ``apb_clk`` cycles after the end of a core reset also
+completes with ``apb_pslverr``. Every transfer has at least one wait state,
+because the APB inputs and outputs are registered.
 
 =======================  =======  ======  ============  ==================================================
 register                 address  access  reset         function

@@ -59,7 +59,7 @@ bits    field    meaning
 ======  =======  ==================================================
 1:0     type     0 NOP, 1 data, 2 init, 3 init with the peer seen
 7:2     seq      sequence number of a data flit; for a NOP, the
-                 number that the next new data flit will take
+                 number of the next flit to be sent whole
 13:8    ack      the sequence number that the sender's receiver
                  expects next, which acknowledges every earlier flit
 14      nak      1 while the sender's receiver waits for a replay
@@ -147,7 +147,7 @@ Receive path
    and registers the beat at the south edge (``dec_*``). The first beat of a
    flit leaves at least two cycles after the flit's ``hdr_valid``.
 #. The top delivers or drops each flit as decided, and delivered beats go
-   to an output FIFO of ``RX_FIFO_BEATS`` (8) entries that drives
+   to an output FIFO of ``RX_FIFO_BEATS`` entries (at least six) that drives
    ``adp_rx<m>_*``. The FIFO is bypassed when it is empty. ``dec_ready``
    follows its free count, so the whole ready loop (port register,
    ``dec_ready`` register, ``dec_*`` register) never loses a beat.
@@ -206,9 +206,12 @@ nak = 0 updates the last req value without a replay.
 Replay latency counts from the cycle in which the corrected header that
 carries the NAK leaves the partition (``hdr_valid``) to the first replayed
 beat at ``phy_tx<m>_data``. The top registers the header (1), issues the
-memory read (1), reads (1) and registers the transmit mux (1). The partition
-registers ``tx_*`` (1), encodes (1) and registers ``phy_tx`` (1). The total
-of 7 cycles meets the limit of 8.
+memory read (1), registers the read data next to the macro (1) and
+registers the transmit mux (1). The partition registers ``tx_*`` (1),
+encodes (1) and registers ``phy_tx`` (1). The top decides on the request in
+the cycle in which ``hdr_*`` arrives from the partition's output register,
+so the header register and the read issue are one cycle, and the total is 7
+cycles against the limit of 8.
 
 Link initialization
 -------------------
