@@ -155,9 +155,9 @@ register                 address  access  reset         function
 ``ID``                   0x000    RO      0x48464543    block identifier
 ``CONTROL``              0x004    RW      0x00000100    [11:0] ``replay_timeout`` in core cycles, at
                                                         least one link round trip
-``STATUS``               0x008    RO      0             4 bits for each module m at [4m+3:4m]: active,
-                                                        peer confirmed, replay in progress, waiting for
-                                                        a replay
+``STATUS``               0x008    RO      0             for module m: bit 4m active, 4m+1 peer
+                                                        confirmed, 4m+2 replay in progress, 4m+3
+                                                        waiting for a replay
 ``CORRECTED<m>``         0x010    RO/W1C  0             corrected symbols of module m
                          +0x10m
 ``UNCORRECTABLE<m>``     0x014    RO/W1C  0             uncorrectable flits received by module m

@@ -92,7 +92,8 @@ module fec_correct #(
       statuses[hdr_slot] <= hdr_status;
   end
 
-  // read issue, limited to the beats that the stages behind can hold
+  // read issue. The macro output is not held, so every read must find room in
+  // the read data register one cycle later; at most three beats are in flight.
   always_ff @(posedge clk) begin
     if (!srst_n)
       dec_ready_q <= 1'b0;

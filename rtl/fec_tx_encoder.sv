@@ -100,7 +100,8 @@ module fec_tx_encoder (
       parity_beat[8*j +: 8] = parity[32*(j%8)+8*(j/8) +: 8];
   end
 
-  // encoder register
+  // encoder register. The parity beat takes the cycle after the eighth beat,
+  // so a beat that the top sends in that cycle is not passed on.
   assign encoded_load = parity_due | tx_valid_q;
 
   clock_gate u_encoded_gate (

@@ -10,8 +10,8 @@ module hb_counter #(
 );
 
   // the upper 24 bits take an increment computed in the cycle before, so the carry
-  // path is only the 8-bit add. A step is at most 16, so a carry, a clear or reset is
-  // never followed by another carry in the next cycle, and the increment is never stale
+  // path is only the 8-bit add. a step is at most 16, so a carry, a clear or a reset
+  // is never followed by another carry in the next cycle, and the increment is current
   logic [8:0]  low_sum;
   logic [23:0] high_next;
   logic        high_full;

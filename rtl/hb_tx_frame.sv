@@ -51,7 +51,7 @@ module hb_tx_frame (
   logic       last_req;
 
   // the ack window is checked as the header enters the header register, to keep the
-  // replay decision short. A change of oldest or stored_next in that cycle leaves the
+  // replay decision short. a change of oldest or stored_next in that cycle leaves the
   // check one cycle old, which is safe because acks never move back and a flit that
   // has just been stored cannot have reached the far end
   logic [5:0] ack_offset;
@@ -76,8 +76,8 @@ module hb_tx_frame (
   assign new_request = header_update & header_nak & (header_req != last_req) & ack_in_window;
   assign abandon = new_request | restart;
 
-  // frame choice. A replay request or a restart arrives late in the cycle, so both
-  // outcomes are prepared from registers and the request only selects between them
+  // a replay request or a restart arrives late in the cycle, so both frame choices
+  // are prepared from registers and the request only selects between them
   logic [3:0] needed;
   logic       data_go;
   logic       regular_start;

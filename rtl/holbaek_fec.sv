@@ -391,7 +391,7 @@ module holbaek_fec #(
     .scan_out     (scan_out[15:12])
   );
 
-  // chains 16 to 19 are the top's own, stitched at synthesis
+  // top chains
   assign scan_out[19:16] = 4'd0;
 
 endmodule

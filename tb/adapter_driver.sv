@@ -25,7 +25,7 @@ module adapter_driver #(
   int pause_left = 0;
   int flit_count = 0;
   int reset_cycles = 0;
-  bit [31:0] tx_random = 1;
+  localparam int TX_STREAM = 9 + INDEX;
 
   // receive
 
@@ -37,26 +37,23 @@ module adapter_driver #(
   logic [255:0] last_data = '0;
   int stall_left = 0;
   int run_left = 0;
-  bit [31:0] rx_random = 1;
+  localparam int RX_STREAM = 13 + INDEX;
 
   initial begin
     adp_tx_data = '0;
     adp_tx_valid = 0;
     adp_rx_ready = 0;
-    wait (seeds_ready);
-    tx_random = seed_for(300 + INDEX);
-    rx_random = seed_for(400 + INDEX);
   end
 
   // pauses after beat b of flit number n
   function automatic int pause_after(int beat_index);
     case (drv_gap_mode[INDEX])
-      1: return below(tx_random, 8) == 0 ? 1 + below(tx_random, 3) : 0;
+      1: return below(TX_STREAM, 8) == 0 ? 1 + below(TX_STREAM, 3) : 0;
       2: begin
         if (flit_count % 3 == 1 && beat_index == 3)
           return 2;
-        if (flit_count % 3 == 2 && below(tx_random, 6) == 0)
-          return 1 + below(tx_random, 3);
+        if (flit_count % 3 == 2 && below(TX_STREAM, 6) == 0)
+          return 1 + below(TX_STREAM, 3);
         return 0;
       end
       default: return 0;
@@ -65,7 +62,7 @@ module adapter_driver #(
 
   function automatic int gap_before(int number);
     case (drv_gap_mode[INDEX])
-      1: return below(tx_random, 4) == 0 ? below(tx_random, 12) : 0;
+      1: return below(TX_STREAM, 4) == 0 ? below(TX_STREAM, 12) : 0;
       2: return number % 10;
       default: return 0;
     endcase
@@ -110,7 +107,7 @@ module adapter_driver #(
       tx_tag = random_tag(TO_FAR, INDEX, drv_tx_started[INDEX]);
       drv_tx_started[INDEX]++;
       tx_flit = make_flit(tx_tag);
-      garbage = xorshift(tx_random);
+      garbage = random_word(TX_STREAM);
       // header bytes are the block's own and must be ignored
       tx_flit[15:0] = garbage[15:0];
       have_flit = 1;
@@ -187,7 +184,7 @@ module adapter_driver #(
         #(core_period * 0.3);
       valid_before = adp_rx_valid;
       case (drv_rx_mode[INDEX])
-        1: next_ready = below(rx_random, 100) >= 30;
+        1: next_ready = below(RX_STREAM, 100) >= 30;
         2: begin
           if (stall_left > 0) begin
             stall_left--;
@@ -196,8 +193,8 @@ module adapter_driver #(
             run_left--;
             next_ready = 1;
           end else begin
-            stall_left = 10 + below(rx_random, 190);
-            run_left = 20 + below(rx_random, 200);
+            stall_left = 10 + below(RX_STREAM, 190);
+            run_left = 20 + below(RX_STREAM, 200);
             next_ready = 0;
           end
         end

@@ -204,8 +204,6 @@ module holbaek_fec_tb;
 
   // helpers
 
-  bit [31:0] test_random = 1;
-
   function automatic int plus_int(string name, int fallback);
     int value;
     if ($value$plusargs({name, "=%d"}, value))
@@ -408,7 +406,8 @@ module holbaek_fec_tb;
     bit [31:0] value;
     read_counter(kind, module_index, value);
     if (value != 32'(expected))
-      fail($sformatf("%s is %0d, expected %0d", counter_name(kind, module_index), value, expected));
+      fail($sformatf("%s is %0d, expected %0d (%0d of them in NOP and init flits since the start)",
+                     counter_name(kind, module_index), value, expected, injected_corrected_control[module_index]));
   endtask
 
   task automatic clear_counters();
@@ -975,8 +974,8 @@ module holbaek_fec_tb;
     start_traffic(1000000);
     for (int round = 0; round < plus_int("random_rounds", 40); round++) begin
       int chosen;
-      cycles(20 + below(test_random, 60));
-      chosen = below(test_random, 4);
+      cycles(20 + below(TEST_STREAM, 60));
+      chosen = below(TEST_STREAM, 4);
       cmd_force_request[chosen]++;
     end
     errors_off();
@@ -1037,6 +1036,8 @@ module holbaek_fec_tb;
           end
         end
       join
+      if (round % 2 == 0)
+        read_after_reset(ADDRESS_CONTROL, CONTROL_RESET, "a core reset");
       expect_read(ADDRESS_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after a core reset");
       wait_link(LINK_UP_CYCLES);
       for (int m = 0; m < MODULES; m++)
@@ -1156,12 +1157,13 @@ module holbaek_fec_tb;
       stop_apb = 0;
       fork
         while (!stop_apb) begin
-          apb_access(below(test_random, 2), 12'(4 * below(test_random, 20)), 32'h100, rdata, error, waited);
-          apb_cycles(below(test_random, 3));
+          apb_access(below(TEST_STREAM, 2), 12'(4 * below(TEST_STREAM, 20)), 32'h100, rdata, error, waited);
+          apb_cycles(below(TEST_STREAM, 3));
         end
         begin
-          cycles(300 + below(test_random, 600));
-          #(core_period * 0.01 * below(test_random, 100));
+          cycles(300 + below(TEST_STREAM, 600));
+          #(core_period * 0.01 * below(TEST_STREAM, 100));
+          stop_apb = 1;
           fork
             core_reset_pulse(CORE_RESET_NS);
             apb_reset_pulse(4);
@@ -1175,7 +1177,6 @@ module holbaek_fec_tb;
                 rx_rst_n[m] = 1;
             end
           join
-          stop_apb = 1;
         end
       join
       errors_off();
@@ -1221,8 +1222,8 @@ module holbaek_fec_tb;
       dut_side = (round % 22) != 21;
       far_side = (round % 22) != 20;
       start_traffic(1000000);
-      cycles(120 + below(test_random, 9));
-      #(core_period * 0.01 * below(test_random, 100));
+      cycles(120 + below(TEST_STREAM, 9));
+      #(core_period * 0.01 * below(TEST_STREAM, 100));
       fork
         begin
           if (far_side && offset < 0)
@@ -1278,6 +1279,7 @@ module holbaek_fec_tb;
     power_on();
 
     // reset values, read before the link can be up
+    read_after_reset(ADDRESS_ID, ID_VALUE, "power-on reset");
     expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_read(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at reset");
     expect_read(ADDRESS_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL at reset");
@@ -1335,7 +1337,7 @@ module holbaek_fec_tb;
     end
     for (int m = 0; m < MODULES; m++)
       for (int kind = 0; kind < 4; kind++) begin
-        expect_write(counter_address(kind, m), 32'(below(test_random, 1 << 30)), counter_name(kind, m));
+        expect_write(counter_address(kind, m), 32'(below(TEST_STREAM, 1 << 30)), counter_name(kind, m));
         expect_counter(kind, m, 0);
       end
 
@@ -1343,7 +1345,7 @@ module holbaek_fec_tb;
     rx_correctable_permille[1] = 1000;
     rx_single_byte[1] = 1;
     for (int round = 0; round < plus_int("clear_rounds", 12); round++) begin
-      cycles(1 + below(test_random, 9));
+      cycles(1 + below(TEST_STREAM, 9));
       clear_race(1);
     end
     rx_correctable_permille[1] = 0;
@@ -1442,8 +1444,7 @@ module holbaek_fec_tb;
     run_seed = 32'(plus_int("seed", 1));
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
-    test_random = seed_for(500);
-    seeds_ready = 1;
+    seed_streams();
     verbose = plus_int("verbose", 0);
     rx_drift = plus_int("rx_drift", 1) != 0;
     gf_init();

@@ -25,7 +25,6 @@ package holbaek_tb_pkg;
   bit [31:0] run_seed = 1;
   int error_count = 0;
   int verbose = 0;
-  bit seeds_ready = 0;
 
   function automatic void fail(string text);
     error_count++;
@@ -35,17 +34,16 @@ package holbaek_tb_pkg;
       $display("ERROR limit of printed errors reached");
   endfunction
 
-  function automatic bit [31:0] xorshift(inout bit [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
-  endfunction
+  // random streams, one per process, kept here so that no state passes through inout arguments
+  localparam int TEST_STREAM = 0;
+  bit [31:0] random_state [32];
 
-  function automatic int below(inout bit [31:0] state, input int limit);
+  function automatic bit [31:0] next_random(bit [31:0] state);
     bit [31:0] value;
-    value = xorshift(state);
-    return int'(value % limit);
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
   function automatic bit [31:0] seed_for(int stream);
@@ -54,6 +52,22 @@ package holbaek_tb_pkg;
     if (state == 0)
       state = 32'h1234567;
     return state;
+  endfunction
+
+  function automatic void seed_streams();
+    for (int i = 0; i < 32; i++)
+      random_state[i] = seed_for(i);
+  endfunction
+
+  function automatic bit [31:0] random_word(int stream);
+    random_state[stream] = next_random(random_state[stream]);
+    return random_state[stream];
+  endfunction
+
+  function automatic int below(int stream, int limit);
+    bit [31:0] value;
+    value = random_word(stream);
+    return int'(value % limit);
   endfunction
 
   // galois field and code
@@ -331,7 +345,6 @@ package holbaek_tb_pkg;
   function automatic flit_t make_flit(bit [31:0] tag);
     flit_t flit;
     bit [31:0] state;
-    bit [31:0] word;
     if (tag[31:30] == 2'b01) begin
       for (int b = 0; b < 8; b++)
         flit[256 * b +: 256] = vector_data[8 * int'(tag[5:0]) + b];
@@ -343,10 +356,12 @@ package holbaek_tb_pkg;
       state = 32'h1;
     flit = '0;
     flit[47:16] = tag;
-    for (int w = 0; w < 62; w++)
-      flit[48 + 32 * w +: 32] = xorshift(state);
-    word = xorshift(state);
-    flit[2047:2032] = word[15:0];
+    for (int w = 0; w < 62; w++) begin
+      state = next_random(state);
+      flit[48 + 32 * w +: 32] = state;
+    end
+    state = next_random(state);
+    flit[2047:2032] = state[15:0];
     return flit;
   endfunction
 
@@ -359,67 +374,79 @@ package holbaek_tb_pkg;
 
   // error patterns
 
-  function automatic void hit_symbol(inout frame_t mask, inout bit [31:0] state, input int codeword, input int symbol);
-    mask[symbol_byte(codeword, symbol) * 8 +: 8] = 8'(1 + below(state, 255));
+  function automatic frame_t with_symbol(frame_t mask, int stream, int codeword, int symbol);
+    frame_t result;
+    result = mask;
+    result[symbol_byte(codeword, symbol) * 8 +: 8] = 8'(1 + below(stream, 255));
+    return result;
   endfunction
 
   // one or two bytes in some or all codewords
-  function automatic frame_t pattern_codewords(inout bit [31:0] state, input bit every, input int most);
+  function automatic frame_t pattern_codewords(int stream, bit every, int most);
     frame_t mask;
     int first;
     int second;
     int count;
     mask = '0;
     for (int c = 0; c < 8; c++) begin
-      if (!every && below(state, 2) == 0)
-        continue;
-      count = 1 + below(state, most);
-      first = below(state, 36);
-      hit_symbol(mask, state, c, first);
-      if (count == 2) begin
-        second = (first + 1 + below(state, 35)) % 36;
-        hit_symbol(mask, state, c, second);
+      if (every || below(stream, 2) == 1) begin
+        count = 1 + below(stream, most);
+        first = below(stream, 36);
+        mask = with_symbol(mask, stream, c, first);
+        if (count == 2) begin
+          second = (first + 1 + below(stream, 35)) % 36;
+          mask = with_symbol(mask, stream, c, second);
+        end
       end
     end
     if (mask == 0)
-      hit_symbol(mask, state, below(state, 8), below(state, 36));
+      mask = with_symbol(mask, stream, below(stream, 8), below(stream, 36));
     return mask;
   endfunction
 
+  function automatic frame_t pattern_single(int stream);
+    return with_symbol('0, stream, below(stream, 8), below(stream, 36));
+  endfunction
+
   // up to 16 consecutive bytes of one beat
-  function automatic frame_t pattern_burst(inout bit [31:0] state);
+  function automatic frame_t pattern_burst(int stream);
     frame_t mask;
     int beat;
     int length;
     int start;
     mask = '0;
-    beat = below(state, 9);
-    length = 1 + below(state, 16);
-    start = below(state, 33 - length);
+    beat = below(stream, 9);
+    length = 1 + below(stream, 16);
+    start = below(stream, 33 - length);
     for (int j = start; j < start + length; j++)
-      mask[(32 * beat + j) * 8 +: 8] = 8'(1 + below(state, 255));
+      mask[(32 * beat + j) * 8 +: 8] = 8'(1 + below(stream, 255));
     return mask;
   endfunction
 
   // three or four bytes in one to three codewords, checked to be flagged by any decoder of two errors
-  function automatic frame_t pattern_uncorrectable(inout bit [31:0] state);
+  function automatic frame_t pattern_uncorrectable(int stream);
     frame_t mask;
     flit_t scratch;
     int codewords;
     int symbol;
-    do begin
+    int codeword;
+    int hits;
+    for (int attempt = 0; attempt < 100; attempt++) begin
       mask = '0;
-      codewords = 1 + below(state, 3);
+      codewords = 1 + below(stream, 3);
       for (int k = 0; k < codewords; k++) begin
-        int c;
-        c = below(state, 8);
-        symbol = below(state, 36);
-        for (int j = 0; j < 3 + below(state, 2); j++) begin
-          hit_symbol(mask, state, c, symbol);
-          symbol = (symbol + 1 + below(state, 11)) % 36;
+        codeword = below(stream, 8);
+        symbol = below(stream, 36);
+        hits = 3 + below(stream, 2);
+        for (int j = 0; j < hits; j++) begin
+          mask = with_symbol(mask, stream, codeword, symbol);
+          symbol = (symbol + 1 + below(stream, 11)) % 36;
         end
       end
-    end while (decode_frame(mask, scratch) >= 0);
+      if (decode_frame(mask, scratch) < 0)
+        return mask;
+    end
+    fail("no uncorrectable error pattern found in 100 attempts");
     return mask;
   endfunction
 
@@ -553,6 +580,7 @@ package holbaek_tb_pkg;
   int dut_cut_data_frames [4];
   int dut_replayed_frames [4];
   int injected_corrected [4];
+  int injected_corrected_control [4];
   int injected_uncorrectable [4];
   int replay_samples [4];
   int replay_latency_max [4];
@@ -636,6 +664,7 @@ package holbaek_tb_pkg;
       dut_cut_data_frames[m] = 0;
       dut_replayed_frames[m] = 0;
       injected_corrected[m] = 0;
+      injected_corrected_control[m] = 0;
       injected_uncorrectable[m] = 0;
       replay_samples[m] = 0;
       replay_latency_max[m] = 0;

@@ -34,7 +34,7 @@ module link_partner #(
   int seen_drop_dut_data = 0;
   int seen_corrupt_dut_replay = 0;
   int seen_corrupt_dut_nak = 0;
-  bit [31:0] rx_random = 1;
+  localparam int RX_STREAM = 5 + INDEX;
 
   // transmit state, written on rx_clk
 
@@ -53,7 +53,7 @@ module link_partner #(
   int beats_to_send = 9;
   bit frame_lost = 0;
   bit last_sent_req = 0;
-  bit [31:0] tx_random = 1;
+  localparam int TX_STREAM = 1 + INDEX;
 
   // phy_tx monitor
 
@@ -72,6 +72,10 @@ module link_partner #(
   int nak_done = 0;
   bit dut_req_last = 0;
   bit raw_is_replay = 0;
+  bit [17:0] history [16];
+  real history_time [16];
+  int history_next = 0;
+  bit history_shown = 0;
 
   initial begin
     phy_rx_data = '0;
@@ -82,9 +86,6 @@ module link_partner #(
       seq_done_time[s] = 0.0;
       seq_done[s] = 0;
     end
-    wait (seeds_ready);
-    rx_random = seed_for(100 + INDEX);
-    tx_random = seed_for(200 + INDEX);
   end
 
   function automatic bit [5:0] distance(bit [5:0] from, bit [5:0] to);
@@ -174,6 +175,8 @@ module link_partner #(
     end
 
     if (!correctable) begin
+      if (verbose > 1 && !waiting)
+        $display("module %0d: far end requests a replay after an uncorrectable frame", INDEX);
       if (!waiting)
         new_request();
       return;
@@ -211,8 +214,11 @@ module link_partner #(
       waiting = 0;
     end else if (kind == TYPE_DATA && behind >= 1 && behind <= WINDOW) begin
     end else if (kind == TYPE_NOP && behind == 0) begin
-    end else if (!waiting)
+    end else if (!waiting) begin
+      if (verbose > 1)
+        $display("module %0d: far end requests a replay, type %0d seq %0d while %0d is expected", INDEX, kind, seq, expected);
       new_request();
+    end
   endfunction
 
   // checks on a complete frame as the dut sent it
@@ -289,6 +295,17 @@ module link_partner #(
     end
   endfunction
 
+  function automatic void show_history();
+    int k;
+    if (history_shown)
+      return;
+    history_shown = 1;
+    for (int i = 0; i < 16; i++) begin
+      k = (history_next + i) % 16;
+      $display("  module %0d phy_tx at %0.1f ns: valid %0d start %0d bytes 1 and 0 %h", INDEX, history_time[k], history[k][17], history[k][16], history[k][15:0]);
+    end
+  endfunction
+
   // receive side on core_clk
 
   bit [255:0] syndrome = '0;
@@ -321,6 +338,9 @@ module link_partner #(
       end else if (!phy_tx_valid)
         fail($sformatf("module %0d: phy_tx valid low after reset", INDEX));
 
+      history[history_next] = {phy_tx_valid, phy_tx_start, phy_tx_data[15:0]};
+      history_time[history_next] = $realtime;
+      history_next = (history_next + 1) % 16;
       if (started && phy_tx_valid) begin
         if (phy_tx_start) begin
           if (in_frame && raw_beats < 9) begin
@@ -336,6 +356,7 @@ module link_partner #(
           check_start(phy_tx_data[15:0], raw_start_time);
         end else if (!in_frame || raw_beats == 9) begin
           fail($sformatf("module %0d: phy_tx beat without start after a complete frame", INDEX));
+          show_history();
           in_frame = 0;
         end
         if (in_frame) begin
@@ -402,12 +423,12 @@ module link_partner #(
       end else if (header[14] && header[15] != last_req_seen && seen_corrupt_dut_nak != cmd_corrupt_dut_nak[INDEX]) begin
         seen_corrupt_dut_nak = cmd_corrupt_dut_nak[INDEX];
         correctable = 0;
-      end else if (below(rx_random, 1000) < tx_lost_permille[INDEX])
+      end else if (below(RX_STREAM, 1000) < tx_lost_permille[INDEX])
         lost = 1;
-      else if (below(rx_random, 1000) < tx_uncorrectable_permille[INDEX])
+      else if (below(RX_STREAM, 1000) < tx_uncorrectable_permille[INDEX])
         correctable = 0;
-      else if (below(rx_random, 1000) < tx_correctable_permille[INDEX]) begin
-        received = raw ^ pattern_codewords(rx_random, 0, 2);
+      else if (below(RX_STREAM, 1000) < tx_correctable_permille[INDEX]) begin
+        received = raw ^ pattern_codewords(RX_STREAM, 0, 2);
         corrected = decode_frame(received, decoded);
         if (corrected <= 0 || decoded != raw[2047:0])
           fail($sformatf("module %0d: testbench decoder did not restore a frame", INDEX));
@@ -476,29 +497,28 @@ module link_partner #(
     beats_to_send = 9;
     if (kind == TYPE_DATA && !replay && !vector && seen_corrupt_far_data != cmd_corrupt_far_data[INDEX]) begin
       seen_corrupt_far_data = cmd_corrupt_far_data[INDEX];
-      mask = pattern_uncorrectable(tx_random);
+      mask = pattern_uncorrectable(TX_STREAM);
     end else if (replay && seen_corrupt_far_replay != cmd_corrupt_far_replay[INDEX]) begin
       seen_corrupt_far_replay = cmd_corrupt_far_replay[INDEX];
-      mask = pattern_uncorrectable(tx_random);
+      mask = pattern_uncorrectable(TX_STREAM);
     end else if (active && header[14] && header[15] != last_sent_req && seen_corrupt_far_nak != cmd_corrupt_far_nak[INDEX]) begin
       seen_corrupt_far_nak = cmd_corrupt_far_nak[INDEX];
-      mask = pattern_uncorrectable(tx_random);
+      mask = pattern_uncorrectable(TX_STREAM);
     end else if (vector && !replay)
       mask = vector_errors(int'(tag[5:0]));
-    else if (below(tx_random, 1000) < rx_lost_permille[INDEX])
+    else if (below(TX_STREAM, 1000) < rx_lost_permille[INDEX])
       frame_lost = 1;
-    else if (below(tx_random, 1000) < rx_cut_permille[INDEX])
-      beats_to_send = 1 + below(tx_random, 8);
-    else if (below(tx_random, 1000) < rx_uncorrectable_permille[INDEX])
-      mask = pattern_uncorrectable(tx_random);
-    else if (below(tx_random, 1000) < rx_correctable_permille[INDEX]) begin
-      if (rx_single_byte[INDEX]) begin
-        mask = '0;
-        hit_symbol(mask, tx_random, below(tx_random, 8), below(tx_random, 36));
-      end else if (below(tx_random, 1000) < rx_burst_permille[INDEX])
-        mask = pattern_burst(tx_random);
+    else if (below(TX_STREAM, 1000) < rx_cut_permille[INDEX])
+      beats_to_send = 1 + below(TX_STREAM, 8);
+    else if (below(TX_STREAM, 1000) < rx_uncorrectable_permille[INDEX])
+      mask = pattern_uncorrectable(TX_STREAM);
+    else if (below(TX_STREAM, 1000) < rx_correctable_permille[INDEX]) begin
+      if (rx_single_byte[INDEX])
+        mask = pattern_single(TX_STREAM);
+      else if (below(TX_STREAM, 1000) < rx_burst_permille[INDEX])
+        mask = pattern_burst(TX_STREAM);
       else
-        mask = pattern_codewords(tx_random, rx_every_codeword[INDEX], rx_most_per_codeword[INDEX]);
+        mask = pattern_codewords(TX_STREAM, rx_every_codeword[INDEX], rx_most_per_codeword[INDEX]);
     end
     frame = frame ^ mask;
 
@@ -512,8 +532,11 @@ module link_partner #(
     else
       count = decode_frame(frame, flit);
     clean = (count >= 0);
-    if (count > 0 && count_errors[INDEX])
+    if (count > 0 && count_errors[INDEX]) begin
       injected_corrected[INDEX] += count;
+      if (kind != TYPE_DATA)
+        injected_corrected_control[INDEX] += count;
+    end
     if (!clean && count_errors[INDEX])
       injected_uncorrectable[INDEX]++;
     if (verbose > 2 && mask != 0)
@@ -571,7 +594,7 @@ module link_partner #(
 
       if (beat >= beats_to_send)
         beat = 9;
-      if (below(tx_random, 1000) < far_gap_permille[INDEX]) begin
+      if (below(TX_STREAM, 1000) < far_gap_permille[INDEX]) begin
         phy_rx_valid <= 0;
         phy_rx_start <= 0;
       end else begin

@@ -1,5 +1,4 @@
-// stand-in for the partition in the top's unit test: a parity beat that is the
-// xor of the eight data beats, a fixed header delay and an eight-slot buffer
+// the stand-in keeps every partition port, and needs only some of them
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 module fec_module #(
@@ -35,7 +34,7 @@ module fec_module #(
   localparam int HDR_DEPTH = 20;
   localparam int SLOTS = 8;
 
-  // transmit: input register, encoder register, output register
+  // transmit, with the xor of the data beats as parity
   logic [255:0] in_data;
   logic         in_valid;
   logic         in_start;

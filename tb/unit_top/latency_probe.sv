@@ -1,5 +1,3 @@
-// watches one module's new replay requests at hdr_valid and the first beat of
-// the requested flit at phy_tx, and the transmit frame phase when the request lands
 module latency_probe (
   input logic         clk,
   input logic         hdr_valid,
