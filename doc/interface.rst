@@ -122,8 +122,9 @@ corrected on ``dec_*``.
 
 The top sends a flit to the partition as eight ``tx_valid`` beats, the
 first with ``tx_start``, followed by at least one idle cycle, in which the
-partition sends the parity beat. A ``tx_start`` before eight beats abandons
-the flit in progress, and no parity is sent for it. The partition's
+partition sends the parity beat. A ``tx_start`` before the parity beat, in the
+parity cycle too, abandons the flit in progress, and no parity is sent for
+it. The partition's
 ``phy_tx_*`` follows ``tx_*`` by three cycles (input register, encoder
 register, output register), and the parity beat follows the eighth data beat.
 

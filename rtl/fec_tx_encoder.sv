@@ -25,6 +25,7 @@ module fec_tx_encoder (
   logic             take_start;
   logic             take_beat;
   logic             parity_due;
+  logic             parity_send;
   logic             parity_clk;
   logic [255:0]     parity_beat;
 
@@ -54,6 +55,9 @@ module fec_tx_encoder (
   assign take_start = tx_valid_q & tx_start_q;
   assign take_beat = tx_valid_q & ~tx_start_q & in_flit & (beat_count != 4'd8);
   assign parity_due = in_flit & (beat_count == 4'd8);
+
+  // a start in the parity cycle abandons the flit before its parity
+  assign parity_send = parity_due & ~take_start;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -101,8 +105,9 @@ module fec_tx_encoder (
   end
 
   // encoder register. The parity beat takes the cycle after the eighth beat,
-  // so a beat that the top sends in that cycle is not passed on.
-  assign encoded_load = parity_due | tx_valid_q;
+  // so a beat other than a start that the top sends in that cycle is not
+  // passed on.
+  assign encoded_load = parity_send | tx_valid_q;
 
   clock_gate u_encoded_gate (
     .clk         (clk),
@@ -112,7 +117,7 @@ module fec_tx_encoder (
   );
 
   always_ff @(posedge encoded_clk) begin
-    encoded_data <= parity_due ? parity_beat : tx_data_q;
+    encoded_data <= parity_send ? parity_beat : tx_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +126,7 @@ module fec_tx_encoder (
       encoded_start <= 1'b0;
     end else begin
       encoded_valid <= encoded_load;
-      encoded_start <= take_start & ~parity_due;
+      encoded_start <= take_start;
     end
   end
 

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD ?= /var/cache/holbaek/fec_module/unit
-RTL := ../../rtl
+RTL ?= ../../rtl
 
 SOURCES := \
   $(RTL)/fec_gf_pkg.sv \
@@ -26,9 +26,9 @@ VERILATOR_BUILD := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -W
 
 PASS_LINE := ^fec_module: 1 passed, 0 failed$$
 
-.PHONY: all lint test clean
+.PHONY: all lint test xcheck clean
 
-all: lint test
+all: lint test xcheck
 
 lint:
 	for solvers in 4 5 6 7 8; do \
@@ -52,6 +52,17 @@ test: $(BUILD)/solvers4/sim $(BUILD)/solvers8/sim
 	grep -q "$(PASS_LINE)" $(BUILD)/solvers4/slow_rx.log
 	$(BUILD)/solvers8/sim +rx_phase=0.9 | tee $(BUILD)/solvers8/fast_phase.log
 	grep -q "$(PASS_LINE)" $(BUILD)/solvers8/fast_phase.log
+
+# four-state run: control outputs must never be unknown once reset has ended
+XCHECK_PASS_LINE := ^fec_module xcheck: 1 passed, 0 failed$$
+
+$(BUILD)/xcheck/sim: $(SOURCES) fec_module_xcheck.sv
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $@ -s fec_module_xcheck $(SOURCES) fec_module_xcheck.sv > $(BUILD)/xcheck/build.log 2>&1
+
+xcheck: $(BUILD)/xcheck/sim
+	timeout 600 vvp -n $(BUILD)/xcheck/sim | tee $(BUILD)/xcheck/run.log
+	grep -q "$(XCHECK_PASS_LINE)" $(BUILD)/xcheck/run.log
 
 clean:
 	rm -rf $(BUILD)
