@@ -1,10 +1,8 @@
--- link protocol between two ends over lossy one-way channels
-
 const
   WINDOW: 2;
   SEQ_SPACE: 4;
-  FLITS: 3;
-  FLITS_BACK: 1;
+  FORWARD_FLITS: 3;
+  BACK_FLITS: 0;
   CAPACITY: 2;
   MAX_RESETS: 2;
   MAX_SESSIONS: 4;
@@ -13,7 +11,7 @@ type
   end_t: 0..1;
   seq_t: 0..SEQ_SPACE - 1;
   slot_t: 0..WINDOW - 1;
-  id_t: 0..FLITS - 1;
+  id_t: 0..FORWARD_FLITS - 1;
   count_t: 0..CAPACITY;
   session_t: 0..MAX_SESSIONS;
   kind_t: enum { NOP, DATA, INIT, INIT_SEEN };
@@ -72,7 +70,7 @@ var
   node: array [end_t] of end_state_t;
   channel: array [end_t] of channel_t;
   flit_state: array [end_t] of array [id_t] of state_t;
-  delivered_below: array [end_t] of 0..FLITS;
+  delivered_below: array [end_t] of 0..FORWARD_FLITS;
   marking: array [end_t] of boolean;
   faults: boolean;
   resets: 0..MAX_RESETS;
@@ -90,6 +88,16 @@ end;
 function peer(e: end_t): end_t;
 begin
   return 1 - e;
+end;
+
+-- end 0 offers FORWARD_FLITS flits and end 1 offers BACK_FLITS
+function offered(e: end_t; i: id_t): boolean;
+begin
+  if e = 0 then
+    return i < FORWARD_FLITS;
+  else
+    return i < BACK_FLITS;
+  end;
 end;
 
 -- link state
@@ -248,6 +256,7 @@ end;
 
 startstate
 begin
+  assert BACK_FLITS <= FORWARD_FLITS "BACK_FLITS exceeds FORWARD_FLITS";
   for e: end_t do
     node[e].active := false;
     node[e].seen := false;
@@ -263,11 +272,7 @@ begin
       undefine channel[e].entry[i];
     end;
     for i: id_t do
-      if e = 1 & i >= FLITS_BACK then
-        flit_state[e][i] := LOST;
-      else
-        flit_state[e][i] := QUEUED;
-      end;
+      flit_state[e][i] := QUEUED;
     end;
     delivered_below[e] := 0;
     marking[e] := false;
@@ -279,11 +284,12 @@ end;
 -- adapter
 ruleset e: end_t do
   rule "adapter hands over a flit"
-    node[e].active & node[e].confirmed & !node[e].holding & exists i: id_t do flit_state[e][i] = QUEUED endexists
+    node[e].active & node[e].confirmed & !node[e].holding &
+    exists i: id_t do offered(e, i) & flit_state[e][i] = QUEUED endexists
   ==>
   begin
     for i: id_t do
-      if !node[e].holding & flit_state[e][i] = QUEUED then
+      if !node[e].holding & offered(e, i) & flit_state[e][i] = QUEUED then
         flit_state[e][i] := ACCEPTED;
         node[e].holding := true;
         node[e].held := i;
@@ -476,6 +482,35 @@ liveness "link up and every flit delivered or lost"
   forall e: end_t do
     node[e].active & node[e].confirmed &
     forall i: id_t do
-      flit_state[e][i] = DELIVERED | flit_state[e][i] = LOST
+      offered(e, i) -> (flit_state[e][i] = DELIVERED | flit_state[e][i] = LOST)
     endforall
   endforall;
+
+cover "copy in flight still deliverable after its sender reset"
+  exists i: 0..CAPACITY - 1 do
+    i < channel[0].count & channel[0].entry[i].kind = DATA &
+    flit_state[0][channel[0].entry[i].id] = LOST &
+    node[1].active & node[1].partner = channel[0].entry[i].sess
+  endexists;
+
+cover "flit to be flushed at the head of the channel"
+  channel[0].count > 0 & channel[0].entry[0].mark & channel[0].entry[0].kind != INIT;
+
+cover "new request arriving during a replay"
+  node[0].replaying & channel[1].count > 0 & channel[1].entry[0].kind != INIT & channel[1].entry[0].kind != INIT_SEEN &
+  channel[1].entry[0].nak & channel[1].entry[0].req != node[0].last_req;
+
+cover "replay of a flit already acknowledged"
+  node[0].replaying & !in_window(0, node[0].pointer);
+
+cover "replay timer can expire"
+  timer_can_expire(1);
+
+cover "window full, or every flit unacknowledged when there are fewer"
+  distance(node[0].oldest, node[0].next) = WINDOW |
+  (FORWARD_FLITS < WINDOW & distance(node[0].oldest, node[0].next) = FORWARD_FLITS);
+
+cover "every flit delivered although both ends reset"
+  node[0].was_reset & node[1].was_reset &
+  forall i: id_t do offered(0, i) -> flit_state[0][i] = DELIVERED endforall;
+

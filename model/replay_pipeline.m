@@ -1,5 +1,3 @@
--- transmit pipeline of one module, one rule firing per core cycle
-
 const
   BEATS: 8;
   SLOTS: 4;
@@ -184,6 +182,7 @@ begin
   streaming := false;
 end;
 
+-- one firing is one core cycle, with the adapter and header inputs of that cycle
 ruleset valid: boolean; event: event_t; ack: seq_t do
   rule "core cycle"
     (valid -> given < TOTAL_BEATS) &

@@ -1,7 +1,6 @@
 module hb_link_ctrl (
   input  logic        clk,
   input  logic        srst_n,
-  input  logic        scan_en,
 
   input  logic [15:0] hdr_data,
   input  logic        hdr_valid,
@@ -35,33 +34,7 @@ module hb_link_ctrl (
   localparam logic [1:0] TYPE_INIT = 2'd2;
   localparam logic [1:0] TYPE_INIT_SEEN = 2'd3;
 
-  // header register
-  logic        header_valid;
-  logic [15:0] header;
-  logic [5:0]  status;
-  logic        header_clk;
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      header_valid <= 1'b0;
-    end else begin
-      header_valid <= hdr_valid;
-    end
-  end
-
-  clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (hdr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    header <= hdr_data;
-    status <= hdr_status;
-  end
-
-  // header fields
+  // hdr_* leaves a register in the partition, so the header is used as it arrives
   logic [1:0] flit_type;
   logic [5:0] seq;
   logic       flushing;
@@ -71,14 +44,14 @@ module hb_link_ctrl (
   logic       is_data;
   logic       is_flit;
 
-  assign flit_type = header[1:0];
-  assign seq = header[7:2];
-  assign header_ack = header[13:8];
-  assign header_nak = header[14];
-  assign header_req = header[15];
+  assign flit_type = hdr_data[1:0];
+  assign seq = hdr_data[7:2];
+  assign header_ack = hdr_data[13:8];
+  assign header_nak = hdr_data[14];
+  assign header_req = hdr_data[15];
 
-  assign seen = header_valid & ~flushing;
-  assign good = seen & ~status[5];
+  assign seen = hdr_valid & ~flushing;
+  assign good = seen & ~hdr_status[5];
   assign is_nop = flit_type == TYPE_NOP;
   assign is_data = flit_type == TYPE_DATA;
   assign is_flit = is_nop | is_data;
@@ -106,7 +79,7 @@ module hb_link_ctrl (
   assign deliver = header_update & is_data & in_order;
   assign out_of_order = (is_nop & ~in_order) | (is_data & ~in_order & ~duplicate);
   assign timer_done = timer[11:1] == 11'd0;
-  assign new_request = link_active & ((seen & (status[5] | out_of_order) & ~waiting) | (waiting & timer_done & ~deliver));
+  assign new_request = link_active & ((seen & (hdr_status[5] | out_of_order) & ~waiting) | (waiting & timer_done & ~deliver));
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -159,7 +132,7 @@ module hb_link_ctrl (
 
   assign tx_enabled = link_active & peer_confirmed;
 
-  assign decision_valid = header_valid;
+  assign decision_valid = hdr_valid;
   assign decision_deliver = deliver;
 
   // counter events, in the active state only
@@ -169,8 +142,8 @@ module hb_link_ctrl (
       event_uncorrectable <= 1'b0;
       event_request <= 1'b0;
     end else begin
-      event_corrected <= (header_valid & link_active) ? status[4:0] : 5'd0;
-      event_uncorrectable <= header_valid & link_active & status[5];
+      event_corrected <= (hdr_valid & link_active) ? hdr_status[4:0] : 5'd0;
+      event_uncorrectable <= hdr_valid & link_active & hdr_status[5];
       event_request <= new_request;
     end
   end

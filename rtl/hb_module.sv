@@ -1,6 +1,6 @@
 module hb_module #(
   parameter int TX_BUFFER_BEATS = 10,
-  parameter int RX_FIFO_BEATS = 8
+  parameter int RX_FIFO_BEATS = 6
 ) (
   input  logic         clk,
   input  logic         srst_n,
@@ -59,7 +59,6 @@ module hb_module #(
   hb_link_ctrl u_link (
     .clk                 (clk),
     .srst_n              (srst_n),
-    .scan_en             (scan_en),
     .hdr_data            (hdr_data),
     .hdr_valid           (hdr_valid),
     .hdr_status          (hdr_status),
@@ -104,8 +103,6 @@ module hb_module #(
     .srst_n             (srst_n),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .hdr_valid          (hdr_valid),
-    .hdr_ack            (hdr_data[13:8]),
     .header_update      (header_update),
     .header_ack         (header_ack),
     .header_nak         (header_nak),

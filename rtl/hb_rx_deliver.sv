@@ -1,5 +1,5 @@
 module hb_rx_deliver #(
-  parameter int RX_FIFO_BEATS = 8
+  parameter int RX_FIFO_BEATS = 6
 ) (
   input  logic         clk,
   input  logic         srst_n,
@@ -71,8 +71,11 @@ module hb_rx_deliver #(
 
   assign beat_data = {dec_data[255:16], dec_start ? 16'd0 : dec_data[15:0]};
 
-  // output fifo, bypassed when empty
-  logic [255:0] selected [RX_FIFO_BEATS];
+  // output fifo, bypassed when empty. the port register counts as one of the
+  // RX_FIFO_BEATS entries
+  localparam int STORAGE = RX_FIFO_BEATS - 1;
+
+  logic [255:0] selected [STORAGE];
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
   logic [3:0]   fifo_count;
@@ -87,7 +90,7 @@ module hb_rx_deliver #(
   assign from_fifo = out_free & ~fifo_empty;
 
   // the slot at write_pointer is free, so it is written even when the beat bypasses
-  for (genvar e = 0; e < RX_FIFO_BEATS; e++) begin : g_entry
+  for (genvar e = 0; e < STORAGE; e++) begin : g_entry
     logic         entry_clk;
     logic [255:0] entry;
 
@@ -112,10 +115,10 @@ module hb_rx_deliver #(
       fifo_count <= 4'd0;
     end else begin
       if (to_fifo) begin
-        write_pointer <= (write_pointer == 4'(RX_FIFO_BEATS - 1)) ? 4'd0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer == 4'(STORAGE - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (from_fifo) begin
-        read_pointer <= (read_pointer == 4'(RX_FIFO_BEATS - 1)) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer == 4'(STORAGE - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
       fifo_count <= fifo_count + {3'd0, to_fifo} - {3'd0, from_fifo};
     end
@@ -125,7 +128,7 @@ module hb_rx_deliver #(
 
   always_comb begin
     fifo_head = '0;
-    for (int e = 0; e < RX_FIFO_BEATS; e++) begin
+    for (int e = 0; e < STORAGE; e++) begin
       fifo_head = fifo_head | selected[e];
     end
   end
@@ -161,7 +164,7 @@ module hb_rx_deliver #(
     if (!srst_n) begin
       dec_ready <= 1'b0;
     end else begin
-      dec_ready <= committed <= 5'(RX_FIFO_BEATS + 1);
+      dec_ready <= committed <= 5'(RX_FIFO_BEATS);
     end
   end
 
@@ -176,7 +179,7 @@ module hb_rx_deliver #(
         assert (queue_count != 4'(QUEUE_FLITS));
       end
       if (beat_in) begin
-        assert (fifo_count != 4'(RX_FIFO_BEATS) || out_free);
+        assert (fifo_count != 4'(STORAGE) || out_free);
       end
     end
   end

@@ -106,8 +106,13 @@ module hb_tx_buffer #(
     end
   end
 
-  // the beat in the port register is written in this cycle, so a frame may count it
-  assign available = count + {3'd0, keep};
+  // pop comes one cycle after the frame's decision, so a beat that it names is no
+  // longer available. the beat in the port register is written in this cycle and
+  // counts, and a flush starts an init frame, so it is left out to keep this path short
+  logic [3:0] held;
+
+  assign held = count - {3'd0, pop};
+  assign available = held + {3'd0, in_valid & ~dropping};
 
   always_comb begin
     head = '0;
@@ -116,10 +121,10 @@ module hb_tx_buffer #(
     end
   end
 
-  // ready leaves room for the beats already granted, ignoring this cycle's pop
+  // ready leaves room for the beats already granted
   logic [4:0] committed;
 
-  assign committed = {1'b0, count} + {4'd0, in_valid} + {4'd0, adp_tx_ready} + 5'd1;
+  assign committed = {1'b0, held} + {4'd0, in_valid} + {4'd0, adp_tx_ready} + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

@@ -4,8 +4,6 @@ module hb_tx_frame (
   input  logic         scan_en,
   input  logic         scan_mode,
 
-  input  logic         hdr_valid,
-  input  logic [5:0]   hdr_ack,
   input  logic         header_update,
   input  logic [5:0]   header_ack,
   input  logic         header_nak,
@@ -50,35 +48,33 @@ module hb_tx_frame (
   logic [5:0] replay_seq;
   logic       last_req;
 
-  // the ack window is checked as the header enters the header register, to keep the
-  // replay decision short. a change of oldest or stored_next in that cycle leaves the
-  // check one cycle old, which is safe because acks never move back and a flit that
-  // has just been stored cannot have reached the far end
-  logic [5:0] ack_offset;
-  logic [5:0] stored_offset;
-  logic [5:0] next_offset;
-  logic       ack_in_window;
-  logic       replay_from_ack;
-  logic       new_request;
-  logic       abandon;
+  // ack window from oldest to stored_next, both included
+  logic wrapped;
+  logic above_oldest;
+  logic up_to_stored;
+  logic below_stored;
+  logic ack_in_window;
+  logic replay_from_ack;
+  logic new_request;
+  logic replay_go;
+  logic abandon;
 
-  assign ack_offset = hdr_ack - oldest;
-  assign stored_offset = stored_next - oldest;
-  assign next_offset = next_seq - oldest;
+  assign wrapped = stored_next < oldest;
+  assign above_oldest = header_ack >= oldest;
+  assign up_to_stored = header_ack <= stored_next;
+  assign below_stored = header_ack < stored_next;
+  assign ack_in_window = wrapped ? (above_oldest | up_to_stored) : (above_oldest & up_to_stored);
+  assign replay_from_ack = wrapped ? (above_oldest | below_stored) : (above_oldest & below_stored);
 
-  always_ff @(posedge clk) begin
-    if (hdr_valid) begin
-      ack_in_window <= ack_offset <= stored_offset;
-      replay_from_ack <= ack_offset < stored_offset;
-    end
-  end
-
+  // a request from stored_next has nothing to replay, so the frame in progress goes
+  // on and only a running replay is stopped
   assign new_request = header_update & header_nak & (header_req != last_req) & ack_in_window;
-  assign abandon = new_request | restart;
+  assign replay_go = new_request & replay_from_ack;
+  assign abandon = replay_go | restart;
 
-  // a replay request or a restart arrives late in the cycle, so both frame choices
-  // are prepared from registers and the request only selects between them
+  // regular frame choice, prepared from registers
   logic [3:0] needed;
+  logic [5:0] next_offset;
   logic       data_go;
   logic       regular_start;
   logic [1:0] regular_choice;
@@ -87,12 +83,9 @@ module hb_tx_frame (
   logic [3:0] regular_written;
   logic       regular_read;
   logic       regular_write;
-  logic [1:0] abandon_choice;
-  logic [5:0] abandon_seq;
-  logic       abandon_read;
-  logic       abandon_write;
 
   assign needed = partial ? 4'd8 - partial_written : 4'd8;
+  assign next_offset = next_seq - oldest;
   assign data_go = tx_enabled & (available >= needed) & (partial | (next_offset < 6'd32));
 
   always_comb begin
@@ -124,27 +117,10 @@ module hb_tx_frame (
   assign regular_read = (phase != 4'd8) & ((regular_kind == KIND_REPLAY) | ((regular_kind == KIND_DATA) & (phase < regular_written)));
   assign regular_write = (phase != 4'd8) & (regular_kind == KIND_DATA) & (phase >= regular_written);
 
-  // a partly sent flit always has beat 0 in memory
-  always_comb begin
-    if (restart) begin
-      abandon_choice = KIND_INIT;
-    end else if (replay_from_ack) begin
-      abandon_choice = KIND_REPLAY;
-    end else if (data_go) begin
-      abandon_choice = KIND_DATA;
-    end else if (link_init) begin
-      abandon_choice = KIND_INIT;
-    end else begin
-      abandon_choice = KIND_NOP;
-    end
-  end
-
-  assign abandon_seq = (abandon_choice == KIND_REPLAY) ? header_ack : stored_next;
-  assign abandon_read = (abandon_choice == KIND_REPLAY) | ((abandon_choice == KIND_DATA) & partial);
-  assign abandon_write = (abandon_choice == KIND_DATA) & ~partial;
-
-  // operation of this cycle
-  logic [3:0] phase_now;
+  // operation of this cycle, where a replay request or a restart arrives late and
+  // only selects
+  logic [1:0] abandon_kind;
+  logic [2:0] beat_now;
   logic       frame_start;
   logic [1:0] chosen_kind;
   logic [1:0] kind_now;
@@ -152,18 +128,20 @@ module hb_tx_frame (
   logic       beat_active;
   logic       read_op;
   logic       write_op;
-  logic [5:0] replay_flit;
+  logic       data_start;
+  logic       regular_replay;
 
-  assign phase_now = abandon ? 4'd0 : phase;
+  assign abandon_kind = restart ? KIND_INIT : KIND_REPLAY;
+  assign beat_now = abandon ? 3'd0 : phase[2:0];
   assign frame_start = abandon | regular_start;
-  assign chosen_kind = abandon ? abandon_choice : regular_choice;
-  assign kind_now = abandon ? abandon_choice : regular_kind;
-  assign seq_now = abandon ? abandon_seq : regular_seq;
+  assign chosen_kind = abandon ? abandon_kind : regular_choice;
+  assign kind_now = abandon ? abandon_kind : regular_kind;
+  assign seq_now = abandon ? header_ack : regular_seq;
   assign beat_active = abandon | (phase != 4'd8);
-  assign read_op = abandon ? abandon_read : regular_read;
-  assign write_op = abandon ? abandon_write : regular_write;
-  assign pop = write_op;
-  assign replay_flit = new_request ? header_ack : replay_seq;
+  assign read_op = abandon ? ~restart : regular_read;
+  assign write_op = ~abandon & regular_write;
+  assign data_start = ~abandon & regular_start & (regular_choice == KIND_DATA) & ~partial;
+  assign regular_replay = regular_start & (regular_choice == KIND_REPLAY);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -172,7 +150,13 @@ module hb_tx_frame (
       frame_seq <= 6'd0;
       frame_init3 <= 1'b0;
     end else begin
-      phase <= (phase_now == 4'd8) ? 4'd0 : phase_now + 4'd1;
+      if (abandon) begin
+        phase <= 4'd1;
+      end else if (phase == 4'd8) begin
+        phase <= 4'd0;
+      end else begin
+        phase <= phase + 4'd1;
+      end
       if (frame_start) begin
         frame_kind <= chosen_kind;
         frame_seq <= seq_now;
@@ -182,19 +166,22 @@ module hb_tx_frame (
   end
 
   // replay pointer
-  logic [5:0] replay_after;
+  logic [5:0] last_stored;
 
-  assign replay_after = replay_flit + 6'd1;
+  assign last_stored = stored_next - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!srst_n || restart) begin
       replay_active <= 1'b0;
       replay_seq <= 6'd0;
-    end else if (frame_start && (chosen_kind == KIND_REPLAY)) begin
-      replay_active <= replay_after != stored_next;
-      replay_seq <= replay_after;
+    end else if (replay_go) begin
+      replay_active <= header_ack != last_stored;
+      replay_seq <= header_ack + 6'd1;
     end else if (new_request) begin
       replay_active <= 1'b0;
+    end else if (regular_replay) begin
+      replay_active <= replay_seq != last_stored;
+      replay_seq <= replay_seq + 6'd1;
     end
   end
 
@@ -208,17 +195,17 @@ module hb_tx_frame (
       partial_written <= 4'd0;
       last_req <= 1'b0;
     end else begin
-      if (frame_start && (chosen_kind == KIND_DATA) && !partial) begin
+      if (data_start) begin
         next_seq <= next_seq + 6'd1;
         partial <= 1'b1;
       end
       if (write_op) begin
-        if (phase_now == 4'd7) begin
+        if (phase == 4'd7) begin
           partial <= 1'b0;
           partial_written <= 4'd0;
           stored_next <= stored_next + 6'd1;
         end else begin
-          partial_written <= phase_now + 4'd1;
+          partial_written <= phase + 4'd1;
         end
       end
       if (header_update) begin
@@ -234,7 +221,7 @@ module hb_tx_frame (
     if (!srst_n) begin
       event_replay <= 1'b0;
     end else begin
-      event_replay <= new_request & replay_from_ack;
+      event_replay <= replay_go;
     end
   end
 
@@ -244,8 +231,6 @@ module hb_tx_frame (
   logic         issue_enable;
   logic         issue_write;
   logic [7:0]   issue_address;
-  logic [255:0] issue_data;
-  logic         issue_clk;
   logic         issue_valid;
   logic         issue_start;
   logic [1:0]   issue_kind;
@@ -265,31 +250,21 @@ module hb_tx_frame (
   end
 
   always_ff @(posedge clk) begin
-    issue_address <= {seq_now[4:0], phase_now[2:0]};
+    issue_address <= {seq_now[4:0], beat_now};
     issue_start <= frame_start;
     issue_kind <= kind_now;
     issue_init3 <= frame_start ? (peer_seen | restart) : frame_init3;
     issue_seq <= seq_now;
   end
 
-  clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (write_op),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
-
-  // type and sequence number go into beat 0 before it is stored
-  always_ff @(posedge issue_clk) begin
-    issue_data[255:16] <= head[255:16];
-    if (phase_now == 4'd0) begin
-      issue_data[15:0] <= {8'd0, seq_now, 2'b01};
-    end else begin
-      issue_data[15:0] <= head[15:0];
-    end
-  end
-
+  // the buffer is read one cycle after the decision, straight into the macro, and
+  // advances then. beat 0 takes the type and sequence number before it is stored
+  logic [255:0] write_data;
   logic [255:0] read_data;
+
+  assign pop = issue_write;
+  assign write_data[255:16] = head[255:16];
+  assign write_data[15:0] = (issue_address[2:0] == 3'd0) ? {8'd0, issue_seq, 2'b01} : head[15:0];
 
   hb_replay_ram u_ram (
     .clk        (clk),
@@ -297,7 +272,7 @@ module hb_tx_frame (
     .enable     (issue_enable),
     .write      (issue_write),
     .address    (issue_address),
-    .write_data (issue_data),
+    .write_data (write_data),
     .read_data  (read_data)
   );
 
@@ -339,10 +314,10 @@ module hb_tx_frame (
   );
 
   always_ff @(posedge memory_clk) begin
-    memory_data <= issue_data;
+    memory_data <= write_data;
   end
 
-  // capture stage, placed next to the macro
+  // capture stage, placed next to the macro. NOP and init beats capture zero
   logic [255:0] capture;
   logic         capture_clk;
   logic         capture_valid;
@@ -353,13 +328,13 @@ module hb_tx_frame (
 
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (memory_read | memory_write),
+    .enable      (memory_valid),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    capture <= memory_read ? read_data : memory_data;
+    capture <= (read_data & {256{memory_read}}) | (memory_data & {256{memory_write}});
   end
 
   always_ff @(posedge clk) begin
@@ -377,14 +352,8 @@ module hb_tx_frame (
     capture_seq <= memory_seq;
   end
 
-  // transmit mux register with the current ack, nak and req
-  logic         carries_flit;
-  logic [255:0] payload;
-  logic [15:0]  header;
-  logic         tx_clk;
-
-  assign carries_flit = (capture_kind == KIND_DATA) | (capture_kind == KIND_REPLAY);
-  assign payload = carries_flit ? capture : 256'd0;
+  // current ack, nak and req go in on the way to the partition's input register
+  logic [15:0] header;
 
   always_comb begin
     case (capture_kind)
@@ -394,26 +363,9 @@ module hb_tx_frame (
     endcase
   end
 
-  clock_gate u_tx_gate (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (scan_en),
-    .gated_clk   (tx_clk)
-  );
-
-  always_ff @(posedge tx_clk) begin
-    tx_data[255:16] <= payload[255:16];
-    tx_data[15:0] <= capture_start ? header : payload[15:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      tx_valid <= 1'b0;
-      tx_start <= 1'b0;
-    end else begin
-      tx_valid <= capture_valid;
-      tx_start <= capture_valid & capture_start;
-    end
-  end
+  assign tx_data[255:16] = capture[255:16];
+  assign tx_data[15:0] = capture_start ? header : capture[15:0];
+  assign tx_valid = capture_valid;
+  assign tx_start = capture_valid & capture_start;
 
 endmodule

@@ -1,6 +1,6 @@
 module holbaek_fec #(
   parameter int TX_BUFFER_BEATS = 10,
-  parameter int RX_FIFO_BEATS = 8
+  parameter int RX_FIFO_BEATS = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

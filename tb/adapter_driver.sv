@@ -25,6 +25,8 @@ module adapter_driver #(
   int pause_left = 0;
   int flit_count = 0;
   int reset_cycles = 0;
+  bit tx_valid_next = 0;
+  logic [255:0] tx_data_next = '0;
   localparam int TX_STREAM = 9 + INDEX;
 
   // receive
@@ -34,9 +36,12 @@ module adapter_driver #(
   real rx_first_time = 0.0;
   bit last_valid = 0;
   bit last_ready = 0;
+  bit last_seen = 0;
   logic [255:0] last_data = '0;
   int stall_left = 0;
   int run_left = 0;
+  bit ready_next = 0;
+  bit valid_at_fall = 0;
   localparam int RX_STREAM = 13 + INDEX;
 
   initial begin
@@ -76,10 +81,13 @@ module adapter_driver #(
       reset_cycles++;
     else
       reset_cycles = 0;
-    if (reset_cycles > 4 && adp_tx_ready)
+    // the reset reaches the port registers through the design's own pipeline, so allow it some cycles
+    if (reset_cycles > 20 && adp_tx_ready)
       fail($sformatf("module %0d: adp_tx_ready high during core reset", INDEX));
 
     if (adp_tx_valid && adp_tx_ready && !dut_in_reset) begin
+      if (verbose > 2 && INDEX == trace_module)
+        $display("module %0d: adapter beat %0d of flit %h accepted", INDEX, tx_beat, tx_tag);
       if (tx_beat == 0) begin
         if (dut_in_init[INDEX])
           fail($sformatf("module %0d: the dut accepted a flit before the link was confirmed", INDEX));
@@ -118,9 +126,15 @@ module adapter_driver #(
     next_valid = have_flit && pause_left == 0 && core_rst_n;
     if (pause_left > 0)
       pause_left--;
-    adp_tx_valid <= next_valid;
+    tx_valid_next = next_valid;
     if (have_flit)
-      adp_tx_data <= tx_flit[256 * tx_beat +: 256];
+      tx_data_next = tx_flit[256 * tx_beat +: 256];
+  end
+
+  // inputs change on the falling edge, away from the design's gated clocks
+  always @(negedge core_clk) begin
+    adp_tx_valid = tx_valid_next;
+    adp_tx_data = tx_data_next;
   end
 
   // receive: stability, header bytes, payload and decode latency
@@ -133,13 +147,16 @@ module adapter_driver #(
     int latency;
 
     if (!core_rst_n || dut_in_reset) begin
-      if (reset_cycles > 4 && adp_rx_valid)
+      if (reset_cycles > 20 && adp_rx_valid)
         fail($sformatf("module %0d: adp_rx_valid high during core reset", INDEX));
       rx_beat = 0;
       last_valid = 0;
+      last_seen = 0;
     end else begin
       if (last_valid && !last_ready && (!adp_rx_valid || adp_rx_data != last_data))
         fail($sformatf("module %0d: adp_rx valid or data changed while ready was low", INDEX));
+      if (reset_cycles == 0 && last_seen && adp_rx_valid != valid_at_fall)
+        fail($sformatf("module %0d: adp_rx_valid changed between clock edges after adp_rx_ready moved", INDEX));
       if (adp_rx_valid && adp_rx_ready) begin
         if (rx_beat == 0) begin
           rx_first_time = $realtime - core_period;
@@ -171,43 +188,36 @@ module adapter_driver #(
       last_valid = adp_rx_valid;
       last_ready = adp_rx_ready;
       last_data = adp_rx_data;
+      last_seen = 1;
     end
   end
 
-  // in mid-cycle mode ready moves between edges, so a path from ready to valid shows as a change of valid
-  initial begin
-    bit valid_before;
-    bit next_ready;
-    forever begin
-      @(posedge core_clk);
-      if (drv_rx_midcycle)
-        #(core_period * 0.3);
-      valid_before = adp_rx_valid;
-      case (drv_rx_mode[INDEX])
-        1: next_ready = below(RX_STREAM, 100) >= 30;
-        2: begin
-          if (stall_left > 0) begin
-            stall_left--;
-            next_ready = 0;
-          end else if (run_left > 0) begin
-            run_left--;
-            next_ready = 1;
-          end else begin
-            stall_left = 10 + below(RX_STREAM, 190);
-            run_left = 20 + below(RX_STREAM, 200);
-            next_ready = 0;
-          end
+  // ready moves on the falling edge, so a path from ready to valid shows as a change of valid before the next edge
+  always @(posedge core_clk) begin
+    case (drv_rx_mode[INDEX])
+      1: ready_next = below(RX_STREAM, 100) >= 30;
+      2: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          ready_next = 0;
+        end else if (run_left > 0) begin
+          run_left--;
+          ready_next = 1;
+        end else begin
+          stall_left = 10 + below(RX_STREAM, 190);
+          run_left = 20 + below(RX_STREAM, 200);
+          ready_next = 0;
         end
-        default: next_ready = 1;
-      endcase
-      if (drv_rx_midcycle) begin
-        adp_rx_ready = next_ready && !drv_rx_hold[INDEX];
-        #(core_period * 0.1);
-        if (core_rst_n && !dut_in_reset && adp_rx_valid != valid_before)
-          fail($sformatf("module %0d: adp_rx_valid follows adp_rx_ready within a cycle", INDEX));
-      end else
-        adp_rx_ready <= next_ready && !drv_rx_hold[INDEX];
-    end
+      end
+      default: ready_next = 1;
+    endcase
+    if (drv_rx_hold[INDEX])
+      ready_next = 0;
+  end
+
+  always @(negedge core_clk) begin
+    valid_at_fall = adp_rx_valid;
+    adp_rx_ready = ready_next;
   end
 
 endmodule

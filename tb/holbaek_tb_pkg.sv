@@ -25,6 +25,7 @@ package holbaek_tb_pkg;
   bit [31:0] run_seed = 1;
   int error_count = 0;
   int verbose = 0;
+  int trace_module = 0;
 
   function automatic void fail(string text);
     error_count++;
@@ -600,7 +601,6 @@ package holbaek_tb_pkg;
   int drv_gap_mode [4];
   int drv_rx_mode [4];
   bit drv_rx_hold [4];
-  bit drv_rx_midcycle = 0;
 
   // core reset as the far ends and drivers see it
 

@@ -53,6 +53,12 @@ module link_partner #(
   int beats_to_send = 9;
   bit frame_lost = 0;
   bit last_sent_req = 0;
+  int sent_kind = 0;
+  bit [33:0] sent_key = 0;
+  bit [15:0] sent_header = 0;
+  int sent_count = 0;
+  bit sent_active = 0;
+  real sent_launch = 0.0;
   localparam int TX_STREAM = 1 + INDEX;
 
   // phy_tx monitor
@@ -159,6 +165,8 @@ module link_partner #(
     ack = header[13:8];
     nak = header[14];
     req = header[15];
+    if (verbose > 3 && INDEX == trace_module)
+      $display("module %0d: receive kind %0d seq %0d correctable %0d flush %0d active %0d expected %0d", INDEX, kind, seq, correctable, flush, active, expected);
     if (flush > 0)
       return;
 
@@ -227,6 +235,7 @@ module link_partner #(
     bit [31:0] tag;
     flit_t expected_flit;
     int kind;
+    bit [7:0] wrong;
     header = frame_in[15:0];
     kind = int'(header[1:0]);
     if (syndrome != 0) begin
@@ -244,8 +253,21 @@ module link_partner #(
     end else begin
       tag = frame_in[47:16];
       expected_flit = make_flit(tag);
-      if (frame_in[2047:16] != expected_flit[2047:16])
-        fail($sformatf("module %0d: phy_tx data frame seq %0d carries wrong payload (tag %h)", INDEX, header[7:2], tag));
+      if (frame_in[2047:16] != expected_flit[2047:16]) begin
+        wrong = 0;
+        for (int b = 7; b >= 0; b--)
+          if (frame_in[256 * b +: 256] != expected_flit[256 * b +: 256] && (b > 0 || frame_in[255:16] != expected_flit[255:16]))
+            wrong[b] = 1;
+        fail($sformatf("module %0d: phy_tx data frame seq %0d carries wrong payload (tag %h, beats %b differ)", INDEX, header[7:2], tag, wrong));
+        if (verbose > 0)
+          for (int b = 0; b < 8; b++)
+            if (wrong[b])
+              for (int other = -3; other <= 3; other++) begin
+                expected_flit = make_flit(tag + 32'(other));
+                if (frame_in[256 * b +: 256] == expected_flit[256 * b +: 256])
+                  $display("module %0d: beat %0d is beat %0d of flit %h", INDEX, b, b, tag + 32'(other));
+              end
+      end
     end
   endfunction
 
@@ -392,6 +414,9 @@ module link_partner #(
       check_raw(raw, syndrome);
       header = raw[15:0];
       kind = int'(header[1:0]);
+      if (verbose > 2 && INDEX == trace_module)
+        $display("module %0d: dut frame %h from %0.1f ns, parity %s, far end expects %0d", INDEX, header, raw_start_time,
+                 syndrome == 0 ? "good" : "bad", expected);
       dut_frames[INDEX]++;
       if (kind == TYPE_DATA) begin
         seq_done[header[7:2]] = 1;
@@ -449,7 +474,6 @@ module link_partner #(
     int kind;
     bit replay;
     bit vector;
-    bit clean;
     int count;
     bit [33:0] key;
 
@@ -525,42 +549,62 @@ module link_partner #(
     key = {2'(INDEX), tag};
     if (kind == TYPE_DATA)
       tag_sends[key] = tag_sends.exists(key) ? tag_sends[key] + 1 : 1;
-    if (frame_lost || beats_to_send < 9)
-      return;
     if (mask == 0)
       count = 0;
     else
       count = decode_frame(frame, flit);
-    clean = (count >= 0);
-    if (count > 0 && count_errors[INDEX]) begin
-      injected_corrected[INDEX] += count;
-      if (kind != TYPE_DATA)
-        injected_corrected_control[INDEX] += count;
+    sent_kind = kind;
+    sent_key = key;
+    sent_header = header;
+    sent_count = count;
+    sent_active = active;
+    sent_launch = $realtime;
+  endfunction
+
+  // the dut sees a frame only once its last beat is out, so that is when it counts
+  function automatic void frame_sent();
+    if (frame_lost || beats_to_send < 9)
+      return;
+    if (sent_count > 0 && count_errors[INDEX]) begin
+      injected_corrected[INDEX] += sent_count;
+      if (sent_kind != TYPE_DATA)
+        injected_corrected_control[INDEX] += sent_count;
     end
-    if (!clean && count_errors[INDEX])
+    if (sent_count < 0 && count_errors[INDEX])
       injected_uncorrectable[INDEX]++;
-    if (verbose > 2 && mask != 0)
-      $display("module %0d: frame %h with %0d corrected symbols", INDEX, header, count);
-    if (kind == TYPE_DATA && clean)
-      tag_launch[key] = $realtime;
-    if (clean && active) begin
-      if (header[14] && header[15] != last_sent_req) begin
+    if (verbose > 2 && sent_count != 0)
+      $display("module %0d: frame %h with %0d corrected symbols", INDEX, sent_header, sent_count);
+    if (sent_kind == TYPE_DATA && sent_count >= 0)
+      tag_launch[sent_key] = sent_launch;
+    if (sent_count >= 0 && sent_active) begin
+      if (sent_header[14] && sent_header[15] != last_sent_req) begin
         if (verbose > 1)
-          $display("module %0d: far end NAK from seq %0d, header %h", INDEX, header[13:8], header);
+          $display("module %0d: far end NAK from seq %0d, header %h", INDEX, sent_header[13:8], sent_header);
         far_announced[INDEX]++;
-        nak_ack = header[13:8];
-        nak_time = $realtime;
-        far_nak_time[INDEX] = $realtime;
+        nak_ack = sent_header[13:8];
+        nak_time = sent_launch;
+        far_nak_time[INDEX] = sent_launch;
         far_nak_id[INDEX]++;
       end
-      last_sent_req = header[15];
+      last_sent_req = sent_header[15];
     end
   endfunction
 
+  logic [255:0] rx_data_next = '0;
+  bit rx_valid_next = 0;
+  bit rx_start_next = 0;
+
+  // inputs change on the falling edge, away from the design's gated clocks
+  always @(negedge rx_clk) begin
+    phy_rx_data = rx_data_next;
+    phy_rx_valid = rx_valid_next;
+    phy_rx_start = rx_start_next;
+  end
+
   always @(posedge rx_clk) begin
     if (far_reset[INDEX]) begin
-      phy_rx_valid <= 0;
-      phy_rx_start <= 0;
+      rx_valid_next = 0;
+      rx_start_next = 0;
       next_seq = 0;
       replay_ptr = 0;
       replay_end = 0;
@@ -595,21 +639,26 @@ module link_partner #(
       if (beat >= beats_to_send)
         beat = 9;
       if (below(TX_STREAM, 1000) < far_gap_permille[INDEX]) begin
-        phy_rx_valid <= 0;
-        phy_rx_start <= 0;
+        rx_valid_next = 0;
+        rx_start_next = 0;
       end else begin
         if (beat == 9) begin
           build_frame();
           beat = 0;
         end
-        phy_rx_data <= frame[256 * beat +: 256];
-        phy_rx_valid <= !frame_lost;
-        phy_rx_start <= !frame_lost && beat == 0;
+        rx_data_next = frame[256 * beat +: 256];
+        rx_valid_next = !frame_lost;
+        rx_start_next = !frame_lost && beat == 0;
         if (beat == 0) begin
           far_frame_starts[INDEX]++;
           far_frame_time[INDEX] = $realtime;
+          if (verbose > 2 && INDEX == trace_module)
+            $display("module %0d: far end frame %h%s%s", INDEX, sent_header, frame_lost ? " lost" : "",
+                     beats_to_send < 9 ? " cut" : "");
         end
         beat++;
+        if (beat == beats_to_send)
+          frame_sent();
       end
     end
   end

@@ -1,15 +1,28 @@
 SHELL := /bin/bash
 ROOT := $(abspath ../..)
-BUILD_DIR ?= $(ROOT)/build/unit_top
+BUILD_DIR ?= /var/cache/holbaek/top/unit_top
 TX_BUFFER_BEATS ?= 10
+RX_FIFO_BEATS ?= 6
 SEED ?= 1
-TESTS := sustained gaps nak stress init apb
+TESTS := sustained gaps nak stress init rxreset apb
 
 RTL := \
   rtl/clock_gate.sv \
   rtl/sync_bit.sv \
   rtl/reset_sync.sv \
   rtl/macros/fakeram7_256x256.sv \
+  rtl/macros/fakeregfile_64x64.sv \
+  rtl/fec_gf_pkg.sv \
+  rtl/fec_tx_encoder.sv \
+  rtl/fec_rx_syndrome.sv \
+  rtl/fec_rx_slots.sv \
+  rtl/fec_decode_buffer.sv \
+  rtl/fec_dispatch.sv \
+  rtl/fec_solver.sv \
+  rtl/fec_chien_forney.sv \
+  rtl/fec_header.sv \
+  rtl/fec_correct.sv \
+  rtl/fec_module.sv \
   rtl/hb_reset_ctrl.sv \
   rtl/hb_apb.sv \
   rtl/hb_counter.sv \
@@ -23,26 +36,27 @@ RTL := \
   rtl/holbaek_fec.sv
 
 BENCH := \
-  tb/unit_top/fec_module.sv \
   tb/unit_top/latency_probe.sv \
   tb/unit_top/unit_top_tb.sv
 
-OBJ := $(BUILD_DIR)/depth$(TX_BUFFER_BEATS)
+OBJ := $(BUILD_DIR)/tx$(TX_BUFFER_BEATS)_rx$(RX_FIFO_BEATS)
 BINARY := $(OBJ)/Vunit_top_tb
 
 .PHONY: all lint run depth
 
 all: lint run
 
+# the partition's own waivers apply to its files
 lint:
 	mkdir -p $(BUILD_DIR)
-	cd $(ROOT) && verilator --lint-only -Wall --top-module holbaek_fec $(RTL) tb/unit_top/fec_module.sv 2>&1 | tee $(BUILD_DIR)/lint.log; \
+	cd $(ROOT) && verilator --lint-only -Wall --top-module holbaek_fec tb/unit/lint.vlt $(RTL) 2>&1 | tee $(BUILD_DIR)/lint.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(BINARY): $(addprefix $(ROOT)/,$(RTL) $(BENCH))
 	mkdir -p $(OBJ)
-	cd $(ROOT) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-	  -j 2 --timescale 1ns/1ps --top-module unit_top_tb -GTX_BUFFER_BEATS=$(TX_BUFFER_BEATS) \
+	cd $(ROOT) && verilator --binary --timing --assert --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -j 2 --timescale 1ns/1ps --top-module unit_top_tb \
+	  -GTX_BUFFER_BEATS=$(TX_BUFFER_BEATS) -GRX_FIFO_BEATS=$(RX_FIFO_BEATS) \
 	  --Mdir $(OBJ) $(RTL) $(BENCH) > $(OBJ)/build.log 2>&1
 
 # every run must end in BENCH PASS within a minute, ahead of the simulator's own report
@@ -58,9 +72,9 @@ run: $(BINARY)
 	done; \
 	exit $$status
 
-# a buffer one entry short must lose the rate, which shows that the default is the smallest
+# a flit buffer one entry short must lose the rate, which shows that the default is the smallest
 depth:
-	$(MAKE) TX_BUFFER_BEATS=$(shell expr $(TX_BUFFER_BEATS) - 1) $(BUILD_DIR)/depth$(shell expr $(TX_BUFFER_BEATS) - 1)/Vunit_top_tb
-	cd $(ROOT) && timeout 60 $(BUILD_DIR)/depth$(shell expr $(TX_BUFFER_BEATS) - 1)/Vunit_top_tb +test=sustained > $(BUILD_DIR)/depth.log 2>&1; \
+	$(MAKE) TX_BUFFER_BEATS=$(shell expr $(TX_BUFFER_BEATS) - 1) $(BUILD_DIR)/tx$(shell expr $(TX_BUFFER_BEATS) - 1)_rx$(RX_FIFO_BEATS)/Vunit_top_tb
+	cd $(ROOT) && timeout 60 $(BUILD_DIR)/tx$(shell expr $(TX_BUFFER_BEATS) - 1)_rx$(RX_FIFO_BEATS)/Vunit_top_tb +test=sustained > $(BUILD_DIR)/depth.log 2>&1; \
 	  grep "beats accepted" $(BUILD_DIR)/depth.log; \
 	  ! grep -q "BENCH PASS" $(BUILD_DIR)/depth.log

@@ -2,23 +2,21 @@ module latency_probe (
   input logic         clk,
   input logic         hdr_valid,
   input logic [15:0]  hdr_data,
-  input logic [5:0]   hdr_status,
+  input logic         replay_go,
   input logic         phy_tx_start,
   input logic [255:0] phy_tx_data,
   input logic [3:0]   phase,
   input logic [1:0]   frame_kind,
-  input logic         resumed,
-  input logic         link_active
+  input logic         resumed
 );
 
   longint cycle = 0;
-  bit     last_req = 0;
   bit     searching = 0;
-  bit     sample_phase = 0;
   longint request_cycle = 0;
   logic [5:0] request_ack = 0;
   int     measured = 0;
   int     unmatched = 0;
+  int     misaligned = 0;
   int     worst = 0;
   int     best = 1000;
   int     data_phase_hits [9];
@@ -31,18 +29,11 @@ module latency_probe (
     end
   end
 
+  // a replay must start in the cycle of the header that asks for it
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (resumed) begin
       resumes <= resumes + 1;
-    end
-    if (sample_phase) begin
-      sample_phase <= 0;
-      if (frame_kind == 2'd2) begin
-        data_phase_hits[phase] <= data_phase_hits[phase] + 1;
-      end else begin
-        other_hits <= other_hits + 1;
-      end
     end
     if (searching && phy_tx_start && phy_tx_data[1:0] == 2'd1 && phy_tx_data[7:2] == request_ack) begin
       searching <= 0;
@@ -54,18 +45,20 @@ module latency_probe (
         best <= int'(cycle - request_cycle);
       end
     end
-    if (!link_active) begin
-      last_req <= 0;
-    end else if (hdr_valid && !hdr_status[5] && hdr_data[1] == 1'b0) begin
-      last_req <= hdr_data[15];
-      if (hdr_data[14] && hdr_data[15] != last_req) begin
-        if (searching) begin
-          unmatched <= unmatched + 1;
-        end
-        searching <= 1;
-        sample_phase <= 1;
-        request_cycle <= cycle;
-        request_ack <= hdr_data[13:8];
+    if (replay_go) begin
+      if (!(hdr_valid && hdr_data[14])) begin
+        misaligned <= misaligned + 1;
+      end
+      if (searching) begin
+        unmatched <= unmatched + 1;
+      end
+      searching <= 1;
+      request_cycle <= cycle;
+      request_ack <= hdr_data[13:8];
+      if (frame_kind == 2'd2) begin
+        data_phase_hits[phase] <= data_phase_hits[phase] + 1;
+      end else begin
+        other_hits <= other_hits + 1;
       end
     end
   end

@@ -3,6 +3,7 @@
 module unit_top_tb;
 
   parameter int TX_BUFFER_BEATS = 10;
+  parameter int RX_FIFO_BEATS = 6;
 
   localparam int CHANNEL_MAX = 16;
   localparam int WATCHDOG_CYCLES = 60000;
@@ -10,13 +11,27 @@ module unit_top_tb;
   // clocks and resets
   logic core_clk = 0;
   logic apb_clk = 0;
+  logic rx_clk [2][4];
 
   always #0.5 core_clk = ~core_clk;
   always #5 apb_clk = ~apb_clk;
 
+  // every receiver runs at the core rate with a phase of its own
+  for (genvar e = 0; e < 2; e++) begin : g_end_clock
+    for (genvar m = 0; m < 4; m++) begin : g_rx_clock
+      localparam realtime PHASE = 0.07 + 0.11 * (4 * e + m);
+
+      initial begin
+        rx_clk[e][m] = 0;
+        #(PHASE);
+        forever #0.5 rx_clk[e][m] = ~rx_clk[e][m];
+      end
+    end
+  end
+
   logic core_rst_n [2];
   logic apb_rst_n [2];
-  logic rx_rst_n [2];
+  logic rx_rst_n [2][4];
 
   // ports of the two ends
   logic [255:0] phy_rx_data [2][4];
@@ -42,18 +57,19 @@ module unit_top_tb;
   logic [19:0]  scan_out [2];
 
   holbaek_fec #(
-    .TX_BUFFER_BEATS (TX_BUFFER_BEATS)
+    .TX_BUFFER_BEATS (TX_BUFFER_BEATS),
+    .RX_FIFO_BEATS   (RX_FIFO_BEATS)
   ) dut_a (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n[0]),
-    .rx_clk0       (core_clk),
-    .rx_clk1       (core_clk),
-    .rx_clk2       (core_clk),
-    .rx_clk3       (core_clk),
-    .rx_rst0_n     (rx_rst_n[0]),
-    .rx_rst1_n     (rx_rst_n[0]),
-    .rx_rst2_n     (rx_rst_n[0]),
-    .rx_rst3_n     (rx_rst_n[0]),
+    .rx_clk0       (rx_clk[0][0]),
+    .rx_clk1       (rx_clk[0][1]),
+    .rx_clk2       (rx_clk[0][2]),
+    .rx_clk3       (rx_clk[0][3]),
+    .rx_rst0_n     (rx_rst_n[0][0]),
+    .rx_rst1_n     (rx_rst_n[0][1]),
+    .rx_rst2_n     (rx_rst_n[0][2]),
+    .rx_rst3_n     (rx_rst_n[0][3]),
     .apb_clk       (apb_clk),
     .apb_rst_n     (apb_rst_n[0]),
     .phy_rx0_data  (phy_rx_data[0][0]),
@@ -119,18 +135,19 @@ module unit_top_tb;
   );
 
   holbaek_fec #(
-    .TX_BUFFER_BEATS (TX_BUFFER_BEATS)
+    .TX_BUFFER_BEATS (TX_BUFFER_BEATS),
+    .RX_FIFO_BEATS   (RX_FIFO_BEATS)
   ) dut_b (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n[1]),
-    .rx_clk0       (core_clk),
-    .rx_clk1       (core_clk),
-    .rx_clk2       (core_clk),
-    .rx_clk3       (core_clk),
-    .rx_rst0_n     (rx_rst_n[1]),
-    .rx_rst1_n     (rx_rst_n[1]),
-    .rx_rst2_n     (rx_rst_n[1]),
-    .rx_rst3_n     (rx_rst_n[1]),
+    .rx_clk0       (rx_clk[1][0]),
+    .rx_clk1       (rx_clk[1][1]),
+    .rx_clk2       (rx_clk[1][2]),
+    .rx_clk3       (rx_clk[1][3]),
+    .rx_rst0_n     (rx_rst_n[1][0]),
+    .rx_rst1_n     (rx_rst_n[1][1]),
+    .rx_rst2_n     (rx_rst_n[1][2]),
+    .rx_rst3_n     (rx_rst_n[1][3]),
     .apb_clk       (apb_clk),
     .apb_rst_n     (apb_rst_n[1]),
     .phy_rx0_data  (phy_rx_data[1][0]),
@@ -197,106 +214,98 @@ module unit_top_tb;
 
   latency_probe probe_0_0 (
     .clk          (core_clk),
-    .hdr_valid    (dut_a.u_module0.hdr_valid),
-    .hdr_data     (dut_a.u_module0.hdr_data),
-    .hdr_status   (dut_a.u_module0.hdr_status),
+    .hdr_valid    (dut_a.hdr_valid[0]),
+    .hdr_data     (dut_a.hdr_data[0]),
+    .replay_go    (dut_a.g_column[0].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[0][0]),
     .phy_tx_data  (phy_tx_data[0][0]),
     .phase        (dut_a.g_column[0].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[0].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_a.g_column[0].u_logic.u_tx_frame.frame_start && dut_a.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[0].u_logic.u_tx_frame.partial),
-    .link_active  (dut_a.g_column[0].u_logic.link_active)
+    .resumed      (dut_a.g_column[0].u_logic.u_tx_frame.frame_start && dut_a.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[0].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_1 (
     .clk          (core_clk),
-    .hdr_valid    (dut_a.u_module1.hdr_valid),
-    .hdr_data     (dut_a.u_module1.hdr_data),
-    .hdr_status   (dut_a.u_module1.hdr_status),
+    .hdr_valid    (dut_a.hdr_valid[1]),
+    .hdr_data     (dut_a.hdr_data[1]),
+    .replay_go    (dut_a.g_column[1].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[0][1]),
     .phy_tx_data  (phy_tx_data[0][1]),
     .phase        (dut_a.g_column[1].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[1].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_a.g_column[1].u_logic.u_tx_frame.frame_start && dut_a.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[1].u_logic.u_tx_frame.partial),
-    .link_active  (dut_a.g_column[1].u_logic.link_active)
+    .resumed      (dut_a.g_column[1].u_logic.u_tx_frame.frame_start && dut_a.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[1].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_2 (
     .clk          (core_clk),
-    .hdr_valid    (dut_a.u_module2.hdr_valid),
-    .hdr_data     (dut_a.u_module2.hdr_data),
-    .hdr_status   (dut_a.u_module2.hdr_status),
+    .hdr_valid    (dut_a.hdr_valid[2]),
+    .hdr_data     (dut_a.hdr_data[2]),
+    .replay_go    (dut_a.g_column[2].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[0][2]),
     .phy_tx_data  (phy_tx_data[0][2]),
     .phase        (dut_a.g_column[2].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[2].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_a.g_column[2].u_logic.u_tx_frame.frame_start && dut_a.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[2].u_logic.u_tx_frame.partial),
-    .link_active  (dut_a.g_column[2].u_logic.link_active)
+    .resumed      (dut_a.g_column[2].u_logic.u_tx_frame.frame_start && dut_a.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[2].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_3 (
     .clk          (core_clk),
-    .hdr_valid    (dut_a.u_module3.hdr_valid),
-    .hdr_data     (dut_a.u_module3.hdr_data),
-    .hdr_status   (dut_a.u_module3.hdr_status),
+    .hdr_valid    (dut_a.hdr_valid[3]),
+    .hdr_data     (dut_a.hdr_data[3]),
+    .replay_go    (dut_a.g_column[3].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[0][3]),
     .phy_tx_data  (phy_tx_data[0][3]),
     .phase        (dut_a.g_column[3].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[3].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_a.g_column[3].u_logic.u_tx_frame.frame_start && dut_a.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[3].u_logic.u_tx_frame.partial),
-    .link_active  (dut_a.g_column[3].u_logic.link_active)
+    .resumed      (dut_a.g_column[3].u_logic.u_tx_frame.frame_start && dut_a.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[3].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_0 (
     .clk          (core_clk),
-    .hdr_valid    (dut_b.u_module0.hdr_valid),
-    .hdr_data     (dut_b.u_module0.hdr_data),
-    .hdr_status   (dut_b.u_module0.hdr_status),
+    .hdr_valid    (dut_b.hdr_valid[0]),
+    .hdr_data     (dut_b.hdr_data[0]),
+    .replay_go    (dut_b.g_column[0].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[1][0]),
     .phy_tx_data  (phy_tx_data[1][0]),
     .phase        (dut_b.g_column[0].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[0].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_b.g_column[0].u_logic.u_tx_frame.frame_start && dut_b.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[0].u_logic.u_tx_frame.partial),
-    .link_active  (dut_b.g_column[0].u_logic.link_active)
+    .resumed      (dut_b.g_column[0].u_logic.u_tx_frame.frame_start && dut_b.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[0].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_1 (
     .clk          (core_clk),
-    .hdr_valid    (dut_b.u_module1.hdr_valid),
-    .hdr_data     (dut_b.u_module1.hdr_data),
-    .hdr_status   (dut_b.u_module1.hdr_status),
+    .hdr_valid    (dut_b.hdr_valid[1]),
+    .hdr_data     (dut_b.hdr_data[1]),
+    .replay_go    (dut_b.g_column[1].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[1][1]),
     .phy_tx_data  (phy_tx_data[1][1]),
     .phase        (dut_b.g_column[1].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[1].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_b.g_column[1].u_logic.u_tx_frame.frame_start && dut_b.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[1].u_logic.u_tx_frame.partial),
-    .link_active  (dut_b.g_column[1].u_logic.link_active)
+    .resumed      (dut_b.g_column[1].u_logic.u_tx_frame.frame_start && dut_b.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[1].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_2 (
     .clk          (core_clk),
-    .hdr_valid    (dut_b.u_module2.hdr_valid),
-    .hdr_data     (dut_b.u_module2.hdr_data),
-    .hdr_status   (dut_b.u_module2.hdr_status),
+    .hdr_valid    (dut_b.hdr_valid[2]),
+    .hdr_data     (dut_b.hdr_data[2]),
+    .replay_go    (dut_b.g_column[2].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[1][2]),
     .phy_tx_data  (phy_tx_data[1][2]),
     .phase        (dut_b.g_column[2].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[2].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_b.g_column[2].u_logic.u_tx_frame.frame_start && dut_b.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[2].u_logic.u_tx_frame.partial),
-    .link_active  (dut_b.g_column[2].u_logic.link_active)
+    .resumed      (dut_b.g_column[2].u_logic.u_tx_frame.frame_start && dut_b.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[2].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_3 (
     .clk          (core_clk),
-    .hdr_valid    (dut_b.u_module3.hdr_valid),
-    .hdr_data     (dut_b.u_module3.hdr_data),
-    .hdr_status   (dut_b.u_module3.hdr_status),
+    .hdr_valid    (dut_b.hdr_valid[3]),
+    .hdr_data     (dut_b.hdr_data[3]),
+    .replay_go    (dut_b.g_column[3].u_logic.u_tx_frame.replay_go),
     .phy_tx_start (phy_tx_start[1][3]),
     .phy_tx_data  (phy_tx_data[1][3]),
     .phase        (dut_b.g_column[3].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[3].u_logic.u_tx_frame.frame_kind),
-    .resumed      (dut_b.g_column[3].u_logic.u_tx_frame.frame_start && dut_b.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[3].u_logic.u_tx_frame.partial),
-    .link_active  (dut_b.g_column[3].u_logic.link_active)
+    .resumed      (dut_b.g_column[3].u_logic.u_tx_frame.frame_start && dut_b.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[3].u_logic.u_tx_frame.partial)
   );
 
   int core_accesses = 0;
@@ -346,61 +355,137 @@ module unit_top_tb;
     errors++;
   endfunction
 
-  // channel between the ends, with damage on request
-  int         delay [2];
+  // channel between the ends, registered at the receiver on its own clock
+  int           delay [2][4];
   logic [255:0] line_data [2][4][CHANNEL_MAX];
   logic         line_valid [2][4][CHANNEL_MAX];
   logic         line_start [2][4][CHANNEL_MAX];
-  int         damage_pending [2][4];
-  int         damage_armed [2][4];
-  int         damage_beat [2][4];
-  int         damage_bits [2][4];
-  int         armed_beat [2][4];
-  int         armed_bits [2][4];
-  int         frame_beat [2][4];
-  int         damaged_flits [2][4];
+  int           damage_pending [2][4];
+  int           damage_symbols [2][4];
+  int           damage_armed [2][4];
+  logic [255:0] damage_mask [2][4][9];
+  int           frame_beat [2][4];
+  int           damaged_flits [2][4];
+  int           drop_percent = 0;
+
+  // byte damage on the link. up to two bytes in a codeword are corrected, and a
+  // burst of three or four symbols that is a multiple of (x + 1)(x + alpha) or of
+  // (x + 1)(x + alpha)(x + alpha^2) has syndromes that no two errors give, so the
+  // decoder flags it instead of miscorrecting
+  localparam int DAMAGE_NONE = 0;
+  localparam int DAMAGE_UNCORRECTABLE = 1;
+  localparam int DAMAGE_CORRECTABLE = 2;
+  localparam int DAMAGE_DROP = 3;
+
+  function automatic logic [7:0] gf_multiply(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] shifted;
+    product = 8'd0;
+    shifted = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) product ^= shifted;
+      shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1d : 8'h00);
+    end
+    return product;
+  endfunction
+
+  // symbol s of codeword c: data symbols are four to a beat, parity in beat 8
+  function automatic void add_symbol_error(int e, int m, int c, int s, logic [7:0] value);
+    int beat;
+    int lane;
+    beat = (s < 32) ? s / 4 : 8;
+    lane = (s < 32) ? s % 4 : s - 32;
+    damage_mask[e][m][beat][8 * (c + 8 * lane) +: 8] ^= value;
+  endfunction
+
+  function automatic void plan_damage(int e, int m, int kind, int symbols);
+    for (int b = 0; b < 9; b++) damage_mask[e][m][b] = '0;
+    if (kind == DAMAGE_UNCORRECTABLE) begin
+      logic [7:0] burst [4];
+      logic [7:0] scale;
+      int length;
+      int codeword;
+      int offset;
+      length = 3 + $urandom_range(1);
+      burst = (length == 3) ? '{8'h01, 8'h03, 8'h02, 8'h00} : '{8'h01, 8'h07, 8'h0e, 8'h08};
+      scale = 8'(1 + $urandom_range(254));
+      codeword = $urandom_range(7);
+      offset = $urandom_range(36 - length);
+      for (int i = 0; i < length; i++) begin
+        add_symbol_error(e, m, codeword, offset + i, gf_multiply(burst[i], scale));
+      end
+    end
+    if (kind == DAMAGE_CORRECTABLE) begin
+      int used [8];
+      int positions [8][2];
+      int placed;
+      for (int c = 0; c < 8; c++) used[c] = 0;
+      placed = 0;
+      while (placed < symbols) begin
+        int c;
+        int s;
+        c = $urandom_range(7);
+        s = $urandom_range(35);
+        if (used[c] < 2 && (used[c] == 0 || positions[c][0] != s)) begin
+          positions[c][used[c]] = s;
+          used[c]++;
+          placed++;
+          add_symbol_error(e, m, c, s, 8'(1 + $urandom_range(254)));
+        end
+      end
+    end
+  endfunction
 
   always @(posedge core_clk) begin
     for (int e = 0; e < 2; e++) begin
       for (int m = 0; m < 4; m++) begin
         logic [255:0] data;
+        logic valid;
+        logic start;
         int beat;
         data = phy_tx_data[e][m];
-        beat = phy_tx_start[e][m] ? 0 : frame_beat[e][m] + 1;
-        if (phy_tx_valid[e][m]) begin
+        valid = phy_tx_valid[e][m];
+        start = phy_tx_start[e][m];
+        beat = start ? 0 : frame_beat[e][m] + 1;
+        if (valid) begin
           frame_beat[e][m] = beat;
-          if (phy_tx_start[e][m]) begin
-            damage_armed[e][m] = 0;
-            if (damage_pending[e][m] != 0 && (!data_only || data[1:0] == 2'd1)) begin
+          if (start) begin
+            damage_armed[e][m] = DAMAGE_NONE;
+            if (damage_pending[e][m] != DAMAGE_NONE && (!data_only || data[1:0] == 2'd1)) begin
               damage_armed[e][m] = damage_pending[e][m];
-              armed_beat[e][m] = damage_beat[e][m];
-              armed_bits[e][m] = damage_bits[e][m];
-              damage_pending[e][m] = 0;
+              damage_pending[e][m] = DAMAGE_NONE;
               damaged_flits[e][m]++;
             end
+            plan_damage(e, m, damage_armed[e][m], damage_symbols[e][m]);
           end
-          if (damage_armed[e][m] == 1 && beat == armed_beat[e][m]) begin
-            data[40] = ~data[40];
+          if (beat < 9) begin
+            data ^= damage_mask[e][m][beat];
           end
-          if (damage_armed[e][m] == 2 && beat == 8) begin
-            for (int b = 0; b < armed_bits[e][m]; b++) begin
-              data[248 + b] = ~data[248 + b];
-            end
+          if (damage_armed[e][m] == DAMAGE_DROP) begin
+            valid = 1'b0;
+            start = 1'b0;
           end
         end
         line_data[e][m][0] <= data;
-        line_valid[e][m][0] <= phy_tx_valid[e][m];
-        line_start[e][m][0] <= phy_tx_start[e][m];
+        line_valid[e][m][0] <= valid;
+        line_start[e][m][0] <= start;
         for (int k = 1; k < CHANNEL_MAX; k++) begin
           line_data[e][m][k] <= line_data[e][m][k - 1];
           line_valid[e][m][k] <= line_valid[e][m][k - 1];
           line_start[e][m][k] <= line_start[e][m][k - 1];
         end
-        if (running && damage_per_10k != 0 && damage_pending[e][m] == 0
+        if (running && damage_per_10k != 0 && damage_pending[e][m] == DAMAGE_NONE
             && $urandom_range(9999) < damage_per_10k) begin
-          damage_pending[e][m] = ($urandom_range(99) < correctable_percent) ? 2 : 1;
-          damage_beat[e][m] = $urandom_range(7);
-          damage_bits[e][m] = 1 + $urandom_range(2);
+          int draw;
+          draw = $urandom_range(99);
+          if (draw < correctable_percent) begin
+            damage_pending[e][m] = DAMAGE_CORRECTABLE;
+          end else if (draw < correctable_percent + drop_percent) begin
+            damage_pending[e][m] = DAMAGE_DROP;
+          end else begin
+            damage_pending[e][m] = DAMAGE_UNCORRECTABLE;
+          end
+          damage_symbols[e][m] = 1 + $urandom_range(15);
         end
       end
     end
@@ -409,18 +494,35 @@ module unit_top_tb;
   bit flood = 0;
 
   always @(negedge core_clk) begin
-    if (flood && damage_pending[1][3] == 0) begin
-      damage_bits[1][3] = 1;
-      damage_pending[1][3] = 2;
+    if (flood && damage_pending[1][3] == DAMAGE_NONE) begin
+      damage_symbols[1][3] = 1;
+      damage_pending[1][3] = DAMAGE_CORRECTABLE;
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int m = 0; m < 4; m++) begin
-        phy_rx_data[1 - e][m] = line_data[e][m][delay[e] - 1];
-        phy_rx_valid[1 - e][m] = line_valid[e][m][delay[e] - 1];
-        phy_rx_start[1 - e][m] = line_start[e][m][delay[e] - 1];
+  // with bubbles on, the receiver now and then sees valid low for a cycle and the
+  // delay grows by one, and it skips the beats of a dropped flit to shrink it again.
+  // this moves the far end's frames against the local ones
+  bit line_bubbles = 0;
+
+  for (genvar e = 0; e < 2; e++) begin : g_end_line
+    for (genvar m = 0; m < 4; m++) begin : g_line
+      always @(posedge rx_clk[1 - e][m]) begin
+        int tap;
+        tap = delay[e][m];
+        if (line_bubbles && tap < CHANNEL_MAX - 1 && $urandom_range(199) == 0) begin
+          delay[e][m] = tap + 1;
+          phy_rx_valid[1 - e][m] <= 1'b0;
+          phy_rx_start[1 - e][m] <= 1'b0;
+        end else begin
+          if (tap > 2 && !line_valid[e][m][tap - 1]) begin
+            tap--;
+            delay[e][m] = tap;
+          end
+          phy_rx_data[1 - e][m] <= line_data[e][m][tap - 1];
+          phy_rx_valid[1 - e][m] <= line_valid[e][m][tap - 1];
+          phy_rx_start[1 - e][m] <= line_start[e][m][tap - 1];
+        end
       end
     end
   end
@@ -631,6 +733,40 @@ module unit_top_tb;
     return (e == 0) ? dut_a.u_registers.counter[index] : dut_b.u_registers.counter[index];
   endfunction
 
+  // beats that the partition offered and the top held back, and link drops
+  logic held_back_now [2][4];
+  logic link_active_now [2][4];
+  int   held_back [2][4];
+  int   link_drops [2][4];
+  bit   link_was_active [2][4];
+
+  assign held_back_now[0][0] = dut_a.dec_valid[0] && !dut_a.g_column[0].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[0][0] = dut_a.status[0];
+  assign held_back_now[0][1] = dut_a.dec_valid[1] && !dut_a.g_column[1].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[0][1] = dut_a.status[4];
+  assign held_back_now[0][2] = dut_a.dec_valid[2] && !dut_a.g_column[2].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[0][2] = dut_a.status[8];
+  assign held_back_now[0][3] = dut_a.dec_valid[3] && !dut_a.g_column[3].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[0][3] = dut_a.status[12];
+  assign held_back_now[1][0] = dut_b.dec_valid[0] && !dut_b.g_column[0].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[1][0] = dut_b.status[0];
+  assign held_back_now[1][1] = dut_b.dec_valid[1] && !dut_b.g_column[1].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[1][1] = dut_b.status[4];
+  assign held_back_now[1][2] = dut_b.dec_valid[2] && !dut_b.g_column[2].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[1][2] = dut_b.status[8];
+  assign held_back_now[1][3] = dut_b.dec_valid[3] && !dut_b.g_column[3].u_logic.u_rx_deliver.dec_ready_seen;
+  assign link_active_now[1][3] = dut_b.status[12];
+
+  always @(posedge core_clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int m = 0; m < 4; m++) begin
+        if (held_back_now[e][m]) held_back[e][m]++;
+        if (link_was_active[e][m] && !link_active_now[e][m]) link_drops[e][m]++;
+        link_was_active[e][m] = link_active_now[e][m];
+      end
+    end
+  end
+
   // helpers
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -679,6 +815,22 @@ module unit_top_tb;
     core_rst_n[e] = 1;
   endtask
 
+  // asynchronous to every clock, four to twelve rx_clk periods long
+  task automatic rx_reset(int e, int m, bit whole_end);
+    realtime length;
+    length = 4.0 + 0.1 * $urandom_range(80);
+    @(negedge core_clk);
+    #(0.05 + 0.1 * $urandom_range(8));
+    $display("rx reset of end %0d %s for %0.1f ns at cycle %0d", e, whole_end ? "all modules" : $sformatf("module %0d", m), length, cycle);
+    for (int k = 0; k < 4; k++) begin
+      if (whole_end || k == m) rx_rst_n[e][k] = 0;
+    end
+    #(length);
+    for (int k = 0; k < 4; k++) begin
+      rx_rst_n[e][k] = 1;
+    end
+  endtask
+
   task automatic drain_and_check(bit strict);
     int count;
     source_on = 0;
@@ -711,58 +863,68 @@ module unit_top_tb;
     int best;
     int measured;
     int unmatched;
+    int misaligned;
     int resumes;
     int hits [9];
     worst = 0;
     best = 1000;
     measured = 0;
     unmatched = 0;
+    misaligned = 0;
     resumes = 0;
     for (int p = 0; p < 9; p++) hits[p] = 0;
     measured += probe_0_0.measured;
     unmatched += probe_0_0.unmatched;
+    misaligned += probe_0_0.misaligned;
     resumes += probe_0_0.resumes;
     if (probe_0_0.measured != 0 && probe_0_0.worst > worst) worst = probe_0_0.worst;
     if (probe_0_0.measured != 0 && probe_0_0.best < best) best = probe_0_0.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_0_0.data_phase_hits[p];
     measured += probe_0_1.measured;
     unmatched += probe_0_1.unmatched;
+    misaligned += probe_0_1.misaligned;
     resumes += probe_0_1.resumes;
     if (probe_0_1.measured != 0 && probe_0_1.worst > worst) worst = probe_0_1.worst;
     if (probe_0_1.measured != 0 && probe_0_1.best < best) best = probe_0_1.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_0_1.data_phase_hits[p];
     measured += probe_0_2.measured;
     unmatched += probe_0_2.unmatched;
+    misaligned += probe_0_2.misaligned;
     resumes += probe_0_2.resumes;
     if (probe_0_2.measured != 0 && probe_0_2.worst > worst) worst = probe_0_2.worst;
     if (probe_0_2.measured != 0 && probe_0_2.best < best) best = probe_0_2.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_0_2.data_phase_hits[p];
     measured += probe_0_3.measured;
     unmatched += probe_0_3.unmatched;
+    misaligned += probe_0_3.misaligned;
     resumes += probe_0_3.resumes;
     if (probe_0_3.measured != 0 && probe_0_3.worst > worst) worst = probe_0_3.worst;
     if (probe_0_3.measured != 0 && probe_0_3.best < best) best = probe_0_3.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_0_3.data_phase_hits[p];
     measured += probe_1_0.measured;
     unmatched += probe_1_0.unmatched;
+    misaligned += probe_1_0.misaligned;
     resumes += probe_1_0.resumes;
     if (probe_1_0.measured != 0 && probe_1_0.worst > worst) worst = probe_1_0.worst;
     if (probe_1_0.measured != 0 && probe_1_0.best < best) best = probe_1_0.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_1_0.data_phase_hits[p];
     measured += probe_1_1.measured;
     unmatched += probe_1_1.unmatched;
+    misaligned += probe_1_1.misaligned;
     resumes += probe_1_1.resumes;
     if (probe_1_1.measured != 0 && probe_1_1.worst > worst) worst = probe_1_1.worst;
     if (probe_1_1.measured != 0 && probe_1_1.best < best) best = probe_1_1.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_1_1.data_phase_hits[p];
     measured += probe_1_2.measured;
     unmatched += probe_1_2.unmatched;
+    misaligned += probe_1_2.misaligned;
     resumes += probe_1_2.resumes;
     if (probe_1_2.measured != 0 && probe_1_2.worst > worst) worst = probe_1_2.worst;
     if (probe_1_2.measured != 0 && probe_1_2.best < best) best = probe_1_2.best;
     for (int p = 0; p < 9; p++) hits[p] += probe_1_2.data_phase_hits[p];
     measured += probe_1_3.measured;
     unmatched += probe_1_3.unmatched;
+    misaligned += probe_1_3.misaligned;
     resumes += probe_1_3.resumes;
     if (probe_1_3.measured != 0 && probe_1_3.worst > worst) worst = probe_1_3.worst;
     if (probe_1_3.measured != 0 && probe_1_3.best < best) best = probe_1_3.best;
@@ -774,6 +936,9 @@ module unit_top_tb;
     $display("resumed partial flits: %0d", resumes);
     if (measured != 0 && worst > 8) begin
       fail("replay latency above 8 cycles");
+    end
+    if (misaligned != 0) begin
+      fail($sformatf("%0d replays started outside the cycle of their header", misaligned));
     end
     if (require_phases) begin
       if (measured == 0) fail("no replay latency measured");
@@ -787,20 +952,21 @@ module unit_top_tb;
   // test sequence
   initial begin
     int window_start [2][4];
+    int delivered_start [2][4];
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int e = 0; e < 2; e++) begin
       core_rst_n[e] = 0;
       apb_rst_n[e] = 0;
-      rx_rst_n[e] = 0;
       apb_psel[e] = 0;
       apb_penable[e] = 0;
       apb_pwrite[e] = 0;
       apb_paddr[e] = 0;
       apb_pwdata[e] = 0;
-      delay[e] = 1 + $urandom_range(8);
       for (int m = 0; m < 4; m++) begin
+        rx_rst_n[e][m] = 0;
+        delay[e][m] = 1 + $urandom_range(8);
         tx_flit[e][m] = 0;
         tx_beat[e][m] = 0;
         gap_left[e][m] = 0;
@@ -813,8 +979,12 @@ module unit_top_tb;
         delivered_flits[e][m] = 0;
         delivered_beats[e][m] = 0;
         long_stall[e][m] = 0;
-        damage_pending[e][m] = 0;
-        damage_armed[e][m] = 0;
+        damage_pending[e][m] = DAMAGE_NONE;
+        damage_armed[e][m] = DAMAGE_NONE;
+        damage_symbols[e][m] = 1;
+        held_back[e][m] = 0;
+        link_drops[e][m] = 0;
+        link_was_active[e][m] = 0;
         frame_beat[e][m] = 0;
         damaged_flits[e][m] = 0;
         watch_safe[e][m] = 0;
@@ -823,14 +993,20 @@ module unit_top_tb;
         adp_rx_ready[e][m] = 0;
       end
     end
-    $display("test %s seed %0d, channel delays %0d and %0d, TX_BUFFER_BEATS %0d", test, seed, delay[0], delay[1], TX_BUFFER_BEATS);
+    $display("test %s seed %0d, TX_BUFFER_BEATS %0d, RX_FIFO_BEATS %0d", test, seed, TX_BUFFER_BEATS, RX_FIFO_BEATS);
+    for (int e = 0; e < 2; e++) begin
+      $display("channel delays from end %0d: %0d %0d %0d %0d", e, delay[e][0], delay[e][1], delay[e][2], delay[e][3]);
+    end
 
     // both ends leave reset a few cycles apart
     repeat (8) @(negedge apb_clk);
     apb_rst_n[0] = 1;
     apb_rst_n[1] = 1;
-    rx_rst_n[0] = 1;
-    rx_rst_n[1] = 1;
+    for (int e = 0; e < 2; e++) begin
+      for (int m = 0; m < 4; m++) begin
+        rx_rst_n[e][m] = 1;
+      end
+    end
     core_rst_n[0] = 1;
     repeat ($urandom_range(8)) @(negedge core_clk);
     core_rst_n[1] = 1;
@@ -839,10 +1015,12 @@ module unit_top_tb;
     case (test)
       "stress": begin
         gaps = 1;
+        line_bubbles = 1;
         stalls = 1;
         running = 1;
         damage_per_10k = 150;
         correctable_percent = 20;
+        drop_percent = 10;
         cycles(6000);
         drain_and_check(1);
       end
@@ -850,15 +1028,25 @@ module unit_top_tb;
       "sustained": begin
         running = 1;
         cycles(600);
-        for (int e = 0; e < 2; e++) for (int m = 0; m < 4; m++) window_start[e][m] = accepted_beats[e][m];
+        for (int e = 0; e < 2; e++) begin
+          for (int m = 0; m < 4; m++) begin
+            window_start[e][m] = accepted_beats[e][m];
+            delivered_start[e][m] = delivered_beats[e][m];
+            held_back[e][m] = 0;
+          end
+        end
         cycles(1800);
         for (int e = 0; e < 2; e++) begin
           for (int m = 0; m < 4; m++) begin
             int beats;
             beats = accepted_beats[e][m] - window_start[e][m];
-            $display("end %0d module %0d: %0d beats accepted in 1800 cycles", e, m, beats);
+            $display("end %0d module %0d: %0d beats accepted, %0d delivered, %0d partition beats held back in 1800 cycles",
+                     e, m, beats, delivered_beats[e][m] - delivered_start[e][m], held_back[e][m]);
             if (beats < 1592) begin
               fail($sformatf("end %0d module %0d does not sustain one flit per nine cycles", e, m));
+            end
+            if (held_back[e][m] != 0) begin
+              fail($sformatf("end %0d module %0d holds back the partition with the adapter always ready", e, m));
             end
           end
         end
@@ -867,6 +1055,7 @@ module unit_top_tb;
 
       "gaps": begin
         gaps = 1;
+        line_bubbles = 1;
         stalls = 1;
         running = 1;
         cycles(8000);
@@ -875,9 +1064,11 @@ module unit_top_tb;
 
       "nak": begin
         gaps = 1;
+        line_bubbles = 1;
         running = 1;
         damage_per_10k = 60;
         correctable_percent = 20;
+        drop_percent = 10;
         cycles(6000);
         gaps = 0;
         cycles(6000);
@@ -912,6 +1103,22 @@ module unit_top_tb;
         end
       end
 
+      "rxreset": begin
+        running = 1;
+        for (int k = 0; k < 8; k++) begin
+          gaps = k % 2;
+          cycles(300 + $urandom_range(300));
+          rx_reset($urandom_range(1), $urandom_range(3), k == 7);
+        end
+        cycles(600);
+        drain_and_check(1);
+        for (int e = 0; e < 2; e++) begin
+          for (int m = 0; m < 4; m++) begin
+            if (link_drops[e][m] != 0) fail($sformatf("end %0d module %0d left the active state in an rx reset", e, m));
+          end
+        end
+      end
+
       "apb": begin
         logic [31:0] rdata;
         bit error;
@@ -936,19 +1143,18 @@ module unit_top_tb;
         apb_write(0, 12'h00c, 32'hffff_ffff, 1);
         apb_read(1, 12'h01c, 32'd0, 0);
 
-        // counters: correctable then uncorrectable data flits into end 0
+        // counters: three flits with three corrected bytes each, then two uncorrectable
+        // flits, all of them data flits into end 0
         data_only = 1;
         for (int k = 0; k < 3; k++) begin
-          damage_beat[1][1] = 0;
-          damage_bits[1][1] = 3;
-          damage_pending[1][1] = 2;
+          damage_symbols[1][1] = 3;
+          damage_pending[1][1] = DAMAGE_CORRECTABLE;
           cycles(200);
         end
         apb_read(0, 12'h020, 32'd9, 0);
         apb_read(0, 12'h024, 32'd0, 0);
         for (int k = 0; k < 2; k++) begin
-          damage_beat[1][2] = 3;
-          damage_pending[1][2] = 1;
+          damage_pending[1][2] = DAMAGE_UNCORRECTABLE;
           cycles(600);
         end
         apb_read(0, 12'h034, 32'd2, 0);

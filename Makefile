@@ -1,0 +1,145 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+export OMP_NUM_THREADS := $(NUM_CORES)
+export TMPDIR ?= /tmp
+
+BUILD := $(CURDIR)/build
+LEVELS := fec_module holbaek_fec
+VARIANT ?= base
+RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+REPORTS = $(BUILD)/$(1)/reports/asap7/$(1)/$(VARIANT)
+LOGS = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
+
+# the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	FLOW_VARIANT=$(VARIANT) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(ORFS_ARGS)
+
+openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci \
+	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
+	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-clean) \
+	holbaek_fec-netlist fec_module-units fec_module-count fec_module-views
+
+all: place
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+# stages through ORFS
+define level_rules
+$(1)-synth:
+	$$(call orfs,$(1)) synth
+
+# the scan swap runs in a session of its own between the first floorplan step and macro placement
+$(1)-floorplan:
+	$$(call orfs,$(1)) 2_1_floorplan
+	SWAP_INPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb SWAP_OUTPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb \
+		$$(openroad_run) -log $$(call LOGS,$(1))/2_1_scan_swap.log flow/scripts/scan_swap.tcl
+	$$(call orfs,$(1)) floorplan
+
+$(1)-gpl: $(1)-floorplan
+	$$(call orfs,$(1)) 3_3_place_gp
+	$$(MAKE) --no-print-directory check-gpl LEVEL=$(1)
+
+$(1)-place: $(1)-floorplan
+	$$(call orfs,$(1)) place
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the partition's views for the top, from its placed database, each in a session of its own
+VIEWS := $(BUILD)/fec_module/views
+VIEW_ODB ?= $(call RESULTS,fec_module)/3_place.odb
+view = VIEW_KIND=$(1) VIEW_LIBRARIES=$(2)_NLDM_LIB_FILES VIEW_NAME=fec_module_$(3) VIEW_ODB=$(VIEW_ODB) \
+	VIEW_SDC_FILE=$(CURDIR)/flow/sdc/fec_module_func.sdc VIEW_OUTPUT=$(VIEWS)/$(4) \
+	$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=view_$(3)
+fec_module-views:
+	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*
+	$(call view,lef,WC,lef,fec_module.lef)
+	$(call view,lib,WC,slow,fec_module_slow.lib)
+	$(call view,lib,TC,typical,fec_module_typical.lib)
+	$(call view,lib,BC,fast,fec_module_fast.lib)
+	test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_typical.lib -a -s $(VIEWS)/fec_module_fast.lib
+
+# the top's netlist alone, which needs no partition views
+holbaek_fec-netlist:
+	$(call orfs,holbaek_fec) $(call RESULTS,holbaek_fec)/1_2_yosys.v
+
+# cells of each unit after synthesis
+fec_module-units:
+	UNIT_ODB=$(call RESULTS,fec_module)/1_synth.odb PROJECT_DIR=$(CURDIR) $(openroad_run) flow/scripts/unit_cells.tcl
+
+# cell counts for another NUM_SOLVERS, kept apart from the main build
+SOLVERS ?= 4
+fec_module-count: VARIANT = solvers$(SOLVERS)
+fec_module-count:
+	$(call orfs,fec_module) VERILOG_TOP_PARAMS='NUM_SOLVERS $(SOLVERS)' synth
+	UNIT_ODB=$(call RESULTS,fec_module)/1_synth.odb PROJECT_DIR=$(CURDIR) $(openroad_run) flow/scripts/unit_cells.tcl
+
+# checks after global placement: endpoints, SDC matches, crossings, macros, supplies
+LEVEL ?= fec_module
+GPL_ODB ?= $(call RESULTS,$(LEVEL))/3_3_place_gp.odb
+GPL_SDC ?= $(CURDIR)/flow/sdc/$(LEVEL)_func.sdc
+GPL_REPORT ?= $(BUILD)/$(LEVEL)/check_gpl.rpt
+check-gpl:
+	rm -f $(GPL_REPORT)
+	CHECK_ODB=$(GPL_ODB) CHECK_SDC=$(GPL_SDC) CHECK_REPORT=$(GPL_REPORT) \
+		$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl
+	tclsh flow/scripts/read_check.tcl $(GPL_REPORT)
+
+# each gpl check must catch its own bad input
+BAD := $(BUILD)/check_bad
+check-gpl-bad:
+	mkdir -p $(BAD)
+	BAD_SOURCE_SDC=$(CURDIR)/flow/sdc/fec_module_func.sdc BAD_SDC=$(BAD)/gpl_bad.sdc \
+		BAD_SOURCE_ODB=$(call RESULTS,fec_module)/3_3_place_gp.odb BAD_ODB=$(BAD)/gpl_bad.odb PROJECT_DIR=$(CURDIR) \
+		$(openroad_run) -log $(BAD)/bad_gpl_inputs.log flow/scripts/bad_gpl_inputs.tcl
+	! $(MAKE) --no-print-directory check-gpl LEVEL=fec_module GPL_ODB=$(BAD)/gpl_bad.odb GPL_SDC=$(BAD)/gpl_bad.sdc GPL_REPORT=$(BAD)/check_gpl.rpt > $(BAD)/check_gpl.log 2>&1
+	tclsh flow/scripts/expect_failures.tcl $(BAD)/check_gpl.rpt sdc_matches unconstrained crossings_bounded macros_legal supply_connected
+
+# floorplan and scan targets on the placed design
+PLACED_ODB ?= $(call RESULTS,$(LEVEL))/3_3_place_gp.odb
+FLOORPLAN_SETTINGS ?= flow/$(LEVEL)/config.mk
+FLOORPLAN_REPORT ?= $(BUILD)/$(LEVEL)/check_floorplan.rpt
+check-floorplan:
+	rm -f $(FLOORPLAN_REPORT)
+	CHECK_TARGETS=flow/$(LEVEL)/targets.tcl CHECK_ODB=$(PLACED_ODB) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) \
+		CHECK_REPORT=$(FLOORPLAN_REPORT) PROJECT_DIR=$(CURDIR) \
+		$(openroad_run) -log $(BUILD)/$(LEVEL)/check_floorplan.log flow/scripts/check_floorplan.tcl
+	tclsh flow/scripts/read_check.tcl $(FLOORPLAN_REPORT)
+
+check-floorplan-bad:
+	mkdir -p $(BAD)
+	BAD_SOURCE_ODB=$(call RESULTS,fec_module)/3_3_place_gp.odb BAD_ODB=$(BAD)/floorplan_bad.odb PROJECT_DIR=$(CURDIR) \
+		$(openroad_run) -log $(BAD)/floorplan_bad_edit.log tests/cases/floorplan_bad_edit.tcl
+	! $(MAKE) --no-print-directory check-floorplan LEVEL=fec_module PLACED_ODB=$(BAD)/floorplan_bad.odb \
+		FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.mk FLOORPLAN_REPORT=$(BAD)/check_floorplan.rpt > $(BAD)/check_floorplan.log 2>&1
+	tclsh flow/scripts/expect_failures.tcl $(BAD)/check_floorplan.rpt routing_layers macro_orientation keep_outs pin_sides chains
+
+# the top is judged on its synthesized netlist until it is placed
+EARLY_FEC_MODULE ?= $(call RESULTS,fec_module)/3_3_place_gp.odb
+EARLY_HOLBAEK_FEC ?= $(call RESULTS,holbaek_fec)/1_2_yosys.v
+early: early-fec_module early-holbaek_fec
+early-fec_module:
+	signoff run signoff/fec_module.toml --early $(EARLY_FEC_MODULE)
+early-holbaek_fec:
+	signoff run signoff/holbaek_fec.toml --early $(EARLY_HOLBAEK_FEC)
+
+ci:
+	bash .ci/flow_check.sh
+
+bench: ;
+model: ;
+signoff: ;

@@ -1,0 +1,78 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR := $(PROJECT_DIR)/flow/fec_module
+
+export PLATFORM = asap7
+export DESIGN_NAME = fec_module
+export DESIGN_NICKNAME = fec_module
+
+# sources
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_DIR)/fec_module.sv \
+	$(filter-out $(RTL_DIR)/fec_module.sv,$(sort $(wildcard $(RTL_DIR)/fec_*.sv))) \
+	$(RTL_DIR)/sync_bit.sv \
+	$(RTL_DIR)/reset_sync.sv \
+	$(PROJECT_DIR)/flow/synth/clock_gate_icg.v
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fec_module_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+# the first synthesis (NUM_SOLVERS 4) has 6,377 um2 of cells and 936 um2 of macros;
+# scan flops add 440 um2, the tree and repair about 15% and the taps 57 um2, so
+# 8,840 um2 at 54% needs 16,370 um2 of core: 116.64 by 140.4 um (520 rows), keeping
+# the planned width so that four partitions still fit the row
+export DIE_AREA = 0 0 118.8 142.56
+export CORE_AREA = 1.08 1.08 117.72 141.48
+export TX_UNITS = u_tx_encoder
+export MACRO_HALO = 2.0
+export MACRO_CHANNEL = 3.0
+export MACRO_ROWS_HALO_X = $(MACRO_CHANNEL)
+export MACRO_ROWS_HALO_Y = 2.0
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5 M3
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# hooks
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/setup.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+
+# scan, chains 0-2 on core_clk and 3 on rx_clk
+export SCAN_CHAINS = core_clk core_clk core_clk rx_clk
+
+# timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2 @@
+# port buffers and repair cells arrive without supply connections
+global_connect

@@ -1,0 +1,74 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR := $(PROJECT_DIR)/flow/holbaek_fec
+
+export PLATFORM = asap7
+export DESIGN_NAME = holbaek_fec
+export DESIGN_NICKNAME = holbaek_fec
+
+# sources, with the partition as a black box
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_DIR)/holbaek_fec.sv \
+	$(sort $(wildcard $(RTL_DIR)/hb_*.sv)) \
+	$(sort $(wildcard $(RTL_DIR)/fec_*.sv)) \
+	$(RTL_DIR)/sync_bit.sv \
+	$(RTL_DIR)/reset_sync.sv \
+	$(PROJECT_DIR)/flow/synth/clock_gate_icg.v
+export SYNTH_BLACKBOXES = fec_module
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/holbaek_fec_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# macros, and the placed partition's views
+VIEWS = $(PROJECT_DIR)/build/fec_module/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(VIEWS)/fec_module.lef
+# the partition's decode buffer macro is listed so that its RTL elaborates inside the black box
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEWS)/fec_module_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEWS)/fec_module_fast.lib
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth/canonicalize.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+# four partitions of 118.8 by 142.56 um in a row along the north edge with 10 um
+# channels take 505.2 um, and the strip below them 90 um with the channel, so the
+# die is 510 by 243 um; its core reaches the north edge, where the partitions abut the PHY
+export DIE_AREA = 0 0 510 243
+export CORE_AREA = 1.08 1.08 508.896 243
+export PARTITION_CHANNEL = 10.0
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PLACE_DENSITY = 0.50
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5 M3
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# hooks
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
+
+# scan, chains 0-15 run through the partitions
+export SCAN_CHAINS = - - - - - - - - - - - - - - - - core_clk core_clk core_clk apb_clk
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,46 @@
+source $::env(PROJECT_DIR)/flow/lib/design.tcl
+
+set block [design::block]
+lassign [design::die] die_x0 die_y0 die_x1 die_y1
+
+proc bus {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# PHY pins and rx_clk<m> on the north edge, right on the partition's own pins
+set placed 0
+foreach m {0 1 2 3} {
+  set partition [$block findInst u_module$m]
+  foreach iterm [$partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(phy_rx|phy_tx)_(.*)$} $pin -> interface rest] && $pin ne "rx_clk"} continue
+    set port [expr {$pin eq "rx_clk" ? "rx_clk$m" : "${interface}${m}_$rest"}]
+    set box [$iterm getBBox]
+    set x [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name $port -layer M5 -location [list $x $die_y1] -pin_size {0.024 0.4}
+    incr placed
+  }
+}
+if {$placed != 4 * 517} {
+  error "placed $placed PHY pins over the partitions, expected [expr {4 * 517}]"
+}
+
+# adapter pins on the south edge under their module's column, clear of its replay memory
+set memories [lsort -command design::by_name [lmap inst [design::macros] {expr {[[$inst getMaster] getName] eq "fakeram7_256x256" ? $inst : [continue]}}]]
+foreach m {0 1 2 3} {
+  set memory [[lindex $memories $m] getBBox]
+  set from [expr {[design::um [$memory xMax]] + 2.0}]
+  set to [expr {$m < 3 ? [design::um [[[lindex $memories [expr {$m + 1}]] getBBox] xMin]] - 2.0 : $die_x1 - 2.0}]
+  set adapter [concat [bus adp_tx${m}_data 0 255] adp_tx${m}_valid adp_tx${m}_ready [bus adp_rx${m}_data 0 255] adp_rx${m}_valid adp_rx${m}_ready]
+  set_io_pin_constraint -pin_names $adapter -region bottom:$from-$to
+}
+
+# core_clk, APB, resets and scan at the south-west corner, on the west edge
+set corner [concat core_clk apb_clk core_rst_n apb_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n \
+  apb_psel apb_penable apb_pwrite [bus apb_paddr 0 11] [bus apb_pwdata 0 31] [bus apb_prdata 0 31] apb_pready apb_pslverr \
+  scan_en scan_mode [bus scan_in 0 19] [bus scan_out 0 19]]
+set_io_pin_constraint -pin_names $corner -region left:[expr {$die_y0 + 2.0}]-[expr {$die_y0 + 80.0}]

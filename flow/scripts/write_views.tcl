@@ -1,0 +1,20 @@
+# one corner a session, since several loaded give every view the slow clock-to-output
+set libraries [concat $::env($::env(VIEW_LIBRARIES)) $::env(ADDITIONAL_LIBS)]
+if {$::env(VIEW_KIND) eq "lib"} {
+  foreach library $libraries {
+    read_liberty $library
+  }
+}
+read_db $::env(VIEW_ODB)
+
+if {$::env(VIEW_KIND) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT)
+} else {
+  # VIEW_SDC leaves the clock ports without a driver, which the model would count into every arc
+  set ::env(VIEW_SDC) 1
+  read_sdc $::env(VIEW_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_OUTPUT)
+}

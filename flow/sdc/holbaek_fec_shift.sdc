@@ -1,0 +1,122 @@
+set period 10000
+set apb_period 10000
+set modules {0 1 2 3}
+
+# core_clk
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# rx_clk0 to rx_clk3
+foreach m $modules {
+  create_clock -name rx_clk$m -period $period [get_ports rx_clk$m]
+  set_clock_uncertainty -setup 30 [get_clocks rx_clk$m]
+  set_clock_uncertainty -hold 10 [get_clocks rx_clk$m]
+}
+
+# apb_clk
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the replay buffer macros have a typical view only, so they carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# test inputs
+# shift holds scan mode, which bypasses the reset synchronizers and holds the macro enables
+set_case_analysis 1 [get_ports scan_mode]
+# shift holds every scan flop on its scan input and every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports phy_tx*]
+set_load 10 [get_ports {adp_tx*_ready adp_rx*_data* adp_rx*_valid apb_prdata* apb_pready apb_pslverr scan_out*}]
+
+# budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# PHY, 350 ps each way
+foreach m $modules {
+  set rx [at_mean_arrival rx_clk$m]
+  set phy_in [get_ports "phy_rx${m}_data* phy_rx${m}_valid phy_rx${m}_start"]
+  set_input_delay {*}$rx -max 350 $phy_in
+  set_input_delay {*}$rx -min 0 $phy_in
+}
+set phy_out [get_ports {phy_tx*}]
+set_output_delay {*}$core -max 350 $phy_out
+set_output_delay {*}$core -min 0 $phy_out
+
+# adapter, 500 ps each way
+set adapter_in [get_ports {adp_tx*_data* adp_tx*_valid adp_rx*_ready}]
+set_input_delay {*}$core -max 500 $adapter_in
+set_input_delay {*}$core -min 0 $adapter_in
+set adapter_out [get_ports {adp_tx*_ready adp_rx*_data* adp_rx*_valid}]
+set_output_delay {*}$core -max 500 $adapter_out
+set_output_delay {*}$core -min 0 $adapter_out
+
+# APB, 4 ns each way
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb -max 4000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# scan chains at 40% of the period: partition m holds 4m to 4m+3 (the last on rx_clk<m>), 16-18 core_clk, 19 apb_clk
+set core_chains {}
+foreach m $modules {
+  lappend core_chains [expr {4 * $m}] [expr {4 * $m + 1}] [expr {4 * $m + 2}]
+  set rx [at_mean_arrival rx_clk$m]
+  set chain [expr {4 * $m + 3}]
+  set_input_delay {*}$rx -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$rx -max 4000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$chain\]"]
+}
+lappend core_chains 16 17 18
+foreach chain $core_chains {
+  set_input_delay {*}$core -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core -max 4000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
+
+# resets, which reach the logic directly while scan mode bypasses the synchronizers
+set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$apb -max 4000 [get_ports apb_rst_n]
+set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+foreach m $modules {
+  set rx [at_mean_arrival rx_clk$m]
+  set_input_delay {*}$rx -max 4000 [get_ports rx_rst${m}_n]
+  set_input_delay {*}$rx -min 0 [get_ports rx_rst${m}_n]
+}
+
+# crossings between apb_clk and core_clk
+set sync_inputs [get_pins {u_apb/*/stage1*/D}]
+# request and acknowledge toggles and each side's reset state enter two-stage
+# synchronizers, bounded to one period in shift as in function
+set_max_delay $period -ignore_clock_latency -to $sync_inputs
+# a synchronizer input has no hold requirement
+set_false_path -hold -to $sync_inputs
+set request [get_cells {u_apb/access_w*}]
+# the request is still from its toggle until the acknowledge returns, so one period bounds its capture
+set_max_delay $period -ignore_clock_latency -from $request -to [get_clocks core_clk]
+# the request does not change while it is captured
+set_false_path -hold -from $request -to [get_clocks core_clk]
+set response [get_cells {u_apb/response_data*}]
+# the response is still from the acknowledge toggle until the next request, bounded to one period
+set_max_delay $period -ignore_clock_latency -from $response -to [get_clocks apb_clk]
+# the response does not change while it is captured
+set_false_path -hold -from $response -to [get_clocks apb_clk]

@@ -1,0 +1,167 @@
+include = "signoff/holbaek_fec.limits.toml"
+design = "designs/holbaek_fec.json"
+
+[vars]
+results = "build/holbaek_fec/results/asap7/holbaek_fec/base"
+partition = "build/fec_module/results/asap7/fec_module/base"
+views = "build/fec_module/views"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/holbaek_fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/holbaek_fec_shift.sdc"]
+
+# drivers and loads beside the specification's budgets
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "adp_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst*_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst*_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "adp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# the placed partition's views, each written in a session of one corner
+[[macro]]
+name = "fec_module"
+lef = "$views/fec_module.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$views/fec_module_slow.lib", typical = "$views/fec_module_typical.lib", fast = "$views/fec_module_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains 16-19 stitched after global placement; chains 0-15 run through the partitions"
+
+# apb_clk into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/request_toggle*"]
+reason = "APB request toggle, through u_apb/u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/apb_clear*"]
+reason = "the APB side's reset state, through u_apb/u_apb_state_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/access_w*"]
+reason = "request held from its toggle until the acknowledge returns, captured after u_apb/u_request_sync"
+
+# core_clk into apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/acknowledge_toggle*"]
+reason = "acknowledge toggle, through u_apb/u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset/shared_pipe*"]
+reason = "the core side's reset state, through u_apb/u_core_state_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/response_data*"]
+reason = "read data held from the acknowledge toggle until the next request, captured after u_apb/u_acknowledge_sync"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized by u_reset/u_core_sync and u_reset/u_apb_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
+modes = ["func"]
+reason = "each runs straight to its partition, which synchronizes it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
