@@ -227,14 +227,15 @@ beat in the port register               counts as held by the buffer when a data
 Results
 -------
 
-The runs below were made with ``make -C model model`` and two threads.
+The runs below were made with ``make -C model model`` and two threads on a
+shared machine, so the times vary by a few tens of seconds from run to run.
 
 =========================  ==========  ===========  ========  ======
 run                        states      rules fired  time (s)  result
 =========================  ==========  ===========  ========  ======
-``link_messages``          4,608,828   24,361,030   161       pass
-``link_messages_two_way``  4,353,010   22,577,567   116       pass
-``replay_pipeline``        198,260     2,422,397    102       pass
+``link_messages``          4,608,828   24,361,030   183       pass
+``link_messages_two_way``  4,353,010   22,577,567   134       pass
+``replay_pipeline``        198,260     2,422,397    110       pass
 =========================  ==========  ===========  ========  ======
 
 Every cover of the three runs is reached, including a stale copy of a flit

@@ -80,7 +80,12 @@ the buffer has room for the beats that can still arrive behind it. The
 adapter may pause within a flit. The top counts accepted beats, so the first
 beat of every flit is known, and a data frame starts only when the buffer
 holds every beat of the flit that the frame needs. While the buffer drains,
-it refills, so one flit per nine cycles is sustained with ready held high.
+it refills, so one flit per nine cycles is sustained while the adapter
+keeps valid high. Ready falls in some cycles, because a frame carries eight
+beats in nine cycles. The port's input register counts as one of the
+``TX_BUFFER_BEATS`` entries, and ready is set for the next cycle while the
+occupied entries, the beat in the port register and a beat that a high
+ready can still bring leave at least one entry free.
 
 The PHY transmit port sends frames of nine cycles back to back from the end
 of reset. Each frame's type is decided at its start, in this order:
@@ -201,7 +206,11 @@ A header with nak = 1 whose req differs from the last one seen is a new
 replay request. The transmitter then abandons the frame in progress and
 replays from the flit named by ack, up to the last fully stored flit. A new
 request during a replay restarts it from the new point. A header with
-nak = 0 updates the last req value without a replay.
+nak = 0 updates the last req value without a replay. A request whose
+range is empty (ack equal to the next flit to be sent whole) still abandons
+the frame in progress, so a partly sent flit is resumed at once. A request
+whose ack lies outside the window is ignored, apart from the req value. A
+replay continues through flits that are acknowledged while it runs.
 
 Replay latency counts from the cycle in which the corrected header that
 carries the NAK leaves the partition (``hdr_valid``) to the first replayed
@@ -221,11 +230,11 @@ transmitter and the receiver of every module in init. Each end sends init
 flits, with type 2 until it has received an init flit of the peer and type 3
 after that.
 
-An end that leaves core reset first discards every received flit for one
-replay timeout. Flits from the peer's earlier session are still in flight for
-up to one round trip, and this flush keeps them from being taken as
-confirmation. The replay timeout must therefore be at least one link round
-trip.
+After each of its core resets, an end discards every received flit for one
+replay timeout, counted from the end of the reset. Flits from the peer's
+earlier session are still in flight for up to one round trip, and this
+flush keeps them from being taken as confirmation. The replay timeout must
+therefore be at least one link round trip.
 
 =================================  ============================================
 event in init                      action
@@ -235,6 +244,7 @@ init flit of type 3                the peer is seen and has seen this end; go
                                    active
 NOP or data after the peer is seen go active; the flit is dropped
 NOP or data before that            drop
+uncorrectable flit                 drop, with no replay request
 =================================  ============================================
 
 In the active state an end starts with expected, next and oldest
@@ -248,13 +258,17 @@ end then restarts: it clears its sequence and acknowledgement state, drops
 the flits that were not acknowledged together with the beats in its flit
 buffer, goes to init with the peer seen, and drops further adapter beats up
 to the next flit boundary. A core reset at one end is therefore a link
-reset, and flits that were in flight are lost. No flit that an end has
+reset. A flit that was not acknowledged at the reset is lost, or is
+delivered once if it was already on the link, and no flit sent before a
+restart is delivered after it. The flit that takes an end active is dropped
+whole, so its ack, nak and req fields are not used. No flit that an end has
 accepted after both inits were confirmed is lost to the handshake, because
 neither end accepts adapter data before that point.
 
-The two Murphi models of the link protocol and of the replay pipeline
-(``make model``) check these rules. What they found is recorded in the
-section on model checking below.
+Two Murphi models, of the messages between the link ends and of the
+top's replay pipeline (``make model``), check these rules. Their sizes,
+results and the decisions that they settled are given in the Model checking
+document.
 
 Latency budgets
 ---------------
