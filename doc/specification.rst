@@ -108,7 +108,8 @@ still in the buffer, no write-back buffer or bypass is needed.
 
 The sequence number is assigned when a flit's data frame starts and written
 into beat 0 before the beat is stored. The ack, nak and req fields are
-written into beat 0 at the transmit mux register, so replayed flits carry
+written into beat 0 on the way from the memory stage to the partition, so
+replayed flits carry
 current ones. The partition registers ``tx_*`` at its south edge, runs eight
 four-symbol-parallel encoders, passes the eight data beats through and sends
 the parity beat in the ninth cycle. ``phy_tx<m>_*`` is registered at the
@@ -152,7 +153,8 @@ Receive path
    and registers the beat at the south edge (``dec_*``). The first beat of a
    flit leaves at least two cycles after the flit's ``hdr_valid``.
 #. The top delivers or drops each flit as decided, and delivered beats go
-   to an output FIFO of ``RX_FIFO_BEATS`` entries (at least six) that drives
+   to an output FIFO of ``RX_FIFO_BEATS`` (6) entries, the port register
+   included, that drives
    ``adp_rx<m>_*``. The FIFO is bypassed when it is empty. ``dec_ready``
    follows its free count, so the whole ready loop (port register,
    ``dec_ready`` register, ``dec_*`` register) never loses a beat.
@@ -214,13 +216,13 @@ replay continues through flits that are acknowledged while it runs.
 
 Replay latency counts from the cycle in which the corrected header that
 carries the NAK leaves the partition (``hdr_valid``) to the first replayed
-beat at ``phy_tx<m>_data``. The top registers the header (1), issues the
-memory read (1), registers the read data next to the macro (1) and
-registers the transmit mux (1). The partition registers ``tx_*`` (1),
-encodes (1) and registers ``phy_tx`` (1). The top decides on the request in
-the cycle in which ``hdr_*`` arrives from the partition's output register,
-so the header register and the read issue are one cycle, and the total is 7
-cycles against the limit of 8.
+beat at ``phy_tx<m>_data``. The top decides on the request in the cycle in
+which ``hdr_*`` arrives from the partition's output register and registers
+the memory read in the same cycle (1). The memory reads (1), and the read
+data is registered next to the macro (1), where the ack, nak and req fields
+are inserted on the way to the partition. The partition registers ``tx_*``
+(1), encodes (1) and registers ``phy_tx`` (1). The total is 6 cycles against
+the limit of 8.
 
 Link initialization
 -------------------

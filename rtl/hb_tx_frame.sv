@@ -66,11 +66,9 @@ module hb_tx_frame (
   assign ack_in_window = wrapped ? (above_oldest | up_to_stored) : (above_oldest & up_to_stored);
   assign replay_from_ack = wrapped ? (above_oldest | below_stored) : (above_oldest & below_stored);
 
-  // a request from stored_next has nothing to replay, so the frame in progress goes
-  // on and only a running replay is stopped
   assign new_request = header_update & header_nak & (header_req != last_req) & ack_in_window;
   assign replay_go = new_request & replay_from_ack;
-  assign abandon = replay_go | restart;
+  assign abandon = new_request | restart;
 
   // regular frame choice, prepared from registers
   logic [3:0] needed;
@@ -117,9 +115,31 @@ module hb_tx_frame (
   assign regular_read = (phase != 4'd8) & ((regular_kind == KIND_REPLAY) | ((regular_kind == KIND_DATA) & (phase < regular_written)));
   assign regular_write = (phase != 4'd8) & (regular_kind == KIND_DATA) & (phase >= regular_written);
 
+  // a request with nothing to replay still cuts the frame, and the next one is
+  // chosen in the usual order, so a partly sent flit is resumed at once
+  logic [1:0] empty_choice;
+  logic       empty_read;
+  logic       empty_write;
+
+  always_comb begin
+    if (data_go) begin
+      empty_choice = KIND_DATA;
+    end else if (link_init) begin
+      empty_choice = KIND_INIT;
+    end else begin
+      empty_choice = KIND_NOP;
+    end
+  end
+
+  assign empty_read = (empty_choice == KIND_DATA) & partial;
+  assign empty_write = (empty_choice == KIND_DATA) & ~partial;
+
   // operation of this cycle, where a replay request or a restart arrives late and
   // only selects
   logic [1:0] abandon_kind;
+  logic [5:0] abandon_seq;
+  logic       abandon_read;
+  logic       abandon_write;
   logic [2:0] beat_now;
   logic       frame_start;
   logic [1:0] chosen_kind;
@@ -131,16 +151,34 @@ module hb_tx_frame (
   logic       data_start;
   logic       regular_replay;
 
-  assign abandon_kind = restart ? KIND_INIT : KIND_REPLAY;
+  always_comb begin
+    if (restart) begin
+      abandon_kind = KIND_INIT;
+      abandon_seq = stored_next;
+      abandon_read = 1'b0;
+      abandon_write = 1'b0;
+    end else if (replay_from_ack) begin
+      abandon_kind = KIND_REPLAY;
+      abandon_seq = header_ack;
+      abandon_read = 1'b1;
+      abandon_write = 1'b0;
+    end else begin
+      abandon_kind = empty_choice;
+      abandon_seq = stored_next;
+      abandon_read = empty_read;
+      abandon_write = empty_write;
+    end
+  end
+
   assign beat_now = abandon ? 3'd0 : phase[2:0];
   assign frame_start = abandon | regular_start;
   assign chosen_kind = abandon ? abandon_kind : regular_choice;
   assign kind_now = abandon ? abandon_kind : regular_kind;
-  assign seq_now = abandon ? header_ack : regular_seq;
+  assign seq_now = abandon ? abandon_seq : regular_seq;
   assign beat_active = abandon | (phase != 4'd8);
-  assign read_op = abandon ? ~restart : regular_read;
-  assign write_op = ~abandon & regular_write;
-  assign data_start = ~abandon & regular_start & (regular_choice == KIND_DATA) & ~partial;
+  assign read_op = abandon ? abandon_read : regular_read;
+  assign write_op = abandon ? abandon_write : regular_write;
+  assign data_start = frame_start & (chosen_kind == KIND_DATA) & ~partial;
   assign regular_replay = regular_start & (regular_choice == KIND_REPLAY);
 
   always_ff @(posedge clk) begin
@@ -200,12 +238,12 @@ module hb_tx_frame (
         partial <= 1'b1;
       end
       if (write_op) begin
-        if (phase == 4'd7) begin
+        if (beat_now == 3'd7) begin
           partial <= 1'b0;
           partial_written <= 4'd0;
           stored_next <= stored_next + 6'd1;
         end else begin
-          partial_written <= phase + 4'd1;
+          partial_written <= {1'b0, beat_now} + 4'd1;
         end
       end
       if (header_update) begin

@@ -245,6 +245,8 @@ module holbaek_fec_tb;
   task automatic core_reset_release();
     core_rst_n = 1;
     dut_in_reset = 0;
+    for (int m = 0; m < MODULES; m++)
+      sb_mark_stale(TO_ADAPTER, m);
     dut_release_time = $realtime;
     dut_flush_until = $realtime + DEFAULT_TIMEOUT * core_period;
   endtask
@@ -267,7 +269,7 @@ module holbaek_fec_tb;
   task automatic rx_reset_pulse(int module_index);
     rx_rst_n[module_index] = 0;
     repeat (4) @(posedge rx_clk[module_index]);
-    #(core_period * 0.05);
+    #(core_period * 0.3);
     rx_rst_n[module_index] = 1;
     // the far end starts a frame in the first rx cycle after the reset
     cmd_cut_far_frame[module_index]++;
@@ -277,8 +279,7 @@ module holbaek_fec_tb;
     apb_rst_n = 0;
     apb_psel = 0;
     apb_penable = 0;
-    repeat (apb_length) @(posedge apb_clk);
-    #(apb_period * 0.1);
+    #(apb_length * apb_period);
     apb_rst_n = 1;
   endtask
 
@@ -331,6 +332,8 @@ module holbaek_fec_tb;
       if (apb_pready) begin
         rdata = apb_prdata;
         error = apb_pslverr;
+        if (waited == 0)
+          fail($sformatf("APB access to %h completed with no wait state", address));
         break;
       end
       waited++;
@@ -383,7 +386,22 @@ module holbaek_fec_tb;
       fail($sformatf("APB read of %h (%s) returned %h, not zero", address, what, rdata));
   endtask
 
-  // an access right after a reset either errors with zero data or sees the expected value
+  // the apb side holds the crossing for four cycles after a core reset, so a first access errors
+  task automatic read_after_core_reset(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] rdata;
+    bit error;
+    int waited;
+    apb_access(0, address, 0, rdata, error, waited);
+    if (waited < 0)
+      fail($sformatf("APB read after %s was cut by a reset", what));
+    else if (!error || rdata != 0)
+      fail($sformatf("APB read of %h in the first cycle after %s: data %h, error %0d; expected an error with zero data",
+                     address, what, rdata, error));
+    apb_cycles(6);
+    expect_read(address, expected, 32'hFFFF_FFFF, $sformatf("register %h after %s", address, what));
+  endtask
+
+  // an access right after an apb reset either errors with zero data or sees the expected value
   task automatic read_after_reset(bit [11:0] address, bit [31:0] expected, string what);
     bit [31:0] rdata;
     bit error;
@@ -418,7 +436,7 @@ module holbaek_fec_tb;
         expect_write(counter_address(kind, m), 32'hFFFF_FFFF, counter_name(kind, m));
   endtask
 
-  // status nibble of a module: [3] active, [2] peer confirmed, [1] replay in progress, [0] waiting
+  // status nibble of a module: [0] active, [1] peer confirmed, [2] replay in progress, [3] waiting
   task automatic read_status(output bit [31:0] value);
     bit error;
     apb_read(ADDRESS_STATUS, value, error);
@@ -571,7 +589,6 @@ module holbaek_fec_tb;
   task automatic print_figures(bit throughput, bit decode, bit replay);
     real worst;
     real rate;
-    int samples;
     int latency;
     int count;
     if (throughput) begin
@@ -737,7 +754,6 @@ module holbaek_fec_tb;
     int uncorrectable [4];
     int toggles [4];
     int announced [4];
-    bit [31:0] control;
     real interval;
     length = plus_int("phase_cycles", 2500);
     power_on();
@@ -901,27 +917,27 @@ module holbaek_fec_tb;
       waited++;
     end
     cycles(30 + 3 * module_index);
-    id = far_nak_id[module_index];
+    id = far_nak_built_id[module_index];
     if (mode == 0) begin
-      // flit A is lost on the way out; B starts offset cycles before the NAK reaches the dut
+      // flit A is lost on the way out, and B starts offset cycles before the NAK reaches the dut
       cmd_drop_dut_data[module_index]++;
       drv_not_before[module_index] = 0.0;
       drv_tx_limit[module_index] = drv_tx_started[module_index] + 1;
       waited = 0;
-      while (far_nak_id[module_index] == id && waited < 400) begin
+      while (far_nak_built_id[module_index] == id && waited < 400) begin
         @(posedge core_clk);
         waited++;
       end
-      if (far_nak_id[module_index] == id) begin
+      if (far_nak_built_id[module_index] == id) begin
         fail($sformatf("module %0d: the far end sent no NAK for a lost flit", module_index));
         return;
       end
-      drv_not_before[module_index] = far_nak_time[module_index] + (HDR_DEPTH_MIN - offset) * core_period;
+      drv_not_before[module_index] = far_nak_built_time[module_index] + (hdr_depth_min - offset) * core_period;
       drv_tx_limit[module_index] = drv_tx_limit[module_index] + 1;
     end else begin
       // B follows idle NOPs and a forced NAK reaches the dut offset cycles after B starts
       target = $realtime + 10 * core_period;
-      drv_not_before[module_index] = target + (HDR_DEPTH_MIN - offset) * core_period;
+      drv_not_before[module_index] = target + (hdr_depth_min - offset) * core_period;
       drv_tx_limit[module_index] = drv_tx_started[module_index] + 1;
       while ($realtime < target)
         @(posedge core_clk);
@@ -960,7 +976,7 @@ module holbaek_fec_tb;
 
     // a NAK in every beat position of an accepted flit
     for (int mode = 0; mode < 2; mode++)
-      for (int offset = -4; offset <= 14; offset++) begin
+      for (int offset = -4; offset <= 22; offset++) begin
         fork
           nak_position_case(0, offset, mode);
           nak_position_case(1, offset, mode);
@@ -987,12 +1003,12 @@ module holbaek_fec_tb;
 
     cut = 0;
     for (int m = 0; m < MODULES; m++) begin
-      $display("module %0d: %0d frames cut, %0d of them first transmissions or replays of data, %0d replayed frames",
-               m, dut_cut_frames[m], dut_cut_data_frames[m], dut_replayed_frames[m]);
-      cut += dut_cut_data_frames[m];
+      $display("module %0d: %0d frames cut, %0d of them flits not yet sent whole and %0d replays, %0d replayed frames",
+               m, dut_cut_frames[m], dut_cut_new_frames[m], dut_cut_data_frames[m], dut_replayed_frames[m]);
+      cut += dut_cut_new_frames[m];
     end
     if (cut == 0)
-      fail("no NAK cut a data frame short, so resumption was not exercised");
+      fail("no NAK cut a flit that was not yet sent whole, so resumption was not exercised");
     print_figures(0, 0, 1);
   endtask
 
@@ -1036,13 +1052,12 @@ module holbaek_fec_tb;
             // an access in the first apb cycle after the reset
             #(1.0);
             wait (core_rst_n);
-            read_after_reset(ADDRESS_CONTROL, CONTROL_RESET, "a core reset");
+            read_after_core_reset(ADDRESS_CONTROL, CONTROL_RESET, "a core reset");
           end
         end
       join
       if (round % 2 == 0)
-        read_after_reset(ADDRESS_CONTROL, CONTROL_RESET, "a core reset");
-      expect_read(ADDRESS_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after a core reset");
+        read_after_core_reset(ADDRESS_CONTROL, CONTROL_RESET, "a core reset");
       wait_link(LINK_UP_CYCLES);
       for (int m = 0; m < MODULES; m++)
         if (far_restarts[m] == restarts[m] && dut_init_frames[m] == 0)
@@ -1194,6 +1209,7 @@ module holbaek_fec_tb;
         drv_rx_mode[m] = 0;
       end
       read_after_reset(ADDRESS_ID, ID_VALUE, "all resets");
+      apb_cycles(6);
       expect_read(ADDRESS_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after all resets");
       wait_link(LINK_UP_CYCLES);
       wait_flow(20, 2000, "after all resets");
@@ -1291,6 +1307,7 @@ module holbaek_fec_tb;
 
     // reset values, read before the link can be up
     read_after_reset(ADDRESS_ID, ID_VALUE, "power-on reset");
+    apb_cycles(6);
     expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_read(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at reset");
     expect_read(ADDRESS_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL at reset");
@@ -1318,11 +1335,10 @@ module holbaek_fec_tb;
     expect_write(ADDRESS_CONTROL, CONTROL_RESET, "CONTROL");
 
     wait_link(LINK_UP_CYCLES);
-    // the fields are listed for [4m+3:4m] from the top bit down, as in a concatenation
     read_status(status);
     for (int m = 0; m < MODULES; m++)
-      if (status[4 * m +: 4] != 4'b1100)
-        fail($sformatf("STATUS %h: module %0d does not read 1100 (active, peer confirmed, no replay, not waiting)", status, m));
+      if (status[4 * m +: 4] != 4'b0011)
+        fail($sformatf("STATUS %h: module %0d is not active and confirmed with nothing pending", status, m));
 
     // every counter counts its own events
     start_traffic(1000000);
@@ -1369,7 +1385,7 @@ module holbaek_fec_tb;
     rx_lost_permille[1] = 1000;
     cycles(200);
     read_status(status);
-    if (status[4 +: 4] != 4'b1101)
+    if (status[4 +: 4] != 4'b1011)
       fail($sformatf("STATUS %h: module 1 does not show that it waits for a replay", status));
     rx_lost_permille[1] = 0;
     cycles(600);
@@ -1381,7 +1397,7 @@ module holbaek_fec_tb;
     seen = 0;
     for (int k = 0; k < 6; k++) begin
       read_status(status);
-      if (status[9])
+      if (status[10])
         seen++;
     end
     if (seen == 0)
@@ -1389,10 +1405,10 @@ module holbaek_fec_tb;
     cycles(600);
     read_status(status);
     for (int m = 0; m < MODULES; m++)
-      if (status[4 * m +: 4] != 4'b1100)
+      if (status[4 * m +: 4] != 4'b0011)
         fail($sformatf("STATUS %h: module %0d has not settled", status, m));
 
-    // accesses during a core reset finish at once with an error and no effect; one wait state is taken as at once
+    // accesses during a core reset finish at once with an error and no effect (every transfer has one wait state)
     fork
       core_reset_pulse(400.0);
       begin
@@ -1451,7 +1467,6 @@ module holbaek_fec_tb;
 
   initial begin
     string test;
-    real limit;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     run_seed = 32'(plus_int("seed", 1));
@@ -1459,6 +1474,7 @@ module holbaek_fec_tb;
       core_period = 1.0;
     seed_streams();
     verbose = plus_int("verbose", 0);
+    hdr_depth_min = plus_int("hdr_depth_min", HDR_DEPTH_MIN);
     trace_module = plus_int("trace_module", 0);
     rx_drift = plus_int("rx_drift", 1) != 0;
     gf_init();

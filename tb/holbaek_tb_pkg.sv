@@ -9,6 +9,7 @@ package holbaek_tb_pkg;
   localparam int MODULES = 4;
   localparam int TO_FAR = 0;
   localparam int TO_ADAPTER = 1;
+  // header depth of NUM_SOLVERS 4 to 7, and +hdr_depth_min=19 gives that of 8 solvers
   localparam int HDR_DEPTH_MIN = 23;
   localparam int WINDOW = 32;
   localparam int TYPE_NOP = 0;
@@ -25,6 +26,7 @@ package holbaek_tb_pkg;
   bit [31:0] run_seed = 1;
   int error_count = 0;
   int verbose = 0;
+  int hdr_depth_min = HDR_DEPTH_MIN;
   int trace_module = 0;
 
   function automatic void fail(string text);
@@ -175,13 +177,15 @@ package holbaek_tb_pkg;
     bit [31:0] parity [8];
     bit [31:0] word;
     int p;
+    int c;
     for (int c = 0; c < 8; c++)
       parity[c] = 0;
     for (int k = 0; k < 64; k++) begin
       word = flit[32 * k +: 32];
       for (int q = 0; q < 4; q++) begin
         p = 4 * k + q;
-        parity[byte_codeword(p)] ^= parity_table[byte_symbol(p)][word[8 * q +: 8]];
+        c = byte_codeword(p);
+        parity[c] = parity[c] ^ parity_table[byte_symbol(p)][word[8 * q +: 8]];
       end
     end
     frame[2047:0] = flit;
@@ -198,6 +202,7 @@ package holbaek_tb_pkg;
     bit [255:0] result;
     bit [31:0] word;
     int p;
+    int c;
     for (int c = 0; c < 8; c++)
       syndrome[c] = 0;
     for (int k = 0; k < 72; k++) begin
@@ -205,7 +210,8 @@ package holbaek_tb_pkg;
       if (word != 0)
         for (int q = 0; q < 4; q++) begin
           p = 4 * k + q;
-          syndrome[byte_codeword(p)] ^= syndrome_table[byte_symbol(p)][word[8 * q +: 8]];
+          c = byte_codeword(p);
+          syndrome[c] = syndrome[c] ^ syndrome_table[byte_symbol(p)][word[8 * q +: 8]];
         end
     end
     for (int c = 0; c < 8; c++)
@@ -213,7 +219,7 @@ package holbaek_tb_pkg;
     return result;
   endfunction
 
-  // corrections of one codeword (0 to 2) or -1; positions are symbol numbers
+  // corrections of one codeword (0 to 2), or -1, with positions as symbol numbers
   function automatic int solve_codeword(input bit [31:0] syndrome, output bit [15:0] positions, output bit [15:0] values);
     bit [7:0] s0;
     bit [7:0] s1;
@@ -457,6 +463,7 @@ package holbaek_tb_pkg;
   int sb_pushed [2][4];
   int sb_head [2][4];
   int sb_loss_upto [2][4];
+  int sb_stale_upto [2][4];
   int sb_delivered [2][4];
   int sb_lost [2][4];
   real sb_time [2][4][$];
@@ -473,6 +480,11 @@ package holbaek_tb_pkg;
   // flits accepted so far may be lost to a link reset
   function automatic void sb_mark_loss(int direction, int module_index);
     sb_loss_upto[direction][module_index] = sb_pushed[direction][module_index];
+  endfunction
+
+  // no flit accepted so far may be delivered from now on
+  function automatic void sb_mark_stale(int direction, int module_index);
+    sb_stale_upto[direction][module_index] = sb_pushed[direction][module_index];
   endfunction
 
   function automatic void sb_mark_loss_all();
@@ -496,6 +508,9 @@ package holbaek_tb_pkg;
       fail($sformatf("module %0d %s: flit %h delivered twice or never accepted", module_index, direction_name(direction), tag));
       return;
     end
+    if (sb_head[direction][module_index] + place < sb_stale_upto[direction][module_index])
+      fail($sformatf("module %0d %s: flit %h, sent before a link restart, delivered after it",
+                     module_index, direction_name(direction), tag));
     allowed = sb_loss_upto[direction][module_index] - sb_head[direction][module_index];
     if (allowed < 0)
       allowed = 0;
@@ -561,15 +576,14 @@ package holbaek_tb_pkg;
   bit measure_latency [4];
 
   bit far_active [4];
-  real far_active_time [4];
   bit far_confirmed [4];
   int far_restarts [4];
   int far_requests [4];
   int far_announced [4];
   int far_nak_id [4];
-  real far_nak_time [4];
+  int far_nak_built_id [4];
+  real far_nak_built_time [4];
   int far_frame_starts [4];
-  real far_frame_time [4];
   int dut_req_toggles [4];
   real dut_req_toggle_time [4];
   real dut_req_toggle_interval [4];
@@ -579,6 +593,7 @@ package holbaek_tb_pkg;
   int dut_frames [4];
   int dut_cut_frames [4];
   int dut_cut_data_frames [4];
+  int dut_cut_new_frames [4];
   int dut_replayed_frames [4];
   int injected_corrected [4];
   int injected_corrected_control [4];
@@ -644,15 +659,14 @@ package holbaek_tb_pkg;
       measure_replay[m] = 0;
       measure_latency[m] = 0;
       far_active[m] = 0;
-      far_active_time[m] = 0.0;
       far_confirmed[m] = 0;
       far_restarts[m] = 0;
       far_requests[m] = 0;
       far_announced[m] = 0;
       far_nak_id[m] = 0;
-      far_nak_time[m] = 0.0;
+      far_nak_built_id[m] = 0;
+      far_nak_built_time[m] = 0.0;
       far_frame_starts[m] = 0;
-      far_frame_time[m] = 0.0;
       dut_req_toggles[m] = 0;
       dut_req_toggle_time[m] = 0.0;
       dut_req_toggle_interval[m] = 0.0;
@@ -662,6 +676,7 @@ package holbaek_tb_pkg;
       dut_frames[m] = 0;
       dut_cut_frames[m] = 0;
       dut_cut_data_frames[m] = 0;
+      dut_cut_new_frames[m] = 0;
       dut_replayed_frames[m] = 0;
       injected_corrected[m] = 0;
       injected_corrected_control[m] = 0;
@@ -681,6 +696,7 @@ package holbaek_tb_pkg;
         sb_pushed[d][m] = 0;
         sb_head[d][m] = 0;
         sb_loss_upto[d][m] = 0;
+        sb_stale_upto[d][m] = 0;
         sb_delivered[d][m] = 0;
         sb_lost[d][m] = 0;
       end

@@ -53,6 +53,7 @@ module link_partner #(
   int beats_to_send = 9;
   bit frame_lost = 0;
   bit last_sent_req = 0;
+  bit last_built_req = 0;
   int sent_kind = 0;
   bit [33:0] sent_key = 0;
   bit [15:0] sent_header = 0;
@@ -78,6 +79,8 @@ module link_partner #(
   int nak_done = 0;
   bit dut_req_last = 0;
   bit raw_is_replay = 0;
+  real last_replay_start = 0.0;
+  real stale_mark_time = 0.0;
   bit [17:0] history [16];
   real history_time [16];
   int history_next = 0;
@@ -120,7 +123,7 @@ module link_partner #(
     far_requests[INDEX]++;
   endfunction
 
-  // both active and restart begin a new sequence space; the transmit side clears its own part
+  // going active and restarting both begin a new sequence space, and the transmit side clears its own part
   function automatic void go_active();
     active = 1;
     confirmed = 0;
@@ -133,7 +136,6 @@ module link_partner #(
     dut_req_last = 0;
     restart_count++;
     far_active[INDEX] = 1;
-    far_active_time[INDEX] = $realtime;
     dut_in_init[INDEX] = 0;
     far_confirmed[INDEX] = 0;
   endfunction
@@ -208,7 +210,7 @@ module link_partner #(
       dut_req_toggle_time[INDEX] = $realtime;
       dut_req_last = req;
     end
-    if (nak && req != last_req_seen) begin
+    if (nak && req != last_req_seen && distance(oldest, ack) <= distance(oldest, next_seq)) begin
       request_from = ack;
       request_count++;
     end
@@ -262,11 +264,7 @@ module link_partner #(
         if (verbose > 0)
           for (int b = 0; b < 8; b++)
             if (wrong[b])
-              for (int other = -3; other <= 3; other++) begin
-                expected_flit = make_flit(tag + 32'(other));
-                if (frame_in[256 * b +: 256] == expected_flit[256 * b +: 256])
-                  $display("module %0d: beat %0d is beat %0d of flit %h", INDEX, b, b, tag + 32'(other));
-              end
+              $display("module %0d: beat %0d reads %h, expected %h", INDEX, b, frame_in[256 * b +: 256], expected_flit[256 * b +: 256]);
       end
     end
   endfunction
@@ -276,6 +274,8 @@ module link_partner #(
     int kind;
     bit [5:0] seq;
     int latency;
+    real earlier_replay;
+    earlier_replay = last_replay_start;
     kind = int'(header[1:0]);
     seq = header[7:2];
     raw_is_replay = 0;
@@ -285,32 +285,37 @@ module link_partner #(
         seq_done[s] = 0;
       return;
     end
+    // the estimate is the next flit to be sent whole, which a NOP carries
     if (kind == TYPE_NOP && seq != dut_next_estimate)
-      fail($sformatf("module %0d: NOP carries seq %0d, but the next new flit is %0d", INDEX, seq, dut_next_estimate));
+      fail($sformatf("module %0d: NOP carries seq %0d, but the next flit to be sent whole is %0d", INDEX, seq, dut_next_estimate));
     if (kind == TYPE_DATA) begin
-      if (seq == dut_next_estimate) begin
-        dut_next_estimate = seq + 1;
+      if (seq == dut_next_estimate)
         seq_done[6'(seq + 32)] = 0;
-      end else if (distance(seq, dut_next_estimate) == 0 || distance(seq, dut_next_estimate) > WINDOW)
-        fail($sformatf("module %0d: data frame seq %0d outside the window (next new %0d)", INDEX, seq, dut_next_estimate));
+      else if (distance(seq, dut_next_estimate) > WINDOW)
+        fail($sformatf("module %0d: data frame seq %0d outside the window (next to be sent whole %0d)", INDEX, seq, dut_next_estimate));
       else begin
         dut_replayed_frames[INDEX]++;
         raw_is_replay = 1;
+        last_replay_start = launch;
       end
     end
 
     if (nak_done != far_nak_id[INDEX]) begin
-      if (kind == TYPE_DATA && seq == nak_ack && seq_done[seq] && seq_done_time[seq] < nak_time + HDR_DEPTH_MIN * core_period) begin
+      if (kind == TYPE_DATA && seq == nak_ack && seq_done[seq] && seq_done_time[seq] < nak_time + hdr_depth_min * core_period
+          && earlier_replay < nak_time + (hdr_depth_min - 10) * core_period) begin
         // core edges come a whole number of cycles apart, so hdr_valid is no earlier than this
-        latency = int'($floor((launch - nak_time) / core_period + 0.001)) - HDR_DEPTH_MIN;
+        latency = int'($floor((launch - nak_time) / core_period + 0.001)) - hdr_depth_min;
         if (verbose > 0 && latency > 8)
           $display("module %0d: replay of seq %0d %0d cycles after the NAK at %0.3f ns", INDEX, seq, latency, nak_time);
         replay_samples[INDEX]++;
         if (latency > replay_latency_max[INDEX])
           replay_latency_max[INDEX] = latency;
         nak_done = far_nak_id[INDEX];
-      end else if (launch > nak_time + (HDR_DEPTH_MIN + 40) * core_period) begin
-        if (measure_replay[INDEX] && seq_done[nak_ack] && seq_done_time[nak_ack] < nak_time + HDR_DEPTH_MIN * core_period)
+      end else if (raw_is_replay && seq == nak_ack) begin
+        // a replay that was running when the NAK came gives no figure
+        nak_done = far_nak_id[INDEX];
+      end else if (launch > nak_time + (hdr_depth_min + 40) * core_period) begin
+        if (measure_replay[INDEX] && seq_done[nak_ack] && seq_done_time[nak_ack] < nak_time + hdr_depth_min * core_period)
           fail($sformatf("module %0d: no replay of seq %0d within 40 cycles of the NAK", INDEX, nak_ack));
         nak_done = far_nak_id[INDEX];
       end
@@ -369,7 +374,9 @@ module link_partner #(
             if (verbose > 1)
               $display("module %0d: dut frame %h cut after %0d beats", INDEX, raw[15:0], raw_beats);
             dut_cut_frames[INDEX]++;
-            if (raw[1:0] == 2'(TYPE_DATA))
+            if (raw[1:0] == 2'(TYPE_DATA) && raw[7:2] == dut_next_estimate)
+              dut_cut_new_frames[INDEX]++;
+            else if (raw[1:0] == 2'(TYPE_DATA))
               dut_cut_data_frames[INDEX]++;
           end
           in_frame = 1;
@@ -386,6 +393,11 @@ module link_partner #(
           raw_beats++;
         end
       end
+    end
+
+    if (stale_mark_time > 0.0 && $realtime >= stale_mark_time) begin
+      sb_mark_stale(TO_ADAPTER, INDEX);
+      stale_mark_time = 0.0;
     end
 
     // link side of the far end
@@ -421,9 +433,14 @@ module link_partner #(
       if (kind == TYPE_DATA) begin
         seq_done[header[7:2]] = 1;
         seq_done_time[header[7:2]] = $realtime;
+        if (header[7:2] == dut_next_estimate)
+          dut_next_estimate = dut_next_estimate + 1;
       end
       if (kind == TYPE_INIT || kind == TYPE_INIT_SEEN) begin
         dut_init_frames[INDEX]++;
+        // once the dut has restarted, no flit of the far end's earlier session may reach its adapter
+        if (!dut_in_init[INDEX] && (!active || kind == TYPE_INIT))
+          stale_mark_time = $realtime + 40 * core_period;
         if (!active || kind == TYPE_INIT)
           dut_in_init[INDEX] = 1;
         if (!dut_init_allowed[INDEX])
@@ -553,6 +570,13 @@ module link_partner #(
       count = 0;
     else
       count = decode_frame(frame, flit);
+    // the NAK sweep needs the launch before the frame is complete
+    if (active && header[14] && header[15] != last_built_req) begin
+      far_nak_built_id[INDEX]++;
+      far_nak_built_time[INDEX] = $realtime;
+    end
+    if (active)
+      last_built_req = header[15];
     sent_kind = kind;
     sent_key = key;
     sent_header = header;
@@ -583,7 +607,6 @@ module link_partner #(
         far_announced[INDEX]++;
         nak_ack = sent_header[13:8];
         nak_time = sent_launch;
-        far_nak_time[INDEX] = sent_launch;
         far_nak_id[INDEX]++;
       end
       last_sent_req = sent_header[15];
@@ -611,6 +634,7 @@ module link_partner #(
       beat = 9;
       beats_to_send = 9;
       last_sent_req = 0;
+      last_built_req = 0;
       request_handled = request_count;
       restart_handled = restart_count;
       seen_cut = cmd_cut_far_frame[INDEX];
@@ -622,6 +646,7 @@ module link_partner #(
         replay_ptr = 0;
         replay_end = 0;
         last_sent_req = 0;
+        last_built_req = 0;
         beat = 9;
       end
       if (request_handled != request_count) begin
@@ -651,7 +676,6 @@ module link_partner #(
         rx_start_next = !frame_lost && beat == 0;
         if (beat == 0) begin
           far_frame_starts[INDEX]++;
-          far_frame_time[INDEX] = $realtime;
           if (verbose > 2 && INDEX == trace_module)
             $display("module %0d: far end frame %h%s%s", INDEX, sent_header, frame_lost ? " lost" : "",
                      beats_to_send < 9 ? " cut" : "");

@@ -72,9 +72,14 @@ run: $(BINARY)
 	done; \
 	exit $$status
 
-# a flit buffer one entry short must lose the rate, which shows that the default is the smallest
+# a flit buffer one entry short must lose the rate, which shows that the default is the
+# smallest. the short run must finish and fail on the rate check alone
+SHORT := $(shell expr $(TX_BUFFER_BEATS) - 1)
+
 depth:
-	$(MAKE) TX_BUFFER_BEATS=$(shell expr $(TX_BUFFER_BEATS) - 1) $(BUILD_DIR)/tx$(shell expr $(TX_BUFFER_BEATS) - 1)_rx$(RX_FIFO_BEATS)/Vunit_top_tb
-	cd $(ROOT) && timeout 60 $(BUILD_DIR)/tx$(shell expr $(TX_BUFFER_BEATS) - 1)_rx$(RX_FIFO_BEATS)/Vunit_top_tb +test=sustained > $(BUILD_DIR)/depth.log 2>&1; \
-	  grep "beats accepted" $(BUILD_DIR)/depth.log; \
-	  ! grep -q "BENCH PASS" $(BUILD_DIR)/depth.log
+	$(MAKE) TX_BUFFER_BEATS=$(SHORT) $(BUILD_DIR)/tx$(SHORT)_rx$(RX_FIFO_BEATS)/Vunit_top_tb
+	cd $(ROOT) && timeout 60 $(BUILD_DIR)/tx$(SHORT)_rx$(RX_FIFO_BEATS)/Vunit_top_tb +test=sustained > $(BUILD_DIR)/depth.log 2>&1
+	grep "beats accepted" $(BUILD_DIR)/depth.log
+	grep -q "does not sustain one flit per nine cycles" $(BUILD_DIR)/depth.log
+	test "$$(grep -c '^ERROR' $(BUILD_DIR)/depth.log)" = "$$(grep -c 'does not sustain one flit per nine cycles' $(BUILD_DIR)/depth.log)"
+	grep -q "^BENCH FAIL" $(BUILD_DIR)/depth.log

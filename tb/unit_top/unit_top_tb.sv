@@ -214,6 +214,7 @@ module unit_top_tb;
 
   latency_probe probe_0_0 (
     .clk          (core_clk),
+    .srst_n       (dut_a.module_srst_n[0]),
     .hdr_valid    (dut_a.hdr_valid[0]),
     .hdr_data     (dut_a.hdr_data[0]),
     .replay_go    (dut_a.g_column[0].u_logic.u_tx_frame.replay_go),
@@ -221,11 +222,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[0][0]),
     .phase        (dut_a.g_column[0].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[0].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_a.g_column[0].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_a.g_column[0].u_logic.u_tx_frame.frame_start && dut_a.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[0].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_1 (
     .clk          (core_clk),
+    .srst_n       (dut_a.module_srst_n[1]),
     .hdr_valid    (dut_a.hdr_valid[1]),
     .hdr_data     (dut_a.hdr_data[1]),
     .replay_go    (dut_a.g_column[1].u_logic.u_tx_frame.replay_go),
@@ -233,11 +236,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[0][1]),
     .phase        (dut_a.g_column[1].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[1].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_a.g_column[1].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_a.g_column[1].u_logic.u_tx_frame.frame_start && dut_a.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[1].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_2 (
     .clk          (core_clk),
+    .srst_n       (dut_a.module_srst_n[2]),
     .hdr_valid    (dut_a.hdr_valid[2]),
     .hdr_data     (dut_a.hdr_data[2]),
     .replay_go    (dut_a.g_column[2].u_logic.u_tx_frame.replay_go),
@@ -245,11 +250,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[0][2]),
     .phase        (dut_a.g_column[2].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[2].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_a.g_column[2].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_a.g_column[2].u_logic.u_tx_frame.frame_start && dut_a.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[2].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_0_3 (
     .clk          (core_clk),
+    .srst_n       (dut_a.module_srst_n[3]),
     .hdr_valid    (dut_a.hdr_valid[3]),
     .hdr_data     (dut_a.hdr_data[3]),
     .replay_go    (dut_a.g_column[3].u_logic.u_tx_frame.replay_go),
@@ -257,11 +264,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[0][3]),
     .phase        (dut_a.g_column[3].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_a.g_column[3].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_a.g_column[3].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_a.g_column[3].u_logic.u_tx_frame.frame_start && dut_a.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_a.g_column[3].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_0 (
     .clk          (core_clk),
+    .srst_n       (dut_b.module_srst_n[0]),
     .hdr_valid    (dut_b.hdr_valid[0]),
     .hdr_data     (dut_b.hdr_data[0]),
     .replay_go    (dut_b.g_column[0].u_logic.u_tx_frame.replay_go),
@@ -269,11 +278,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[1][0]),
     .phase        (dut_b.g_column[0].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[0].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_b.g_column[0].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_b.g_column[0].u_logic.u_tx_frame.frame_start && dut_b.g_column[0].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[0].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_1 (
     .clk          (core_clk),
+    .srst_n       (dut_b.module_srst_n[1]),
     .hdr_valid    (dut_b.hdr_valid[1]),
     .hdr_data     (dut_b.hdr_data[1]),
     .replay_go    (dut_b.g_column[1].u_logic.u_tx_frame.replay_go),
@@ -281,11 +292,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[1][1]),
     .phase        (dut_b.g_column[1].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[1].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_b.g_column[1].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_b.g_column[1].u_logic.u_tx_frame.frame_start && dut_b.g_column[1].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[1].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_2 (
     .clk          (core_clk),
+    .srst_n       (dut_b.module_srst_n[2]),
     .hdr_valid    (dut_b.hdr_valid[2]),
     .hdr_data     (dut_b.hdr_data[2]),
     .replay_go    (dut_b.g_column[2].u_logic.u_tx_frame.replay_go),
@@ -293,11 +306,13 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[1][2]),
     .phase        (dut_b.g_column[2].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[2].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_b.g_column[2].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_b.g_column[2].u_logic.u_tx_frame.frame_start && dut_b.g_column[2].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[2].u_logic.u_tx_frame.partial)
   );
 
   latency_probe probe_1_3 (
     .clk          (core_clk),
+    .srst_n       (dut_b.module_srst_n[3]),
     .hdr_valid    (dut_b.hdr_valid[3]),
     .hdr_data     (dut_b.hdr_data[3]),
     .replay_go    (dut_b.g_column[3].u_logic.u_tx_frame.replay_go),
@@ -305,6 +320,7 @@ module unit_top_tb;
     .phy_tx_data  (phy_tx_data[1][3]),
     .phase        (dut_b.g_column[3].u_logic.u_tx_frame.phase),
     .frame_kind   (dut_b.g_column[3].u_logic.u_tx_frame.frame_kind),
+    .frame_start  (dut_b.g_column[3].u_logic.u_tx_frame.frame_start),
     .resumed      (dut_b.g_column[3].u_logic.u_tx_frame.frame_start && dut_b.g_column[3].u_logic.u_tx_frame.chosen_kind == 2'd2 && dut_b.g_column[3].u_logic.u_tx_frame.partial)
   );
 
@@ -366,6 +382,7 @@ module unit_top_tb;
   logic [255:0] damage_mask [2][4][9];
   int           frame_beat [2][4];
   int           damaged_flits [2][4];
+  int           damage_count [4];
   int           drop_percent = 0;
 
   // byte damage on the link. up to two bytes in a codeword are corrected, and a
@@ -455,6 +472,7 @@ module unit_top_tb;
               damage_armed[e][m] = damage_pending[e][m];
               damage_pending[e][m] = DAMAGE_NONE;
               damaged_flits[e][m]++;
+              damage_count[damage_armed[e][m]]++;
             end
             plan_damage(e, m, damage_armed[e][m], damage_symbols[e][m]);
           end
@@ -949,6 +967,36 @@ module unit_top_tb;
     end
   endfunction
 
+  // where no counter was cleared, every kind of damage that was sent must show in
+  // the receivers' counters
+  function automatic void report_damage(bit require_counts);
+    int corrected;
+    int uncorrectable;
+    int requests;
+    int replays;
+    corrected = 0;
+    uncorrectable = 0;
+    requests = 0;
+    replays = 0;
+    for (int e = 0; e < 2; e++) begin
+      for (int m = 0; m < 4; m++) begin
+        corrected += peek_counter(e, 4 * m);
+        uncorrectable += peek_counter(e, 4 * m + 1);
+        requests += peek_counter(e, 4 * m + 2);
+        replays += peek_counter(e, 4 * m + 3);
+      end
+    end
+    $display("damaged flits: %0d uncorrectable, %0d correctable, %0d dropped", damage_count[DAMAGE_UNCORRECTABLE],
+             damage_count[DAMAGE_CORRECTABLE], damage_count[DAMAGE_DROP]);
+    $display("counters over both ends: %0d corrected symbols, %0d uncorrectable flits, %0d requests, %0d replays",
+             corrected, uncorrectable, requests, replays);
+    if (require_counts) begin
+      if (damage_count[DAMAGE_UNCORRECTABLE] != 0 && uncorrectable == 0) fail("no uncorrectable flit was counted");
+      if (damage_count[DAMAGE_CORRECTABLE] != 0 && corrected == 0) fail("no corrected symbol was counted");
+      if (damage_count[DAMAGE_DROP] + damage_count[DAMAGE_UNCORRECTABLE] != 0 && replays == 0) fail("no replay was counted");
+    end
+  endfunction
+
   // test sequence
   initial begin
     int window_start [2][4];
@@ -956,6 +1004,9 @@ module unit_top_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    for (int k = 0; k < 4; k++) begin
+      damage_count[k] = 0;
+    end
     for (int e = 0; e < 2; e++) begin
       core_rst_n[e] = 0;
       apb_rst_n[e] = 0;
@@ -1245,6 +1296,7 @@ module unit_top_tb;
     endcase
 
     report_probes(0);
+    report_damage(test == "stress" || test == "nak");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
