@@ -58,15 +58,15 @@
       "rtl/hb_module.sv",
       "rtl/holbaek_fec.sv",
       "tb/holbaek_tb_pkg.sv",
-      "tb/adapter_driver.sv",
       "tb/link_partner.sv",
+      "tb/adapter_driver.sv",
       "tb/holbaek_fec_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_module0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -78,7 +78,7 @@
       "+test=reset_rx +seed=7",
       "+test=reset_apb +seed=8",
       "+test=resets_together +seed=9",
-      "+test=init +seed=10",
+      "+test=init +seed=1",
       "+test=apb +seed=11"
     ],
     "timescale": "1ns/1ps"

@@ -98,15 +98,15 @@
     "top": "holbaek_fec_tb",
     "files": [
       "tb/holbaek_tb_pkg.sv",
-      "tb/adapter_driver.sv",
       "tb/link_partner.sv",
+      "tb/adapter_driver.sv",
       "tb/holbaek_fec_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=errors +seed=2",
@@ -117,7 +117,7 @@
       "+test=reset_rx +seed=7",
       "+test=reset_apb +seed=8",
       "+test=resets_together +seed=9",
-      "+test=init +seed=10",
+      "+test=init +seed=1",
       "+test=apb +seed=11"
     ],
     "timescale": "1ns/1ps"
@@ -126,7 +126,8 @@
   "model": "model/holbaek_ref.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fec_module"
   ],
   "platform": "asap7",
   "flow": {

@@ -357,11 +357,13 @@ class LinkEnd:
 
     def _transmitter(self, fields):
         ack = fields["ack"]
-        if behind(ack, self.oldest) <= behind(self.next, self.oldest):
+        in_window = behind(ack, self.oldest) <= behind(self.next, self.oldest)
+        if in_window:
             while self.oldest != ack:
                 self.store.pop(self.oldest, None)
                 self.oldest = (self.oldest + 1) % SEQUENCE_SPACE
-        if fields["nak"] and fields["req"] != self.last_req:
+        # a request outside the window only updates the req value
+        if fields["nak"] and fields["req"] != self.last_req and in_window:
             self.replay = []
             seq = ack
             while seq != self.next:

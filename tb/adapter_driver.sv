@@ -156,7 +156,7 @@ module adapter_driver #(
       if (last_valid && !last_ready && (!adp_rx_valid || adp_rx_data != last_data))
         fail($sformatf("module %0d: adp_rx valid or data changed while ready was low", INDEX));
       if (reset_cycles == 0 && last_seen && adp_rx_valid != valid_at_fall)
-        fail($sformatf("module %0d: adp_rx_valid changed between clock edges after adp_rx_ready moved", INDEX));
+        fail($sformatf("module %0d: adp_rx_valid changed between core_clk edges", INDEX));
       if (adp_rx_valid && adp_rx_ready) begin
         if (rx_beat == 0) begin
           rx_first_time = $realtime - core_period;
