@@ -119,7 +119,8 @@ DR-15 to DR-20 from a second review of the plan against the requirements.
      - serious
      - A flit buffer per module. A data frame starts only when the buffer
        holds every beat it needs, and the buffer refills while it drains.
-     - pipeline model; ``nak_positions`` (pauses within a flit)
+     - pipeline model; ``nak_positions`` (valid low for 1 to 9 cycles
+       after each beat position)
    * - DR-16
      - A flit is acknowledged from its header before its uncorrectable
        status is known, is released by the far end, and is then lost.
@@ -127,16 +128,16 @@ DR-15 to DR-20 from a second review of the plan against the requirements.
      - ``hdr_*`` is sent only when all eight codewords are solved, with the
        flit's status, and a flit is accepted only if every codeword is
        correctable.
-     - ``replay`` (uncorrectable codeword 7 under an adapter stall),
-       ``stalls``
+     - ``stalls`` (clean header, uncorrectable codeword 7, adapter
+       stall: no early acknowledgement, replay, delivery once)
    * - DR-17
      - A replay reads a beat that is still in the write-back buffer and
        sends stale memory data under valid parity.
      - serious
      - With the flit buffer, a frame never reads a beat that was not
        written. The write-back buffer is gone.
-     - pipeline model; ``nak_positions`` (NAK while a new flit is partly
-       sent)
+     - pipeline model; ``nak_positions`` (NAK after idle NOPs with beats 0
+       to k of the next flit accepted, k = 0 to 5)
    * - DR-18
      - An rx reset alone clears the crossing and loses flits that the top
        had already accepted and acknowledged.

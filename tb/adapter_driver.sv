@@ -52,6 +52,8 @@ module adapter_driver #(
 
   // pauses after beat b of flit number n
   function automatic int pause_after(int beat_index);
+    int beat_chosen;
+    int length;
     case (drv_gap_mode[INDEX])
       1: return below(TX_STREAM, 8) == 0 ? 1 + below(TX_STREAM, 3) : 0;
       2: begin
@@ -61,6 +63,11 @@ module adapter_driver #(
           return 1 + below(TX_STREAM, 3);
         return 0;
       end
+      3: begin
+        sweep_pause(INDEX, drv_tx_started[INDEX] - 1 - drv_sweep_first[INDEX], beat_chosen, length);
+        return beat_index == beat_chosen ? length : 0;
+      end
+      4: return beat_index == drv_pause_beat[INDEX] ? drv_pause_cycles[INDEX] : 0;
       default: return 0;
     endcase
   endfunction
@@ -69,6 +76,7 @@ module adapter_driver #(
     case (drv_gap_mode[INDEX])
       1: return below(TX_STREAM, 4) == 0 ? below(TX_STREAM, 12) : 0;
       2: return number % 10;
+      3: return drv_sweep_gap[INDEX];
       default: return 0;
     endcase
   endfunction
@@ -94,6 +102,7 @@ module adapter_driver #(
         sb_push(TO_FAR, INDEX, tx_tag);
       end
       tx_beat++;
+      drv_tx_beats[INDEX]++;
       if (tx_beat == 8) begin
         have_flit = 0;
         tx_beat = 0;

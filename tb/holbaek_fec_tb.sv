@@ -861,6 +861,37 @@ module holbaek_fec_tb;
 
   // test: adapter receive stalls
 
+  // flit N has a clean header and three bad bytes in codeword 7, and reaches the dut while earlier flits wait for the adapter
+  task automatic codeword7_case(int module_index, int delay);
+    int sent;
+    int lost;
+    int target;
+    int waited;
+    sent = codeword7_sent[module_index];
+    lost = sb_lost[TO_ADAPTER][module_index];
+    drv_rx_hold[module_index] = 1;
+    cycles(delay);
+    cmd_codeword7_far_data[module_index]++;
+    cycles(300);
+    drv_rx_hold[module_index] = 0;
+    target = sb_pushed[TO_ADAPTER][module_index];
+    waited = 0;
+    while (sb_head[TO_ADAPTER][module_index] < target && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (codeword7_sent[module_index] == sent) begin
+      fail($sformatf("module %0d: the far end never sent the flit with an uncorrectable codeword 7", module_index));
+      return;
+    end
+    if (!codeword7_nak[module_index])
+      fail($sformatf("module %0d: no replay request covering seq %0d after its codeword 7 was uncorrectable", module_index, codeword7_seq[module_index]));
+    if (codeword7_armed[module_index])
+      fail($sformatf("module %0d: seq %0d with an uncorrectable codeword 7 was never sent again", module_index, codeword7_seq[module_index]));
+    if (sb_head[TO_ADAPTER][module_index] <= codeword7_index[module_index] || sb_lost[TO_ADAPTER][module_index] != lost)
+      fail($sformatf("module %0d: seq %0d with an uncorrectable codeword 7 was not delivered after the stall", module_index, codeword7_seq[module_index]));
+  endtask
+
   task automatic test_stalls();
     int pushed [2][4];
     int started [4];
@@ -902,6 +933,17 @@ module holbaek_fec_tb;
                          m, direction_name(d), pushed[d][m] - sb_head[d][m], RESUME_CYCLES));
     end
     errors_off();
+
+    // an uncorrectable codeword 7 behind a clean header, one to about nine flits into a stall
+    for (int round = 0; round < 2; round++) begin
+      cycles(200);
+      fork
+        codeword7_case(0, 10 + 40 * round);
+        codeword7_case(1, 25 + 40 * round);
+        codeword7_case(2, 40 + 40 * round);
+        codeword7_case(3, 55 + 40 * round);
+      join
+    end
     drain(4000);
   endtask
 
@@ -952,6 +994,112 @@ module holbaek_fec_tb;
     end
   endtask
 
+  // F is lost on the way out, F+1 starts after the idle NOPs, and the NAK for F comes while F+1 waits after last_beat
+  task automatic nak_partial_case(int module_index, int last_beat);
+    int waited;
+    int id;
+    int beats;
+    int replays;
+    int first;
+    waited = 0;
+    while (sb_owed(TO_FAR, module_index) > 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(30 + 3 * module_index);
+    id = far_nak_built_id[module_index];
+    cmd_drop_dut_data[module_index]++;
+    drv_gap_mode[module_index] = 0;
+    drv_not_before[module_index] = 0.0;
+    first = drv_tx_started[module_index];
+    drv_tx_limit[module_index] = first + 1;
+    waited = 0;
+    while (far_nak_built_id[module_index] == id && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (far_nak_built_id[module_index] == id) begin
+      fail($sformatf("module %0d: the far end sent no NAK for a lost flit", module_index));
+      return;
+    end
+    watch_flit[module_index].push_back(make_flit(random_tag(TO_FAR, module_index, first)));
+    watch_flit[module_index].push_back(make_flit(random_tag(TO_FAR, module_index, first + 1)));
+    watch_what[module_index].push_back($sformatf("replay of F after a NAK with beats 0 to %0d of F+1 accepted", last_beat));
+    watch_what[module_index].push_back($sformatf("F+1 after the replay, paused after beat %0d", last_beat));
+
+    // the pause holds F+1 partly accepted until well after the NAK reaches the dut
+    drv_gap_mode[module_index] = 4;
+    drv_pause_beat[module_index] = last_beat;
+    drv_pause_cycles[module_index] = 40;
+    drv_not_before[module_index] = far_nak_built_time[module_index] + 4 * core_period;
+    beats = drv_tx_beats[module_index];
+    replays = dut_replayed_frames[module_index];
+    drv_tx_limit[module_index] = drv_tx_limit[module_index] + 1;
+    waited = 0;
+    while (dut_replayed_frames[module_index] == replays && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut_replayed_frames[module_index] == replays)
+      fail($sformatf("module %0d: no replay of F within 200 cycles of its NAK", module_index));
+    else if (drv_tx_beats[module_index] - beats != last_beat + 1)
+      fail($sformatf("module %0d: the replay of F began with %0d beats of F+1 accepted, expected %0d, so the NAK missed the pause",
+                     module_index, drv_tx_beats[module_index] - beats, last_beat + 1));
+    waited = 0;
+    while (watch_flit[module_index].size() > 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_flit[module_index].size() > 0)
+      fail($sformatf("module %0d: %0d of F and F+1 did not reach the far end after a NAK with beats 0 to %0d of F+1 accepted",
+                     module_index, watch_flit[module_index].size(), last_beat));
+    watch_flit[module_index].delete();
+    watch_what[module_index].delete();
+    drv_gap_mode[module_index] = 0;
+  endtask
+
+  task automatic wait_watch(int limit, string what);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      done = 1;
+      for (int m = 0; m < MODULES; m++)
+        if (watch_flit[m].size() > 0)
+          done = 0;
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      if (watch_flit[m].size() > 0)
+        fail($sformatf("module %0d: %0d flits with %s did not reach the far end in %0d cycles", m, watch_flit[m].size(), what, limit));
+      watch_flit[m].delete();
+      watch_what[m].delete();
+      drv_gap_mode[m] = 0;
+    end
+  endtask
+
+  // every flit pauses once, for 1 to 9 cycles after one of beats 0 to 6, with gap idle cycles between flits
+  task automatic pause_sweep(int gap);
+    int place;
+    int length;
+    for (int m = 0; m < MODULES; m++) begin
+      drv_sweep_first[m] = drv_tx_started[m];
+      drv_sweep_gap[m] = gap;
+      drv_not_before[m] = 0.0;
+      for (int n = 0; n < 63; n++) begin
+        sweep_pause(m, n, place, length);
+        watch_flit[m].push_back(make_flit(random_tag(TO_FAR, m, drv_tx_started[m] + n)));
+        watch_what[m].push_back($sformatf("pause of %0d cycles after beat %0d, %0d idle cycles between flits", length, place, gap));
+      end
+      drv_gap_mode[m] = 3;
+      drv_tx_limit[m] = drv_tx_started[m] + 63;
+    end
+    wait_watch(63 * (gap + 40) + 500, $sformatf("pauses after every beat and %0d idle cycles between them", gap));
+    wait_owed_zero(2000, "after the pause sweep");
+  endtask
+
   task automatic test_nak_positions();
     int cut;
     power_on();
@@ -985,6 +1133,30 @@ module holbaek_fec_tb;
         join
       end
     wait_owed_zero(2000, "after the NAK sweep");
+
+    // a NAK for F while beats 0 to k of F+1 wait, k from 0 to 5 on every module
+    for (int round = 0; round < 6; round++)
+      fork
+        nak_partial_case(0, round);
+        nak_partial_case(1, (round + 1) % 6);
+        nak_partial_case(2, (round + 2) % 6);
+        nak_partial_case(3, (round + 3) % 6);
+      join
+    wait_owed_zero(2000, "after the NAKs with F+1 partly accepted");
+
+    // beats 0 to 3, valid low for two cycles, then beats 4 to 7
+    for (int m = 0; m < MODULES; m++) begin
+      drv_gap_mode[m] = 4;
+      drv_pause_beat[m] = 3;
+      drv_pause_cycles[m] = 2;
+      drv_not_before[m] = 0.0;
+      watch_flit[m].push_back(make_flit(random_tag(TO_FAR, m, drv_tx_started[m])));
+      watch_what[m].push_back("pause of 2 cycles after beat 3");
+      drv_tx_limit[m] = drv_tx_started[m] + 1;
+    end
+    wait_watch(400, "a pause of 2 cycles after beat 3");
+    pause_sweep(12);
+    pause_sweep(0);
 
     // random pauses, forced NAKs and lost flits together
     for (int m = 0; m < MODULES; m++) begin

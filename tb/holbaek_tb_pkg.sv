@@ -411,6 +411,25 @@ package holbaek_tb_pkg;
     return mask;
   endfunction
 
+  // three bytes in codeword 7 alone, so the header's codewords 0 and 1 stay clean
+  function automatic frame_t pattern_codeword7(int stream);
+    frame_t mask;
+    flit_t scratch;
+    int symbol;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      mask = '0;
+      symbol = below(stream, 36);
+      for (int j = 0; j < 3; j++) begin
+        mask = with_symbol(mask, stream, 7, symbol);
+        symbol = (symbol + 1 + below(stream, 11)) % 36;
+      end
+      if (decode_frame(mask, scratch) < 0)
+        return mask;
+    end
+    fail("no uncorrectable pattern in codeword 7 found in 100 attempts");
+    return mask;
+  endfunction
+
   function automatic frame_t pattern_single(int stream);
     return with_symbol('0, stream, below(stream, 8), below(stream, 36));
   endfunction
@@ -570,6 +589,7 @@ package holbaek_tb_pkg;
   int cmd_corrupt_dut_replay [4];
   int cmd_corrupt_dut_nak [4];
   int cmd_cut_far_frame [4];
+  int cmd_codeword7_far_data [4];
 
   bit count_errors [4];
   bit measure_replay [4];
@@ -603,6 +623,17 @@ package holbaek_tb_pkg;
   int decode_samples [4];
   int decode_latency_max [4];
 
+  // far end flit with an uncorrectable codeword 7, from its first sending until it is sent clean
+  bit [5:0] codeword7_seq [4];
+  int codeword7_index [4];
+  int codeword7_sent [4];
+  bit codeword7_armed [4];
+  bit codeword7_nak [4];
+
+  // whole data frames that the dut must send next, in order
+  flit_t watch_flit [4][$];
+  string watch_what [4][$];
+
   // keyed by module and tag, since vector flits share tags across modules
   real tag_launch [bit [33:0]];
   int tag_sends [bit [33:0]];
@@ -616,6 +647,19 @@ package holbaek_tb_pkg;
   int drv_gap_mode [4];
   int drv_rx_mode [4];
   bit drv_rx_hold [4];
+  int drv_pause_beat [4];
+  int drv_pause_cycles [4];
+  int drv_sweep_first [4];
+  int drv_sweep_gap [4];
+  int drv_tx_beats [4];
+
+  // flit n of the pause sweep waits after one beat for 1 to 9 cycles, and 63 flits cover every pair
+  function automatic void sweep_pause(int module_index, int number, output int beat_index, output int length);
+    int place;
+    place = number + 5 * module_index;
+    beat_index = place % 7;
+    length = 1 + (place / 7) % 9;
+  endfunction
 
   // core reset as the far ends and drivers see it
 
@@ -655,6 +699,14 @@ package holbaek_tb_pkg;
       cmd_corrupt_dut_replay[m] = 0;
       cmd_corrupt_dut_nak[m] = 0;
       cmd_cut_far_frame[m] = 0;
+      cmd_codeword7_far_data[m] = 0;
+      codeword7_seq[m] = 0;
+      codeword7_index[m] = 0;
+      codeword7_sent[m] = 0;
+      codeword7_armed[m] = 0;
+      codeword7_nak[m] = 0;
+      watch_flit[m].delete();
+      watch_what[m].delete();
       count_errors[m] = 0;
       measure_replay[m] = 0;
       measure_latency[m] = 0;
@@ -692,6 +744,11 @@ package holbaek_tb_pkg;
       drv_gap_mode[m] = 0;
       drv_rx_mode[m] = 0;
       drv_rx_hold[m] = 0;
+      drv_pause_beat[m] = 0;
+      drv_pause_cycles[m] = 0;
+      drv_sweep_first[m] = 0;
+      drv_sweep_gap[m] = 0;
+      drv_tx_beats[m] = 0;
       for (int d = 0; d < 2; d++) begin
         sb_pushed[d][m] = 0;
         sb_head[d][m] = 0;

@@ -48,6 +48,7 @@ module link_partner #(
   int seen_corrupt_far_data = 0;
   int seen_corrupt_far_replay = 0;
   int seen_corrupt_far_nak = 0;
+  int seen_codeword7 = 0;
   frame_t frame = '0;
   int beat = 9;
   int beats_to_send = 9;
@@ -345,6 +346,9 @@ module link_partner #(
     bit lost;
     bit correctable;
     int kind;
+    flit_t watched;
+    string what;
+    bit [7:0] wrong;
 
     // phy_tx stream checks
     if (dut_in_reset || dut_resets == 0) begin
@@ -430,6 +434,31 @@ module link_partner #(
         $display("module %0d: dut frame %h from %0.1f ns, parity %s, far end expects %0d", INDEX, header, raw_start_time,
                  syndrome == 0 ? "good" : "bad", expected);
       dut_frames[INDEX]++;
+
+      // directed cases: the next data frames as the adapter gave them
+      if (kind == TYPE_DATA && watch_flit[INDEX].size() > 0) begin
+        watched = watch_flit[INDEX].pop_front();
+        what = watch_what[INDEX].pop_front();
+        wrong = 0;
+        for (int b = 0; b < 8; b++)
+          if (raw[256 * b +: 256] != watched[256 * b +: 256] && (b > 0 || raw[255:16] != watched[255:16]))
+            wrong[b] = 1;
+        if (syndrome != 0 || wrong != 0)
+          fail($sformatf("module %0d: %s: data frame seq %0d (tag %h, parity %s) differs from the flit given (tag %h) in beats %b",
+                         INDEX, what, header[7:2], raw[47:16], syndrome == 0 ? "good" : "bad", watched[47:16], wrong));
+      end
+
+      // a flit whose codeword 7 failed is not acknowledged before it is sent again
+      if (codeword7_armed[INDEX] && syndrome == 0 && (kind == TYPE_NOP || kind == TYPE_DATA)) begin
+        if (distance(codeword7_seq[INDEX], header[13:8]) >= 1 && distance(codeword7_seq[INDEX], header[13:8]) <= WINDOW) begin
+          fail($sformatf("module %0d: the dut acknowledged seq %0d (ack %0d) before the far end sent it again, but its codeword 7 was uncorrectable",
+                         INDEX, codeword7_seq[INDEX], header[13:8]));
+          codeword7_armed[INDEX] = 0;
+        end
+        if (header[14] && distance(header[13:8], codeword7_seq[INDEX]) < WINDOW)
+          codeword7_nak[INDEX] = 1;
+      end
+
       if (kind == TYPE_DATA) begin
         seq_done[header[7:2]] = 1;
         seq_done_time[header[7:2]] = $realtime;
@@ -536,7 +565,15 @@ module link_partner #(
     mask = '0;
     frame_lost = 0;
     beats_to_send = 9;
-    if (kind == TYPE_DATA && !replay && !vector && seen_corrupt_far_data != cmd_corrupt_far_data[INDEX]) begin
+    if (kind == TYPE_DATA && !replay && !vector && seen_codeword7 != cmd_codeword7_far_data[INDEX]) begin
+      seen_codeword7 = cmd_codeword7_far_data[INDEX];
+      mask = pattern_codeword7(TX_STREAM);
+      codeword7_seq[INDEX] = seq;
+      codeword7_index[INDEX] = sb_pushed[TO_ADAPTER][INDEX] - 1;
+      codeword7_sent[INDEX]++;
+      codeword7_armed[INDEX] = 1;
+      codeword7_nak[INDEX] = 0;
+    end else if (kind == TYPE_DATA && !replay && !vector && seen_corrupt_far_data != cmd_corrupt_far_data[INDEX]) begin
       seen_corrupt_far_data = cmd_corrupt_far_data[INDEX];
       mask = pattern_uncorrectable(TX_STREAM);
     end else if (replay && seen_corrupt_far_replay != cmd_corrupt_far_replay[INDEX]) begin
@@ -589,6 +626,8 @@ module link_partner #(
   function automatic void frame_sent();
     if (frame_lost || beats_to_send < 9)
       return;
+    if (codeword7_armed[INDEX] && sent_kind == TYPE_DATA && sent_count >= 0 && sent_header[7:2] == codeword7_seq[INDEX])
+      codeword7_armed[INDEX] = 0;
     if (sent_count > 0 && count_errors[INDEX]) begin
       injected_corrected[INDEX] += sent_count;
       if (sent_kind != TYPE_DATA)
