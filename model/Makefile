@@ -58,7 +58,8 @@ $(BUILD)/%.m: FORCE
 	@cmp -s $@.tmp $@ && rm -f $@.tmp || mv $@.tmp $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	@command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	@command -v rumur > /dev/null || { echo "rumur could not be installed"; exit 1; }
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
