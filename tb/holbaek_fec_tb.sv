@@ -1358,7 +1358,9 @@ module holbaek_fec_tb;
         end
         begin
           cycles(300 + below(TEST_STREAM, 600));
-          #(core_period * 0.01 * below(TEST_STREAM, 100));
+          // keep the offset off the core_clk edges, because Verilator 5.046 loses a falling edge for every
+          // process waiting on it when a delay started at the rising edge ends exactly on it
+          #(core_period * (0.002 + 0.01 * below(TEST_STREAM, 100)));
           stop_apb = 1;
           fork
             core_reset_pulse(CORE_RESET_NS);
@@ -1422,7 +1424,9 @@ module holbaek_fec_tb;
                !dut_side ? "far ends alone" : !far_side ? "core alone" : $sformatf("far ends %0d cycles after the core", offset));
       start_traffic(1000000);
       cycles(120 + below(TEST_STREAM, 9));
-      #(core_period * 0.01 * below(TEST_STREAM, 100));
+      // keep the offset off the core_clk edges, because Verilator 5.046 loses a falling edge for every
+      // process waiting on it when a delay started at the rising edge ends exactly on it
+      #(core_period * (0.002 + 0.01 * below(TEST_STREAM, 100)));
       fork
         begin
           if (far_side && offset < 0)
