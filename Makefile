@@ -23,10 +23,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci \
+.PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-clean) \
-	holbaek_fec-netlist fec_module-units fec_module-count fec_module-views
+	holbaek_fec-netlist fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -72,6 +72,12 @@ fec_module-views:
 	$(call view,lib,TC,typical,fec_module_typical.lib)
 	$(call view,lib,BC,fast,fec_module_fast.lib)
 	test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_typical.lib -a -s $(VIEWS)/fec_module_fast.lib
+
+# the top reads the partition's views from synthesis on
+holbaek_fec-synth holbaek_fec-floorplan: views-present
+views-present:
+	@test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_fast.lib || \
+		(echo "the partition's views are missing: make fec_module-place fec_module-views"; false)
 
 # the top's netlist alone, which needs no partition views
 holbaek_fec-netlist:
@@ -137,9 +143,28 @@ early-fec_module:
 early-holbaek_fec:
 	signoff run signoff/holbaek_fec.toml --early $(EARLY_HOLBAEK_FEC)
 
+# the test command: RTL checks and the flow side by side
 ci:
+	bash .ci/all.sh
+
+ci-flow:
 	bash .ci/flow_check.sh
 
-bench: ;
-model: ;
+ci-function:
+	bash .ci/function_check.sh
+
+# the testbench at both levels, as sign-off runs it
+bench:
+	signoff run signoff/holbaek_fec.toml --only design,bench --out $(BUILD)/signoff/bench_holbaek_fec
+model:
+	$(MAKE) -C model model
 signoff: ;
+
+# layout pictures for the documents, from the placed databases
+PICTURES := $(BUILD)/pictures
+pictures:
+	mkdir -p $(PICTURES)
+	PICTURE_ODB=$(call RESULTS,fec_module)/3_place.odb PICTURE_DEF=$(PICTURES)/fec_module_place.def \
+		$(openroad_run) flow/scripts/write_def.tcl
+	klayout -zz -rd src=$(PICTURES)/fec_module_place.def -rd out=doc/images/fec_module_place.png \
+		-rd width=640 -rd height=780 -r flow/scripts/layout_picture.py

@@ -22,7 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # libraries
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT is left out: with it, 35% of the placed partition's cells were SLVT, over the 25% limit
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -37,10 +38,11 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-# the first synthesis (NUM_SOLVERS 4) has 6,377 um2 of cells and 936 um2 of macros;
-# scan flops add 440 um2, the tree and repair about 15% and the taps 57 um2, so
-# 8,840 um2 at 54% needs 16,370 um2 of core: 116.64 by 140.4 um (520 rows), keeping
-# the planned width so that four partitions still fit the row
+# the first synthesis (NUM_SOLVERS 4) has 6,377 um2 of cells and 936 um2 of
+# macros. scan flops add 440 um2, the tree and repair about 15% and the taps
+# 57 um2, so 8,840 um2 at 54% needs 16,370 um2 of core. the core keeps the
+# planned width, so that four partitions still fit the row, and is 140.4 um
+# (520 rows) high
 export DIE_AREA = 0 0 118.8 142.56
 export CORE_AREA = 1.08 1.08 117.72 141.48
 export TX_UNITS = u_tx_encoder

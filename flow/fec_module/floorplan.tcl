@@ -25,7 +25,6 @@ set slice [expr {($split - $core_x0) / 4.0}]
 set free [expr {$core_y1 - $core_y0 - $macro_height}]
 set north [partition::north_share]
 set macro_y [design::snap [expr {$core_y0 + $free * (1.0 - $north)}] 2.16]
-partition::remember macro_y $macro_y
 set index 0
 foreach inst $macros {
   set macro_x [design::snap [expr {$core_x0 + $index * $slice + ($slice - $macro_width + $channel) / 2.0}] 0.216]

@@ -26,7 +26,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFOR
 export GDS_ALLOW_EMPTY = fake.*
 
 # libraries
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT is left out: with it, 35% of the placed partition's cells were SLVT, over the 25% limit
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEWS)/fec_module_slow.lib
@@ -42,9 +43,10 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-# four partitions of 118.8 by 142.56 um in a row along the north edge with 10 um
-# channels take 505.2 um, and the strip below them 90 um with the channel, so the
-# die is 510 by 243 um; its core reaches the north edge, where the partitions abut the PHY
+# four partitions of 118.8 by 142.56 um in a row along the north edge, with 10 um
+# channels, take 505.2 um. the strip below them takes 90 um with its channel, so
+# the die is 510 by 243 um. the core reaches the north edge, where the
+# partitions abut the PHY
 export DIE_AREA = 0 0 510 243
 export CORE_AREA = 1.08 1.08 508.896 243
 export PARTITION_CHANNEL = 10.0

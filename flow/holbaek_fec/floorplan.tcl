@@ -18,17 +18,19 @@ if {[llength $partitions] != 4 || [llength $memories] != 4} {
   error "expected four partitions and four replay memories, found [llength $partitions] and [llength $memories]"
 }
 
-# partitions u_module0 to u_module3 from west to east, flush with the north edge
+# partitions u_module0 to u_module3 from west to east, against the north edge;
+# their origins lie on a 0.432 um grid, which holds both the sites and the M4
+# and M5 tracks, so that the partitions' pins stay on the top's tracks
 set master [[lindex $partitions 0] getMaster]
 set partition_width [design::um [$master getWidth]]
 set partition_height [design::um [$master getHeight]]
 set pitch [expr {$partition_width + $channel}]
 set row_width [expr {4 * $partition_width + 3 * $channel}]
-set west [design::snap [expr {($die_x0 + $die_x1 - $row_width) / 2.0}] 0.216]
-set partition_y [expr {$die_y1 - $partition_height}]
+set west [expr {($die_x0 + $die_x1 - $row_width) / 2.0}]
+set partition_y [design::snap [expr {$die_y1 - $partition_height}] 0.048]
 set index 0
 foreach inst $partitions {
-  set x [expr {$west + $index * $pitch}]
+  set x [design::snap [expr {$west + $index * $pitch}] 0.432]
   place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
   $inst setPlacementStatus FIRM
   puts "floorplan: [$inst getName] at $x $partition_y"
@@ -43,7 +45,7 @@ set strip_top [expr {$partition_y - $channel}]
 set memory_y [design::snap [expr {$core_y0 + ($strip_top - $core_y0 - $memory_height) / 2.0}] 2.16]
 set index 0
 foreach inst $memories {
-  set x [expr {$west + $index * $pitch}]
+  set x [design::snap [expr {$west + $index * $pitch}] 0.432]
   place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation MY
   $inst setPlacementStatus FIRM
   puts "floorplan: [$inst getName] at $x $memory_y MY"

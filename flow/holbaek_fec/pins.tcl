@@ -11,7 +11,7 @@ proc bus {name first last} {
   return $bits
 }
 
-# PHY pins and rx_clk<m> on the north edge, right on the partition's own pins
+# phy pins and rx_clk<m> on the north edge, on the partitions' own pins
 set placed 0
 foreach m {0 1 2 3} {
   set partition [$block findInst u_module$m]

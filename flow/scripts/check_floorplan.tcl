@@ -97,7 +97,11 @@ foreach name {VDD VSS} {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
       if {$layer eq "NULL"} {
-        set layer [[$box getBlockVia] getTopLayer]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
       }
       set highest [expr {max($highest, [$layer getRoutingLevel])}]
     }

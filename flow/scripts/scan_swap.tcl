@@ -1,5 +1,5 @@
-# Runs in a session of its own, with no SDC loaded, because OpenSTA turns an
-# exception whose pins are deleted into one that covers every path.
+# runs in a session of its own, with no SDC loaded, because OpenSTA turns an
+# exception whose pins are deleted into one that covers every path
 
 read_db $::env(SWAP_INPUT)
 set block [ord::get_db_block]

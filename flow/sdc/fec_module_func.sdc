@@ -26,8 +26,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
   # the flow leaves the scan controls free so that shift paths are repaired too,
-  # and bounds their trees into both domains by one period
-  set_max_delay $period -from [get_ports {scan_en scan_mode}]
+  # and bounds their trees by the shift period, the only one in which they switch
+  set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 }
 
 # drivers and loads
