@@ -168,3 +168,7 @@ pictures:
 		$(openroad_run) flow/scripts/write_def.tcl
 	klayout -zz -rd src=$(PICTURES)/fec_module_place.def -rd out=doc/images/fec_module_place.png \
 		-rd width=640 -rd height=780 -r flow/scripts/layout_picture.py
+	PICTURE_ODB=$(call RESULTS,holbaek_fec)/3_place.odb PICTURE_DEF=$(PICTURES)/holbaek_fec_place.def \
+		$(openroad_run) flow/scripts/write_def.tcl
+	EXTRA_LEFS=$(VIEWS)/fec_module.lef klayout -zz -rd src=$(PICTURES)/holbaek_fec_place.def \
+		-rd out=doc/images/holbaek_fec_place.png -rd width=900 -rd height=440 -r flow/scripts/layout_picture.py
