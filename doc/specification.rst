@@ -445,3 +445,35 @@ to this block's. With no offset at port registers, that mean equals the
 tree's own latency, which is what the neighbours match, and the port skew
 check holds every port register to it. The skew schedule lists each planned
 offset with the path that it serves.
+
+Partition port budgets
+----------------------
+
+The PHY ports of a partition abut the PHY at the north edge, so the
+block's own 350 ps budgets apply at the partition's pins. The other ports
+face the top's strip across the channel. A top register that faces a
+partition pin sits in its module's column, at most 90 um (strip) and 10 um
+(channel) below the pin and 60 um to its side. Its 160 um of M4 and M5
+(20 ohm/um, 0.18 fF/um) behind a ``BUFx4`` at SS take about
+26 + 1.3 kohm x 29 fF + 0.5 x 3.2 kohm x 29 fF = 110 ps. With 60 ps of
+clock to output, the 5% derate and the 100 ps of skew allowed across the
+hierarchy, an input needs (60 + 110) x 1.05 + 100 = 279 ps and an output
+(110 + 30 setup) x 1.05 + 100 = 247 ps. Both get 300 ps at the partition's
+pins (``tx_*``, ``dec_ready``, ``core_srst_n`` in; ``hdr_*``, ``dec_*``
+out), counted like the block's from the mean clock arrival at the port
+registers.
+
+Size
+----
+
+The first synthesis (fec_module synthesis 1 in the run records) gave
+45,532 cells for a partition with four solvers, against the estimate of
+27,000. Each further solver with its Chien and Forney unit adds about 6,200
+cells (70,503 at eight), so ``NUM_SOLVERS`` is 4, the allowed value nearest
+to the estimate. The top has 61,187 cells after synthesis in holbaek_fec
+placement 1, against 14,000. Most of it is the flit buffers and output FIFOs
+of 256-bit beats that the transmit and receive rules above need, and the
+latest RTL removes five 256-bit registers per module from that count. The
+partition's core was sized from synthesis for 54% in the final layout,
+118.8 by 142.56 um, so the die of about 510 by 243 um is nearer 2:1 than the
+planned 3:1. The outline is fixed at RTL freeze.
