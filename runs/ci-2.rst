@@ -15,8 +15,8 @@ fixed, the partition on 5 threads and the top's synthesis on one beside it:
    flow check took 982 s
    6 passed, 0 failed
 
-Both early runs ended with ``SIGNOFF PARTIAL``. The copy had no
-``../shared/lock`` beside it, so the lock was not compared there, and its
+Both early runs ended with ``SIGNOFF PARTIAL``. The lock check had nothing to
+compare in the copy, and its
 design descriptions were written for the run, since the project's own do not
 exist yet. Synthesis of the partition is about 3 minutes of the 710 s, the
 floorplan's timing repair about 2 and the two global placements about 5. The
