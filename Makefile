@@ -23,9 +23,12 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
 
+# checks of the project's own, a file each
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
-	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-clean) \
+	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
 	holbaek_fec-netlist fec_module-units fec_module-count fec_module-views views-present
 
 all: place
@@ -42,8 +45,10 @@ $(1)-synth:
 # the scan swap runs in a session of its own between the first floorplan step and macro placement
 $(1)-floorplan:
 	$$(call orfs,$(1)) 2_1_floorplan
-	SWAP_INPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb SWAP_OUTPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb \
-		$$(openroad_run) -log $$(call LOGS,$(1))/2_1_scan_swap.log flow/scripts/scan_swap.tcl
+	if [ ! -e $$(call RESULTS,$(1))/2_1_scan_swap.done -o $$(call RESULTS,$(1))/2_1_floorplan.odb -nt $$(call RESULTS,$(1))/2_1_scan_swap.done ]; then \
+		SWAP_INPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb SWAP_OUTPUT=$$(call RESULTS,$(1))/2_1_floorplan.odb \
+			$$(openroad_run) -log $$(call LOGS,$(1))/2_1_scan_swap.log flow/scripts/scan_swap.tcl && \
+		touch $$(call RESULTS,$(1))/2_1_scan_swap.done; fi
 	$$(call orfs,$(1)) floorplan
 
 $(1)-gpl: $(1)-floorplan
@@ -52,6 +57,18 @@ $(1)-gpl: $(1)-floorplan
 
 $(1)-place: $(1)-floorplan
 	$$(call orfs,$(1)) place
+
+$(1)-cts: $(1)-place
+	$$(call orfs,$(1)) cts
+
+$(1)-grt: $(1)-cts
+	$$(call orfs,$(1)) $$(call RESULTS,$(1))/5_1_grt.odb
+
+$(1)-route: $(1)-grt
+	$$(call orfs,$(1)) route
+
+$(1)-final: $(1)-route
+	$$(call orfs,$(1)) finish
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)

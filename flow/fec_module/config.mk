@@ -40,11 +40,11 @@ export ABC_AREA = 0
 # floorplan
 # the first synthesis (NUM_SOLVERS 4) has 6,377 um2 of cells and 936 um2 of
 # macros. scan flops add 440 um2, the tree and repair about 15% and the taps
-# 57 um2, so 8,840 um2 at 54% needs 16,370 um2 of core. the core keeps the
-# planned width, so that four partitions still fit the row, and is 140.4 um
-# (520 rows) high
-export DIE_AREA = 0 0 118.8 142.56
-export CORE_AREA = 1.08 1.08 117.72 141.48
+# 57 um2, so 8,840 um2 at 54% needs 16,370 um2 of core. four partitions and
+# the strip below them make a die of about 3:1 when each partition is 151.2 um
+# wide (350 steps of 0.432 um) and 112.32 um (416 rows) high
+export DIE_AREA = 0 0 151.2 112.32
+export CORE_AREA = 1.08 1.08 150.12 111.24
 export TX_UNITS = u_tx_encoder
 export MACRO_HALO = 2.0
 export MACRO_CHANNEL = 3.0
@@ -66,7 +66,7 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
-export PRE_CTS_TCL = $(LEVEL_DIR)/setup.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # scan, chains 0-2 on core_clk and 3 on rx_clk
@@ -74,7 +74,8 @@ export SCAN_CHAINS = core_clk core_clk core_clk rx_clk
 
 # timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+# the partition's hold is 4 to 6 ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

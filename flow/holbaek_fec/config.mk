@@ -43,13 +43,14 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-# four partitions of 118.8 by 142.56 um in a row along the north edge, with 10 um
-# channels, take 505.2 um. the strip below them takes 90 um with its channel, so
-# the die is 510 by 243 um. the core reaches the north edge, where the
-# partitions abut the PHY
-export DIE_AREA = 0 0 510 243
-export CORE_AREA = 1.08 1.08 508.896 243
-export PARTITION_CHANNEL = 10.0
+# four partitions of 151.2 by 112.32 um in a row along the north edge, with
+# 10.368 um channels (24 steps of 0.432 um), take 635.9 um. the strip below
+# them is 90.4 um high, for the 84 um replay memories and their halos, with a
+# channel of 10 um to the partitions. the die is 640.224 by 213.84 um (2.99:1).
+# the core reaches the north edge, where the partitions abut the PHY
+export DIE_AREA = 0 0 640.224 213.84
+export CORE_AREA = 1.08 1.08 639.144 213.84
+export PARTITION_CHANNEL = 10.368
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
@@ -69,8 +70,19 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
 
 # scan, chains 0-15 run through the partitions
 export SCAN_CHAINS = - - - - - - - - - - - - - - - - core_clk core_clk core_clk apb_clk
 
+# timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# the partition's layout goes into the stream
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fec_module/results/asap7/fec_module/base/6_final.gds

@@ -77,6 +77,37 @@ proc serpentine {insts band} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops behind one clock gate share a subtree, so their clock arrivals are
+# close. A chain runs through each gate's flops in turn: only the hops between
+# groups then see the skew between subtrees, which would otherwise cost a hold
+# buffer chain on most shift paths.
+proc by_clock_net {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {int([design::um $y] / (4 * $band))}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $name]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 2]] $band]
+  }
+  return $order
+}
+
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 # chains named '-' are stitched inside the partitions
 foreach clock [lsort -unique $chains] {
@@ -85,7 +116,7 @@ foreach clock [lsort -unique $chains] {
     error "scan_stitch: no scan flops on $clock"
   }
   set order {}
-  foreach inst [serpentine [dict get $domains $clock] $band] {
+  foreach inst [by_clock_net [dict get $domains $clock] $band] {
     if {[dict exists $seconds [$inst getName]]} continue
     lappend order $inst
     if {[dict exists $second [$inst getName]]} {
