@@ -394,16 +394,17 @@ sits behind a wrapper module. The project supplies the simulation model of
 Floorplan
 ---------
 
-The die is a rectangle of about 3:1, about 510 by 170 um at the estimate,
-and is fixed at RTL freeze from the final layout so that the partitions'
-cells, taps and macros over their core reach 54%. The four partitions, about
-118 by 76 um each, stand in a row along the north edge with channels of
-10 um (12 um at most), and each abuts its PHY module. Below them the top's
-strip is about 90 um high. Each module has a column of the strip under its
-partition. The column's replay memory (33.25 by 84 um, pins on M4 along one
-side edge) stands at one side of the column in R0 or MY, with its pin edge
-facing the module's top logic, which fills the rest of the column (about
-85 um wide).
+The die is 640.224 by 213.84 um (2.99:1), fixed at RTL freeze. The four
+partitions, 151.2 by 112.32 um each, stand in a row along the north edge with
+channels of 10.368 um (12 um at most), and each abuts its PHY module. The
+partition's core was sized from the first synthesis so that its cells, taps
+and macros reach 54% in the final layout, and its width was then chosen to
+give the die its 3:1 shape. Below the partitions the top's strip is 90.4 um
+high, with a 10 um channel to them. Each module has a column of the strip
+under its partition. The column's replay memory (33.25 by 84 um, pins on M4
+along one side edge) stands at the west side of the column in MY, with its
+pin edge facing the module's top logic, which fills the rest of the column
+(about 118 um wide).
 
 Adapter pins are on the south edge under their modules in module order, off
 the memories' spans. ``core_clk``, ``apb_*``, ``core_rst_n``, ``apb_rst_n``,
@@ -423,6 +424,12 @@ M1 and M2 rails, M5 straps and M6 straps as its supply pins. The top adds
 M7 straps and an M8 and M9 mesh fed from bump sites. The static IR drop
 limit of 3% is shared as 2.2% at the top and 0.8% in a partition, with 2 mW
 for each ``fakeregfile_64x64`` and 8 mW for each ``fakeram7_256x256``.
+
+The M9 straps are 1.6 um wide at a pitch of 32.4 um for each rail. The power
+bumps stand on them in four rows 54 um apart (y = 27, 81, 135 and 189 um).
+Along a row, VDD and VSS bumps alternate on every other strap pair, so each
+rail's bumps are 64.8 um apart and half of the straps are fed only through
+the M8 mesh. Sign-off feeds each rail at these 40 points.
 
 Clock trees
 -----------

@@ -1,5 +1,7 @@
 include = "signoff/holbaek_fec.limits.toml"
 design = "designs/holbaek_fec.json"
+# four partitions and the strip, about 230,000 cells flat
+patience = 3
 
 [vars]
 results = "build/holbaek_fec/results/asap7/holbaek_fec/base"
@@ -18,6 +20,12 @@ sdc = ["flow/sdc/holbaek_fec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/holbaek_fec_shift.sdc"]
+
+# power bumps on the M9 straps, 54 um rows with VDD and VSS alternating on every
+# other strap pair; the two lines below are printed by flow/scripts/bump_sources.py
+[power]
+sources.VDD = [["M9", 8.28, 27.0], ["M9", 73.08, 27.0], ["M9", 137.88, 27.0], ["M9", 202.68, 27.0], ["M9", 267.48, 27.0], ["M9", 332.28, 27.0], ["M9", 397.08, 27.0], ["M9", 461.88, 27.0], ["M9", 526.68, 27.0], ["M9", 591.48, 27.0], ["M9", 8.28, 81.0], ["M9", 73.08, 81.0], ["M9", 137.88, 81.0], ["M9", 202.68, 81.0], ["M9", 267.48, 81.0], ["M9", 332.28, 81.0], ["M9", 397.08, 81.0], ["M9", 461.88, 81.0], ["M9", 526.68, 81.0], ["M9", 591.48, 81.0], ["M9", 8.28, 135.0], ["M9", 73.08, 135.0], ["M9", 137.88, 135.0], ["M9", 202.68, 135.0], ["M9", 267.48, 135.0], ["M9", 332.28, 135.0], ["M9", 397.08, 135.0], ["M9", 461.88, 135.0], ["M9", 526.68, 135.0], ["M9", 591.48, 135.0], ["M9", 8.28, 189.0], ["M9", 73.08, 189.0], ["M9", 137.88, 189.0], ["M9", 202.68, 189.0], ["M9", 267.48, 189.0], ["M9", 332.28, 189.0], ["M9", 397.08, 189.0], ["M9", 461.88, 189.0], ["M9", 526.68, 189.0], ["M9", 591.48, 189.0]]
+sources.VSS = [["M9", 37.48, 27.0], ["M9", 102.28, 27.0], ["M9", 167.08, 27.0], ["M9", 231.88, 27.0], ["M9", 296.68, 27.0], ["M9", 361.48, 27.0], ["M9", 426.28, 27.0], ["M9", 491.08, 27.0], ["M9", 555.88, 27.0], ["M9", 620.68, 27.0], ["M9", 37.48, 81.0], ["M9", 102.28, 81.0], ["M9", 167.08, 81.0], ["M9", 231.88, 81.0], ["M9", 296.68, 81.0], ["M9", 361.48, 81.0], ["M9", 426.28, 81.0], ["M9", 491.08, 81.0], ["M9", 555.88, 81.0], ["M9", 620.68, 81.0], ["M9", 37.48, 135.0], ["M9", 102.28, 135.0], ["M9", 167.08, 135.0], ["M9", 231.88, 135.0], ["M9", 296.68, 135.0], ["M9", 361.48, 135.0], ["M9", 426.28, 135.0], ["M9", 491.08, 135.0], ["M9", 555.88, 135.0], ["M9", 620.68, 135.0], ["M9", 37.48, 189.0], ["M9", 102.28, 189.0], ["M9", 167.08, 189.0], ["M9", 231.88, 189.0], ["M9", 296.68, 189.0], ["M9", 361.48, 189.0], ["M9", 426.28, 189.0], ["M9", 491.08, 189.0], ["M9", 555.88, 189.0], ["M9", 620.68, 189.0]]
 
 # drivers and loads beside the specification's budgets
 [[timing.port]]

@@ -51,6 +51,8 @@ export MACRO_CHANNEL = 3.0
 export MACRO_ROWS_HALO_X = $(MACRO_CHANNEL)
 export MACRO_ROWS_HALO_Y = 2.0
 export PLACE_DENSITY = 0.62
+# height of the band kept free of cells above the transmit input pins
+export TX_PIN_BAND = 6.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
@@ -62,7 +64,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl

@@ -12,9 +12,15 @@ if {$::env(VIEW_KIND) eq "lef"} {
 } else {
   # VIEW_SDC leaves the clock ports without a driver, which the model would count into every arc
   set ::env(VIEW_SDC) 1
+  set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC_FILE)
+  set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_OUTPUT)
 }
