@@ -26,6 +26,7 @@ openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
 # checks of the project's own, a file each
 include $(sort $(wildcard mk/*.mk))
 
+# the partition's views from its final layout: make fec_module-views VIEW_ODB=... VIEW_SPEF=...
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
@@ -78,7 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # the partition's views for the top, from its placed database, each in a session of its own
 VIEWS := $(BUILD)/fec_module/views
 VIEW_ODB ?= $(call RESULTS,fec_module)/3_place.odb
-view = VIEW_KIND=$(1) VIEW_LIBRARIES=$(2)_NLDM_LIB_FILES VIEW_NAME=fec_module_$(3) VIEW_ODB=$(VIEW_ODB) \
+VIEW_SPEF ?=
+view = VIEW_KIND=$(1) VIEW_LIBRARIES=$(2)_NLDM_LIB_FILES VIEW_NAME=fec_module_$(3) VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) \
 	VIEW_SDC_FILE=$(CURDIR)/flow/sdc/fec_module_func.sdc VIEW_OUTPUT=$(VIEWS)/$(4) \
 	$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=view_$(3)
 fec_module-views:
@@ -175,7 +177,17 @@ bench:
 	signoff run signoff/holbaek_fec.toml --only design,bench --out $(BUILD)/signoff/bench_holbaek_fec
 model:
 	$(MAKE) -C model model
-signoff: ;
+# every level from its sources to GDS, the whole sign-off of each, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory fec_module-final
+	$(MAKE) --no-print-directory fec_module-views VIEW_ODB=$(call RESULTS,fec_module)/6_final.odb \
+		VIEW_SPEF=$(call RESULTS,fec_module)/6_final.spef
+	status=0; \
+	signoff run signoff/fec_module.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory holbaek_fec-final || exit 1; \
+	signoff run signoff/holbaek_fec.toml -j $(NUM_CORES) || status=1; \
+	bash flow/scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # layout pictures for the documents, from the placed databases
 PICTURES := $(BUILD)/pictures

@@ -74,6 +74,10 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 # scan, chains 0-2 on core_clk and 3 on rx_clk
 export SCAN_CHAINS = core_clk core_clk core_clk rx_clk
 
+# global route
+# the last overflows of the first routes sat over the transmit input pins
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
 # timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 # the partition's hold is 4 to 6 ps worse in flat timing than alone

@@ -21,7 +21,8 @@ foreach m {0 1 2 3} {
     set port [expr {$pin eq "rx_clk" ? "rx_clk$m" : "${interface}${m}_$rest"}]
     set box [$iterm getBBox]
     set x [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    place_pin -pin_name $port -layer M5 -location [list $x $die_y1] -pin_size {0.024 0.4}
+    # the location is the pin's centre, half its length below the edge
+    place_pin -pin_name $port -layer M5 -location [list $x [expr {$die_y1 - 0.2}]] -pin_size {0.024 0.4}
     incr placed
   }
 }
