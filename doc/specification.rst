@@ -374,6 +374,28 @@ level           chain  clock
 ``holbaek_fec`` 19     ``apb_clk``
 ==============  =====  ======================================
 
+The flops become scan flops after the floorplan, and the chains are
+stitched after global placement. Within a clock domain a chain runs through
+the flops of each clock gate in turn, in a serpentine over 5.4 um bands, and
+the groups follow each other by their centres. The flops behind one gate
+share a subtree of the clock tree, so only the hops between groups see the
+skew between subtrees, which keeps shift-path hold repair small. A
+synchronizer's second stage always follows its first, so no chain ends on a
+first stage. The ASAP7 scan flop has only an inverted output, so a chain
+inverts once for each flop on it.
+
+=============  =====================  ================
+level          chains                 longest chain
+=============  =====================  ================
+fec_module     1,734 / 1,734 / 1,733  1,734 flops
+               / 827
+holbaek_fec    6,684 / 6,684 / 6,684  6,684 flops
+               / 91 (own chains)
+=============  =====================  ================
+
+The lengths are those of the placement runs in the run records. The top's
+chains 0-15 are the partitions' chains, passed through.
+
 Memories
 --------
 
@@ -439,10 +461,22 @@ buffered H-tree on M6 and M7 with double-width wires to the four partition
 pins and the four module columns of the strip. The tree builder's wire
 resistance is set to match those layers. The partition pins are balanced
 against each other and against the strip's sinks, allowing for each
-partition's own insertion delay. The partition tree takes about 220 ps from
-its pin and the trunk about 280 ps, so the latest sink is planned at 520 ps
-at SS with the late derate, against the limit of 600 ps. Planned offsets
-inside the partitions are therefore early ones.
+partition's own insertion delay, which the partition's timing views carry.
+The partition tree was planned at about 220 ps from its pin and the trunk at
+about 280 ps, for a latest sink at 520 ps at SS with the late derate,
+against the limit of 600 ps. Planned offsets inside the partitions are
+therefore early ones.
+
+The trees of both levels are built by the tree builder, in its own H-tree
+topology. Macro clock pins are taken off the clock nets before the tree is
+built, because the tree builder would otherwise give them a tree of their
+own and delay the register tree to match it. After the tree each macro clock
+pin gets a clock buffer of its own beside it, driven from the net above the
+leaf buffer of the nearest ungated register, so that it is clocked at the
+leaf level. The partition tree reaches its registers and macro pins in 146
+to 350 ps on ``core_clk`` and 118 to 292 ps on ``rx_clk`` (fec_module clock
+tree 5 in the run records). Clock gate clock pins stand above their own
+subtrees, so skew is measured at registers and macro pins only.
 
 A planned offset is allowed only at an SRAM clock pin or a solver loop
 register group, never at a port register, and is at most 120 ps. Port

@@ -1,4 +1,4 @@
-fec_module clock tree 1 to 4
+fec_module clock tree 1 to 5
 ============================
 
 The partition's first tree, on the new outline (151.2 by 112.32 um), came
@@ -55,3 +55,19 @@ with five buffers to match the clock gates' own delay. Utilization after the
 tree is 51.1% (cells, taps and macros over the core). Latencies are from
 ``report_clock_latency`` with placement parasitics; the flat insertion and
 skew script was not yet run on these databases.
+
+Tree 5 is the same tree setup after a new global placement (a free band over
+the transmit input pins and the clock pin moved onto a track, see fec_module
+global route 1 to 3). Its hold repair found 1,688 failing endpoints and
+inserted 2,550 hold buffers. ``make clock-skew LEVEL=fec_module STAGE=cts``
+on its ``4_cts.odb`` (placement parasitics, SS, late derate) reads:
+
+::
+
+   core_clk: 5294 sinks, latency 146.1 to 350.1 ps (mean 299.1), skew after offsets 75.1 ps
+             at 5205 registers and macro pins, 89 clock gate pins at 146.1 to 211.8 ps
+   rx_clk: 836 sinks, latency 118.4 to 291.7 ps (mean 273.6), skew after offsets 25.5 ps
+             at 833 registers and macro pins, 3 clock gate pins at 118.4 to 173.5 ps
+
+The partition's 350 ps of insertion leaves the top 250 ps for its trunk
+under the 600 ps limit, against the 280 ps planned.

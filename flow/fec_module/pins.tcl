@@ -35,9 +35,11 @@ slices dec_data bottom $die_x0 $split
 set control [concat [bus hdr_data 0 15] hdr_valid [bus hdr_status 0 5] dec_valid dec_start [bus dec_status 0 5] dec_ready]
 set_io_pin_constraint -pin_names $control -region bottom:[expr {$die_x0 + 1.0}]-[expr {$split - 1.0}]
 
-# core_clk in the middle of the south edge; the location is the pin's centre,
-# so it stands half its length above the edge
-place_pin -pin_name core_clk -layer M5 -location [list $middle [expr {$die_y0 + 0.2}]] -pin_size {0.024 0.4}
+# core_clk in the middle of the south edge, centred on an M5 track (the
+# tracks start 12 nm from the die edge), which the router needs to reach it.
+# the location is the pin's centre, so it stands half its length above the edge
+set clock_x [expr {[design::snap [expr {$middle - 0.012}] 0.048] + 0.012}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_y0 + 0.2}]] -pin_size {0.024 0.4}
 
 # resets and scan at the south-west corner, on the west edge
 set test [concat core_srst_n rx_rst_n scan_en scan_mode [bus scan_in 0 3] [bus scan_out 0 3]]
