@@ -32,6 +32,14 @@ step check-floorplan make --no-print-directory check-floorplan LEVEL=fec_module
 step check-gpl-bad make --no-print-directory check-gpl-bad
 step check-floorplan-bad make --no-print-directory check-floorplan-bad
 
+# own checks that the placed partition can serve, and each one's bad input
+gpl=build/fec_module/results/asap7/fec_module/base/3_3_place_gp.odb
+step scan-shift make --no-print-directory scan-shift LEVEL=fec_module SCAN_ODB=$gpl SCAN_OUT=build/ci_checks/scan_shift
+step scan-shift-bad make --no-print-directory scan-shift-bad SCAN_BAD_SOURCE=$gpl
+step layout-checks-bad make --no-print-directory layout-checks-bad LEVEL=fec_module ODB=$gpl LAYOUT_CHECKS=build/ci_checks/layout
+step xcheck-top make --no-print-directory xcheck-top
+step xcheck-top-bad make --no-print-directory xcheck-top-bad
+
 start=$SECONDS
 if wait $top_synth; then
   passed=$((passed + 1))

@@ -28,10 +28,10 @@ step unit-fec_module make --no-print-directory -C tb/unit
 step unit-holbaek_fec make --no-print-directory -C tb/unit_top
 # the two levels side by side
 step signoff-fec_module signoff run signoff/fec_module.toml -j "$jobs" \
-  --only lock,design,bench,mutants --out build/signoff/ci_fec_module > "$log/side.out" 2>&1 &
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_fec_module > "$log/side.out" 2>&1 &
 side=$!
 step signoff-holbaek_fec signoff run signoff/holbaek_fec.toml -j "$jobs" \
-  --only lock,design,bench,mutants --out build/signoff/ci_holbaek_fec
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_holbaek_fec
 wait $side
 cat "$log/side.out"
 passed=$((passed + $(grep -c "^PASS " "$log/side.out")))

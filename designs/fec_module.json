@@ -79,7 +79,8 @@
       "+test=reset_apb +seed=8",
       "+test=resets_together +seed=9",
       "+test=init +seed=1",
-      "+test=apb +seed=11"
+      "+test=apb +seed=11",
+      "+test=corners +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -143,3 +143,8 @@ scheme = "other"
 from = ["rx_rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizer, and the tester holds the reset still while it shifts"
+
+[[coverage.exclude]]
+module = "fec_chien_forney"
+text = ["default: count_ok = 1'b0;"]
+reason = "degree_q is loaded only with 0, 1 or 2 by the degree logic, so the fourth code of the case never occurs"

@@ -173,3 +173,8 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
+
+[[coverage.exclude]]
+module = "fec_chien_forney"
+text = ["default: count_ok = 1'b0;"]
+reason = "degree_q is loaded only with 0, 1 or 2 by the degree logic, so the fourth code of the case never occurs"

@@ -174,7 +174,11 @@ module adapter_driver #(
         end
         rx_flit[256 * rx_beat +: 256] = adp_rx_data;
         rx_beat++;
-        if (rx_beat == 8) begin
+        if (rx_beat == 8 && drv_rx_capture[INDEX]) begin
+          // directed cases judge the flit themselves
+          rx_beat = 0;
+          drv_rx_captured[INDEX].push_back(rx_flit);
+        end else if (rx_beat == 8) begin
           rx_beat = 0;
           tag = rx_flit[47:16];
           expected_flit = make_flit(tag);

@@ -17,6 +17,8 @@ module holbaek_fec_tb;
   // clocks and resets
 
   real apb_period = 10.0;
+  // last edge of every clock, core_clk first
+  real last_edge [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
   bit clocks_on = 0;
   bit rx_drift = 1;
   logic core_clk = 0;
@@ -38,6 +40,7 @@ module holbaek_fec_tb;
     forever begin
       #(core_period / 2);
       core_clk = !core_clk;
+      last_edge[0] = $realtime;
     end
   end
 
@@ -50,22 +53,39 @@ module holbaek_fec_tb;
     end
   end
 
+  // rx_period of zero runs an rx clock at core_period, and rx_shift delays its next rising edge once
+  real rx_period [4] = '{0.0, 0.0, 0.0, 0.0};
+  real rx_shift [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic real rx_half(int module_index);
+    if (rx_period[module_index] > 0.0)
+      return rx_period[module_index] / 2;
+    return core_period / 2;
+  endfunction
+
   // each rx clock starts at its own phase and runs 1 ps short every few cycles, so the crossings see every phase
   for (genvar m = 0; m < MODULES; m++) begin : g_rx_clock
     initial begin
       int cycle;
+      real shift;
       cycle = 0;
       wait (clocks_on);
       #(core_period * (0.23 + 0.19 * m));
       forever begin
         rx_clk[m] = 1;
-        #(core_period / 2);
+        last_edge[m + 1] = $realtime;
+        #(rx_half(m));
         rx_clk[m] = 0;
+        last_edge[m + 1] = $realtime;
         cycle++;
+        shift = rx_shift[m];
+        rx_shift[m] = 0.0;
+        if (shift > 0.0)
+          #(shift);
         if (rx_drift && cycle % (3 + 2 * m) == 0)
-          #(core_period / 2 - 0.001);
+          #(rx_half(m) - 0.001);
         else
-          #(core_period / 2);
+          #(rx_half(m));
       end
     end
   end
@@ -200,6 +220,43 @@ module holbaek_fec_tb;
       .adp_rx_valid (adp_rx_valid[m]),
       .adp_rx_ready (adp_rx_ready[m])
     );
+  end
+
+  // data frames as the dut sends them, for the directed cases
+
+  frame_t tx_frame [4];
+  frame_t tx_last_frame [4];
+  int tx_frame_beats [4];
+  bit [31:0] tx_seq_tag [4][64];
+  int tx_data_starts [4];
+  int tx_data_done [4];
+  bit [5:0] tx_last_seq [4];
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_tx_watch
+    initial begin
+      tx_frame_beats[m] = 9;
+      tx_data_starts[m] = 0;
+      tx_data_done[m] = 0;
+    end
+
+    always @(negedge core_clk) begin
+      if (phy_tx_valid[m] && phy_tx_start[m]) begin
+        tx_frame_beats[m] = phy_tx_data[m][1:0] == 2'(TYPE_DATA) ? 0 : 9;
+        if (tx_frame_beats[m] == 0) begin
+          tx_seq_tag[m][phy_tx_data[m][7:2]] = phy_tx_data[m][47:16];
+          tx_last_seq[m] = phy_tx_data[m][7:2];
+          tx_data_starts[m]++;
+        end
+      end
+      if (phy_tx_valid[m] && tx_frame_beats[m] < 9) begin
+        tx_frame[m][256 * tx_frame_beats[m] +: 256] = phy_tx_data[m];
+        tx_frame_beats[m]++;
+        if (tx_frame_beats[m] == 9) begin
+          tx_last_frame[m] = tx_frame[m];
+          tx_data_done[m]++;
+        end
+      end
+    end
   end
 
   // helpers
@@ -1447,6 +1504,439 @@ module holbaek_fec_tb;
     end
   endtask
 
+  // test: corner cases of the link rules, the receive reset, clock ratios and scan mode
+
+  // waits about delay, and ends at least 11 ps away from the next edge of every clock
+  task automatic settle(real delay);
+    real target;
+    real half;
+    real next;
+    bit clash;
+    target = $realtime + delay;
+    for (int tries = 0; tries < 10; tries++) begin
+      clash = 0;
+      for (int c = 0; c < 5; c++) begin
+        half = c == 0 ? core_period / 2 : rx_half(c - 1);
+        next = last_edge[c] + half;
+        while (next < target - 0.011)
+          next += half;
+        if (next - target < 0.011)
+          clash = 1;
+      end
+      if (!clash)
+        break;
+      target += 0.023;
+    end
+    #(target - $realtime);
+  endtask
+
+  task automatic wait_owed_module(int module_index, int limit, string what);
+    int waited;
+    waited = 0;
+    while ((sb_owed(TO_FAR, module_index) > 0 || sb_owed(TO_ADAPTER, module_index) > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int d = 0; d < 2; d++)
+      if (sb_owed(d, module_index) > 0)
+        fail($sformatf("module %0d %s: %0d accepted flits not delivered %0d cycles %s",
+                       module_index, direction_name(d), sb_owed(d, module_index), limit, what));
+  endtask
+
+  // the far end sends count new flits, and all of them are delivered
+  task automatic far_flits(int module_index, int count, string what);
+    int waited;
+    far_source_limit[module_index] = far_source_count[module_index] + count;
+    far_source_on[module_index] = 1;
+    waited = 0;
+    while (far_source_count[module_index] < far_source_limit[module_index] && waited < 14 * count + 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_owed_module(module_index, 1500, what);
+    far_source_on[module_index] = 0;
+  endtask
+
+  task automatic snapshot_counts(output int corrected [4], output int uncorrectable [4], output int toggles [4], output int announced [4]);
+    for (int m = 0; m < MODULES; m++) begin
+      corrected[m] = injected_corrected[m];
+      uncorrectable[m] = injected_uncorrectable[m];
+      toggles[m] = dut_req_toggles[m];
+      announced[m] = far_announced[m];
+    end
+  endtask
+
+  // a duplicate 1 to 32 numbers back is dropped with no replay request, and one 33 back is out of order
+  task automatic duplicate_case(int module_index);
+    int toggles;
+    int behind;
+    far_flits(module_index, 40, "before the duplicates");
+    cycles(60);
+    for (int k = 0; k < 4; k++) begin
+      behind = k == 0 ? 1 : k == 1 ? 17 : k == 2 ? WINDOW : WINDOW + 1;
+      toggles = dut_req_toggles[module_index];
+      far_resend_behind[module_index] = behind;
+      cmd_far_resend[module_index]++;
+      cycles(120);
+      if (behind <= WINDOW && dut_req_toggles[module_index] != toggles)
+        fail($sformatf("module %0d: a duplicate %0d numbers back made a replay request", module_index, behind));
+      if (behind > WINDOW && dut_req_toggles[module_index] == toggles)
+        fail($sformatf("module %0d: a flit %0d numbers back made no replay request", module_index, behind));
+    end
+    // the next new flit ends the wait
+    far_flits(module_index, 2, "after the duplicates");
+  endtask
+
+  // the far end's first NAK for a lost flit names a flit outside the window, so only its repeat starts the replay
+  task automatic bad_ack_case(int module_index);
+    int id;
+    int replays;
+    int waited;
+    id = far_nak_built_id[module_index];
+    replays = dut_replayed_frames[module_index];
+    cmd_drop_dut_data[module_index]++;
+    cmd_far_bad_ack[module_index]++;
+    drv_tx_limit[module_index] = drv_tx_started[module_index] + 1;
+    waited = 0;
+    while (far_nak_built_id[module_index] == id && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (far_nak_built_id[module_index] == id) begin
+      fail($sformatf("module %0d: the far end sent no NAK for a lost flit", module_index));
+      return;
+    end
+    cycles(100);
+    if (dut_replayed_frames[module_index] != replays)
+      fail($sformatf("module %0d: a NAK whose ack is outside the window started a replay", module_index));
+    wait_owed_module(module_index, far_timeout[module_index] + 600, "after a NAK outside the window");
+    if (dut_replayed_frames[module_index] == replays)
+      fail($sformatf("module %0d: the repeated NAK started no replay", module_index));
+  endtask
+
+  // the far end stops at a frame boundary, the rx side is reset, and a data flit starts at the given rx edge after the release
+  task automatic rx_release_case(int module_index, int edge_index, output bit taken);
+    int toggles;
+    far_hold[module_index] = 1;
+    repeat (12) @(posedge rx_clk[module_index]);
+    rx_rst_n[module_index] = 0;
+    repeat (30) @(posedge rx_clk[module_index]);
+    settle(rx_half(module_index) * 0.6);
+    rx_rst_n[module_index] = 1;
+    far_source_limit[module_index] = far_source_count[module_index] + 1;
+    far_source_on[module_index] = 1;
+    repeat (edge_index - 1) @(posedge rx_clk[module_index]);
+    settle(rx_half(module_index) * 0.6);
+    toggles = dut_req_toggles[module_index];
+    far_hold[module_index] = 0;
+    cycles(150);
+    // a dropped flit shows as a replay request when the next NOP arrives
+    taken = dut_req_toggles[module_index] == toggles;
+    wait_owed_module(module_index, 1500, "after an rx reset");
+    far_source_on[module_index] = 0;
+  endtask
+
+  task automatic rx_release_expect(int module_index, int edge_index, bit expected);
+    bit taken;
+    rx_release_case(module_index, edge_index, taken);
+    if (taken != expected)
+      fail($sformatf("module %0d: a flit starting at rx edge %0d after the release of rx_rst_n was %s", module_index, edge_index,
+                     taken ? "taken, before the permit handshake can have passed" : "dropped"));
+  endtask
+
+  // every flit still arrives with the rx clocks at ratio times core_period, and faster ones drop flits that are then replayed
+  task automatic clock_ratio_case(real ratio);
+    int toggles [4];
+    for (int m = 0; m < MODULES; m++) begin
+      toggles[m] = dut_req_toggles[m];
+      rx_period[m] = core_period * ratio;
+    end
+    start_traffic(1000000);
+    cycles(1200);
+    stop_traffic();
+    wait_owed_zero(4000, $sformatf("with rx clocks at %0.2f core periods", ratio));
+    for (int m = 0; m < MODULES; m++) begin
+      rx_period[m] = 0.0;
+      $display("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio);
+      if (ratio >= 1.0 && dut_req_toggles[m] != toggles[m])
+        fail($sformatf("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio));
+      if (ratio < 1.0 && dut_req_toggles[m] == toggles[m])
+        fail($sformatf("module %0d: no flit was dropped with the rx clock at %0.2f core periods", m, ratio));
+    end
+    cycles(100);
+  endtask
+
+  // core edges from the release of core_rst_n to the first phy_tx_valid of each module, with the far ends reset too
+  task automatic release_latency(bit scan, output int latency [4]);
+    for (int m = 0; m < MODULES; m++)
+      latency[m] = -1;
+    @(posedge core_clk);
+    settle(core_period * 0.3);
+    scan_mode = scan;
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      far_reset_all(40);
+      begin
+        wait (core_rst_n == 0);
+        wait (core_rst_n == 1);
+        for (int n = 1; n <= 40; n++) begin
+          @(negedge core_clk);
+          for (int m = 0; m < MODULES; m++)
+            if (latency[m] < 0 && phy_tx_valid[m])
+              latency[m] = n;
+        end
+      end
+    join
+    scan_mode = 0;
+  endtask
+
+  // a flit that arrives in scan mode and is read after it reads what the decode buffer held before
+  task automatic scan_decode_hold();
+    bit [31:0] tags [4];
+    flit_t sent;
+    flit_t got;
+    int same;
+    int first;
+    int waited;
+    bit done;
+    for (int m = 0; m < MODULES; m++)
+      far_hold[m] = 1;
+    cycles(80);
+    for (int m = 0; m < MODULES; m++) begin
+      tags[m] = random_tag(TO_ADAPTER, m, far_source_count[m]);
+      far_source_limit[m] = far_source_count[m] + 1;
+      far_source_on[m] = 1;
+      drv_rx_capture[m] = 1;
+      drv_rx_captured[m].delete();
+    end
+    scan_mode = 1;
+    @(posedge core_clk);
+    settle(core_period * 0.3);
+    for (int m = 0; m < MODULES; m++)
+      far_hold[m] = 0;
+    // every beat is written by now, and the first read is at least HDR_DEPTH_MIN cycles after the first beat
+    cycles(15);
+    settle(core_period * 0.3);
+    scan_mode = 0;
+    waited = 0;
+    done = 0;
+    while (!done && waited < 300) begin
+      done = 1;
+      for (int m = 0; m < MODULES; m++)
+        if (drv_rx_captured[m].size() == 0)
+          done = 0;
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      far_source_on[m] = 0;
+      drv_rx_capture[m] = 0;
+      if (drv_rx_captured[m].size() == 0) begin
+        fail($sformatf("module %0d: the flit received in scan mode was not delivered", m));
+        continue;
+      end
+      got = drv_rx_captured[m].pop_front();
+      sent = make_flit(tags[m]);
+      same = 0;
+      first = -1;
+      for (int word = 0; word < 32; word++)
+        if (word == 0 ? got[63:16] == sent[63:16] : got[64 * word +: 64] == sent[64 * word +: 64]) begin
+          same++;
+          if (first < 0)
+            first = word;
+        end
+      if (same > 0)
+        fail($sformatf("module %0d: %0d of the 32 words of a flit received in scan mode were written to the decode buffer (first beat %0d bank %0d)",
+                       m, same, first / 4, first % 4));
+      sb_deliver(TO_ADAPTER, m, tags[m], $realtime);
+      drv_rx_captured[m].delete();
+    end
+  endtask
+
+  // a flit first sent in scan mode is not stored, so its replay reads the flit 32 numbers before
+  task automatic scan_replay_hold();
+    int starts [4];
+    int done_count [4];
+    bit [5:0] seq [4];
+    bit [31:0] old_tag [4];
+    int waited;
+    bit done;
+    flit_t old_flit;
+    for (int m = 0; m < MODULES; m++) begin
+      starts[m] = tx_data_starts[m];
+      far_lenient[m] = 1;
+      cmd_drop_dut_data[m]++;
+    end
+    scan_mode = 1;
+    for (int m = 0; m < MODULES; m++) begin
+      drv_tx_limit[m] = drv_tx_started[m] + 1;
+      drv_tx_enable[m] = 1;
+    end
+    waited = 0;
+    done = 0;
+    while (!done && waited < 200) begin
+      done = 1;
+      for (int m = 0; m < MODULES; m++)
+        if (tx_data_starts[m] == starts[m])
+          done = 0;
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      seq[m] = tx_last_seq[m];
+      old_tag[m] = tx_seq_tag[m][6'(seq[m] + 32)];
+    end
+    // the last beat reaches phy_tx four cycles after its write
+    cycles(10);
+    settle(core_period * 0.3);
+    scan_mode = 0;
+    for (int m = 0; m < MODULES; m++) begin
+      if (tx_data_starts[m] == starts[m])
+        fail($sformatf("module %0d: no data frame in scan mode", m));
+      done_count[m] = tx_data_done[m];
+    end
+    waited = 0;
+    done = 0;
+    while (!done && waited < 300) begin
+      done = 1;
+      for (int m = 0; m < MODULES; m++)
+        if (tx_data_done[m] == done_count[m])
+          done = 0;
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      if (tx_data_done[m] == done_count[m]) begin
+        fail($sformatf("module %0d: no replay after a flit sent in scan mode was lost", m));
+        continue;
+      end
+      old_flit = make_flit(old_tag[m]);
+      if (tx_last_frame[m][7:0] != {6'(seq[m] + 32), 2'(TYPE_DATA)} || tx_last_frame[m][2047:16] != old_flit[2047:16])
+        fail($sformatf("module %0d: the replay of seq %0d, first sent in scan mode, carries seq %0d tag %h, not seq %0d tag %h that the memory held",
+                       m, seq[m], tx_last_frame[m][7:2], tx_last_frame[m][47:16], 6'(seq[m] + 32), old_tag[m]));
+    end
+  endtask
+
+  // outside resets every mapped access crosses to core_clk and back in the same number of apb_clk cycles,
+  // and an unmapped one is answered by the APB side alone, sooner
+  task automatic apb_wait_states();
+    bit [31:0] rdata;
+    bit error;
+    int waited;
+    int first;
+    bit write;
+    bit [11:0] address;
+    first = -1;
+    for (int k = 0; k < 12; k++) begin
+      write = k % 4 == 3;
+      address = k % 4 == 0 ? ADDRESS_ID : k % 4 == 1 ? ADDRESS_STATUS : ADDRESS_CONTROL;
+      apb_access(write, address, CONTROL_RESET, rdata, error, waited);
+      if (error)
+        fail($sformatf("APB %s of %h returned an error", write ? "write" : "read", address));
+      if (!write && address == ADDRESS_ID && rdata != ID_VALUE)
+        fail($sformatf("APB read of ID returned %h", rdata));
+      if (!write && address == ADDRESS_CONTROL && rdata != CONTROL_RESET)
+        fail($sformatf("APB read of CONTROL returned %h", rdata));
+      if (first < 0)
+        first = waited;
+      else if (waited != first)
+        fail($sformatf("APB access %0d to %h took %0d wait states, the first one %0d", k, address, waited, first));
+      apb_cycles(k % 3);
+    end
+    apb_access(0, 12'h00C, 0, rdata, error, waited);
+    if (!error || waited >= first)
+      fail($sformatf("APB read of an unmapped address: error %0d after %0d wait states, mapped ones take %0d", error, waited, first));
+    $display("APB: %0d wait states for a mapped access, %0d for an unmapped one", first, waited);
+  endtask
+
+  task automatic test_corners();
+    int corrected [4];
+    int uncorrectable [4];
+    int toggles [4];
+    int announced [4];
+    int functional [4];
+    int scan [4];
+    power_on();
+    wait_link(LINK_UP_CYCLES);
+    apb_wait_states();
+    clear_counters();
+
+    // link rules
+    snapshot_counts(corrected, uncorrectable, toggles, announced);
+    fork
+      duplicate_case(0);
+      duplicate_case(1);
+      duplicate_case(2);
+      duplicate_case(3);
+    join
+    expect_phase_counters(corrected, uncorrectable, toggles, announced);
+    for (int m = 0; m < MODULES; m++)
+      drv_tx_enable[m] = 1;
+    snapshot_counts(corrected, uncorrectable, toggles, announced);
+    fork
+      bad_ack_case(0);
+      bad_ack_case(1);
+      bad_ack_case(2);
+      bad_ack_case(3);
+    join
+    for (int m = 0; m < MODULES; m++) begin
+      expect_counter(2, m, dut_req_toggles[m] - toggles[m]);
+      expect_counter(3, m, far_announced[m] - announced[m] - 1);
+    end
+    clear_counters();
+    for (int m = 0; m < MODULES; m++)
+      drv_tx_enable[m] = 0;
+
+    // receive reset: the permit handshake lets the rx side take a flit from rx edge 6 after the release, in every phase
+    for (int round = 0; round < 3; round++) begin
+      for (int m = 0; m < MODULES; m++)
+        rx_shift[m] = core_period * 0.173;
+      cycles(20);
+      fork
+        rx_release_expect(0, 5, 0);
+        rx_release_expect(1, 5, 0);
+        rx_release_expect(2, 5, 0);
+        rx_release_expect(3, 5, 0);
+      join
+      fork
+        rx_release_expect(0, 7, 1);
+        rx_release_expect(1, 7, 1);
+        rx_release_expect(2, 7, 1);
+        rx_release_expect(3, 7, 1);
+      join
+    end
+
+    // rx clocks slower and faster than core_clk
+    clock_ratio_case(1.25);
+    clock_ratio_case(0.8);
+
+    // core reset in functional mode, then 40 flits each way, so that the replay memory holds seq 0 to 39
+    release_latency(0, functional);
+    wait_link(LINK_UP_CYCLES);
+    start_traffic(40);
+    wait_flow(40, 2500, "after a core reset");
+    drain(2000);
+
+    // scan mode holds the macros' enables
+    scan_decode_hold();
+    scan_replay_hold();
+
+    // scan mode bypasses the reset synchronizers, so the release reaches every module two cycles earlier
+    release_latency(1, scan);
+    for (int m = 0; m < MODULES; m++)
+      $display("module %0d: phy_tx_valid %0d cycles after the release of core_rst_n, %0d in scan mode", m, functional[m], scan[m]);
+    for (int m = 0; m < MODULES; m++)
+      if (functional[m] < 0 || scan[m] != functional[m] - 2)
+        fail($sformatf("module %0d: phy_tx_valid rose %0d core cycles after the release of core_rst_n in scan mode and %0d in functional mode, expected two fewer in scan mode",
+                       m, scan[m], functional[m]));
+    wait_link(LINK_UP_CYCLES);
+    for (int m = 0; m < MODULES; m++)
+      far_lenient[m] = 0;
+    start_traffic(20);
+    wait_flow(20, 2000, "after a core reset in scan mode");
+    drain(2000);
+  endtask
+
   // test: registers
 
   task automatic clear_race(int module_index);
@@ -1669,6 +2159,7 @@ module holbaek_fec_tb;
       "resets_together": test_resets_together();
       "init": test_init();
       "apb": test_apb();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -590,6 +590,11 @@ package holbaek_tb_pkg;
   int cmd_corrupt_dut_nak [4];
   int cmd_cut_far_frame [4];
   int cmd_codeword7_far_data [4];
+  int cmd_far_resend [4];
+  int far_resend_behind [4];
+  int cmd_far_bad_ack [4];
+  bit far_hold [4];
+  bit far_lenient [4];
 
   bit count_errors [4];
   bit measure_replay [4];
@@ -652,6 +657,8 @@ package holbaek_tb_pkg;
   int drv_sweep_first [4];
   int drv_sweep_gap [4];
   int drv_tx_beats [4];
+  bit drv_rx_capture [4];
+  flit_t drv_rx_captured [4][$];
 
   // flit n of the pause sweep waits after one beat for 1 to 9 cycles, and 63 flits cover every pair
   function automatic void sweep_pause(int module_index, int number, output int beat_index, output int length);
@@ -700,6 +707,11 @@ package holbaek_tb_pkg;
       cmd_corrupt_dut_nak[m] = 0;
       cmd_cut_far_frame[m] = 0;
       cmd_codeword7_far_data[m] = 0;
+      cmd_far_resend[m] = 0;
+      far_resend_behind[m] = 1;
+      cmd_far_bad_ack[m] = 0;
+      far_hold[m] = 0;
+      far_lenient[m] = 0;
       codeword7_seq[m] = 0;
       codeword7_index[m] = 0;
       codeword7_sent[m] = 0;
@@ -749,6 +761,8 @@ package holbaek_tb_pkg;
       drv_sweep_first[m] = 0;
       drv_sweep_gap[m] = 0;
       drv_tx_beats[m] = 0;
+      drv_rx_capture[m] = 0;
+      drv_rx_captured[m].delete();
       for (int d = 0; d < 2; d++) begin
         sb_pushed[d][m] = 0;
         sb_head[d][m] = 0;

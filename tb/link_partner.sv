@@ -49,6 +49,8 @@ module link_partner #(
   int seen_corrupt_far_replay = 0;
   int seen_corrupt_far_nak = 0;
   int seen_codeword7 = 0;
+  int seen_resend = 0;
+  int seen_bad_ack = 0;
   frame_t frame = '0;
   int beat = 9;
   int beats_to_send = 9;
@@ -292,7 +294,7 @@ module link_partner #(
     if (kind == TYPE_DATA) begin
       if (seq == dut_next_estimate)
         seq_done[6'(seq + 32)] = 0;
-      else if (distance(seq, dut_next_estimate) > WINDOW)
+      else if (distance(seq, dut_next_estimate) > WINDOW && !far_lenient[INDEX])
         fail($sformatf("module %0d: data frame seq %0d outside the window (next to be sent whole %0d)", INDEX, seq, dut_next_estimate));
       else begin
         dut_replayed_frames[INDEX]++;
@@ -537,6 +539,13 @@ module link_partner #(
       tag = store_tag[replay_ptr];
       replay_ptr = replay_ptr + 1;
       replay = 1;
+    end else if (seen_resend != cmd_far_resend[INDEX]) begin
+      // a flit sent before, far_resend_behind numbers back, as a late duplicate
+      seen_resend = cmd_far_resend[INDEX];
+      kind = TYPE_DATA;
+      seq = next_seq - 6'(far_resend_behind[INDEX]);
+      tag = store_tag[seq];
+      replay = 1;
     end else if (confirmed && far_source_on[INDEX] && far_source_count[INDEX] < far_source_limit[INDEX]
                  && distance(oldest, next_seq) < WINDOW) begin
       kind = TYPE_DATA;
@@ -557,6 +566,11 @@ module link_partner #(
       header = make_header(kind, 0, 0, 0, 0);
     else
       header = make_header(kind, seq, expected, waiting, req_bit);
+    // the first NAK of a new request names a flit outside the dut's window
+    if (active && header[14] && header[15] != last_built_req && seen_bad_ack != cmd_far_bad_ack[INDEX]) begin
+      seen_bad_ack = cmd_far_bad_ack[INDEX];
+      header[13:8] = header[13:8] + 6'd20;
+    end
     flit = (kind == TYPE_DATA) ? make_flit(tag) : '0;
     flit[15:0] = header;
     frame = encode_flit(flit);
@@ -677,6 +691,8 @@ module link_partner #(
       request_handled = request_count;
       restart_handled = restart_count;
       seen_cut = cmd_cut_far_frame[INDEX];
+      seen_resend = cmd_far_resend[INDEX];
+      seen_bad_ack = cmd_far_bad_ack[INDEX];
     end else begin
       if (restart_handled != restart_count) begin
         restart_handled = restart_count;
@@ -702,7 +718,10 @@ module link_partner #(
 
       if (beat >= beats_to_send)
         beat = 9;
-      if (below(TX_STREAM, 1000) < far_gap_permille[INDEX]) begin
+      if (far_hold[INDEX] && beat == 9) begin
+        rx_valid_next = 0;
+        rx_start_next = 0;
+      end else if (below(TX_STREAM, 1000) < far_gap_permille[INDEX]) begin
         rx_valid_next = 0;
         rx_start_next = 0;
       end else begin
