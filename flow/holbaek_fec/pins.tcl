@@ -19,10 +19,18 @@ foreach m {0 1 2 3} {
     set pin [[$iterm getMTerm] getName]
     if {![regexp {^(phy_rx|phy_tx)_(.*)$} $pin -> interface rest] && $pin ne "rx_clk"} continue
     set port [expr {$pin eq "rx_clk" ? "rx_clk$m" : "${interface}${m}_$rest"}]
+    # The port takes the partition pin's own layer and shape. Under the
+    # partition's obstructions a port on another layer can only be reached
+    # from above, and the first global route of the top overflowed over the
+    # partitions' north edge with those stubs.
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
     set box [$iterm getBBox]
     set x [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    # the location is the pin's centre, half its length below the edge
-    place_pin -pin_name $port -layer M5 -location [list $x [expr {$die_y1 - 0.2}]] -pin_size {0.024 0.4}
+    set y [design::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set width [design::um [expr {[$box xMax] - [$box xMin]}]]
+    set height [design::um [expr {[$box yMax] - [$box yMin]}]]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr placed
   }
 }
