@@ -55,6 +55,11 @@ export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PLACE_DENSITY = 0.50
+# The PHY ports sit on the partitions' pins, so a port buffer could only stand
+# in the strip, and the first global route overflowed over the partitions'
+# north edge with the PHY nets going down to their buffers and back. No port
+# is buffered; repair sizes the adapter ports' loads instead.
+export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
