@@ -416,17 +416,18 @@ sits behind a wrapper module. The project supplies the simulation model of
 Floorplan
 ---------
 
-The die is 640.224 by 213.84 um (2.99:1), fixed at RTL freeze. The four
-partitions, 151.2 by 112.32 um each, stand in a row along the north edge with
-channels of 10.368 um (12 um at most), and each abuts its PHY module. The
-partition's core was sized from the first synthesis so that its cells, taps
-and macros reach 54% in the final layout, and its width was then chosen to
-give the die its 3:1 shape. Below the partitions the top's strip is 90.4 um
-high, with a 10 um channel to them. Each module has a column of the strip
-under its partition. The column's replay memory (33.25 by 84 um, pins on M4
-along one side edge) stands at the west side of the column in MY, with its
-pin edge facing the module's top logic, which fills the rest of the column
-(about 118 um wide).
+The die is 628.128 by 209.52 um (3.0:1), fixed at RTL freeze. The four
+partitions, 148.176 by 108 um each, stand in a row along the north edge with
+channels of 10.368 um (12 um at most), and each abuts its PHY module. After
+the tree and global route of the first full pass, on a trial outline of
+151.2 by 112.32 um, a partition held 8,390 um2 of cells, taps and macros,
+51.1% of its core. The frozen core of 146.0 by 105.8 um gives that area 54%,
+and the partition's width was chosen to give the die its 3:1 shape. Below
+the partitions the top's strip is 90.4 um high, with a 10 um channel to
+them. Each module has a column of the strip under its partition. The
+column's replay memory (33.25 by 84 um, pins on M4 along one side edge)
+stands at the west side of the column in MY, with its pin edge facing the
+module's top logic, which fills the rest of the column (about 115 um wide).
 
 Adapter pins are on the south edge under their modules in module order, off
 the memories' spans. ``core_clk``, ``apb_*``, ``core_rst_n``, ``apb_rst_n``,
@@ -511,10 +512,14 @@ The first synthesis (fec_module synthesis 1 in the run records) gave
 45,532 cells for a partition with four solvers, against the estimate of
 27,000. Each further solver with its Chien and Forney unit adds about 6,200
 cells (70,503 at eight), so ``NUM_SOLVERS`` is 4, the allowed value nearest
-to the estimate. The top has 61,187 cells after synthesis in holbaek_fec
-placement 1, against 14,000. Most of it is the flit buffers and output FIFOs
-of 256-bit beats that the transmit and receive rules above need, and the
-latest RTL removes five 256-bit registers per module from that count. The
-partition's core was sized from synthesis for 54% in the final layout,
-118.8 by 142.56 um, so the die of about 510 by 243 um is nearer 2:1 than the
-planned 3:1. The outline is fixed at RTL freeze.
+to the estimate. At RTL freeze a partition has 45,740 cells after synthesis
+and the top 55,222, against 14,000. Most of the top is the flit buffers and
+output FIFOs of 256-bit beats that the transmit and receive rules above
+need.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline above. Later RTL changes need a reason
+from a report, a review or a failing test, and the bench's coverage runs in
+CI from the freeze on.

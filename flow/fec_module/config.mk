@@ -37,14 +37,14 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
-# floorplan
-# the first synthesis (NUM_SOLVERS 4) has 6,377 um2 of cells and 936 um2 of
-# macros. scan flops add 440 um2, the tree and repair about 15% and the taps
-# 57 um2, so 8,840 um2 at 54% needs 16,370 um2 of core. four partitions and
-# the strip below them make a die of about 3:1 when each partition is 151.2 um
-# wide (350 steps of 0.432 um) and 112.32 um (416 rows) high
-export DIE_AREA = 0 0 151.2 112.32
-export CORE_AREA = 1.08 1.08 150.12 111.24
+# floorplan, fixed at RTL freeze
+# after the tree and global route of the 151.2 by 112.32 um trial outline the
+# partition held 8,390 um2 of cells, taps and macros, so 54% needs 15,540 um2
+# of core. with four partitions and the 101.52 um of strip and channel below
+# them, a partition of 148.176 by 108 um (343 steps of 0.432 um, 400 rows)
+# gives that core and a die of 3:1
+export DIE_AREA = 0 0 148.176 108.0
+export CORE_AREA = 1.08 1.08 147.096 106.92
 export TX_UNITS = u_tx_encoder
 export MACRO_HALO = 2.0
 export MACRO_CHANNEL = 3.0

@@ -1,6 +1,6 @@
 # placement utilization (cells, taps and macros over the core) ahead of the
 # tree and repair, which add about 15% of cell area to reach 54%
-set utilization {0.42 0.50}
+set utilization {0.45 0.53}
 
 set routing_layers {M2 M5}
 set supply_pin_layer M6

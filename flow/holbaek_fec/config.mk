@@ -42,14 +42,14 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
-# floorplan
-# four partitions of 151.2 by 112.32 um in a row along the north edge, with
-# 10.368 um channels (24 steps of 0.432 um), take 635.9 um. the strip below
+# floorplan, fixed at RTL freeze
+# four partitions of 148.176 by 108 um in a row along the north edge, with
+# 10.368 um channels (24 steps of 0.432 um), take 623.8 um. the strip below
 # them is 90.4 um high, for the 84 um replay memories and their halos, with a
-# channel of 10 um to the partitions. the die is 640.224 by 213.84 um (2.99:1).
+# channel of 10 um to the partitions. the die is 628.128 by 209.52 um (3.0:1).
 # the core reaches the north edge, where the partitions abut the PHY
-export DIE_AREA = 0 0 640.224 213.84
-export CORE_AREA = 1.08 1.08 639.144 213.84
+export DIE_AREA = 0 0 628.128 209.52
+export CORE_AREA = 1.08 1.08 627.048 209.52
 export PARTITION_CHANNEL = 10.368
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
