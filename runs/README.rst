@@ -4,9 +4,11 @@ Flow runs
 Each run that decided something has a record beside this table, under the
 run's name. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 30 ps of setup uncertainty, from placement parasitics and ideal clocks unless a
-record says otherwise. Hold is the worst slack at the fast corner before any
-hold repair. No run has reached the clock tree or routing, so no DRC count is
-known yet (n/a).
+record says otherwise. Hold is the worst slack at the fast corner, before any
+hold repair for placement runs and after it for the tree and route runs.
+Runs from fec_module clock tree 1 on use the trial outline of 151.2 by
+112.32 um for a partition (640.224 by 213.84 um for the die), from which the
+outline of the RTL freeze was derived.
 
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 run                             stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)
@@ -24,6 +26,15 @@ holbaek_fec placement 1         3_5 placed  -182.3    -145,167  -10.2 FF   1.29 
 CI flow check 1                 3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 CI flow check 2                 3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 CI flow check 3                 3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+fec_module clock tree 1         4 cts       +0.4      0         +0.7 FF    n/a       n/a  n/a
+fec_module clock tree 3         4 cts       +7.3      0         +6.7 FF    n/a       n/a  n/a
+fec_module clock tree 4         4 cts       +18.9     0         +6.0 FF    n/a       n/a  8,388
+fec_module global route 1       5_1 grt     n/a       n/a       n/a        695       n/a  n/a
+fec_module global route 2       5_1 grt     n/a       n/a       n/a        3         n/a  n/a
+fec_module global route 3       5_1 grt     +1.8      0         n/a        0         n/a  n/a
+holbaek_fec clock tree 1        4 cts       -338.5    -84,575   -131.1 FF  n/a       n/a  n/a
+holbaek_fec global route 1      5_1 grt     n/a       n/a       n/a        239,226   n/a  n/a
+holbaek_fec global route 2      5_1 grt     n/a       n/a       n/a        85,421    n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -32,6 +43,8 @@ registers have +184.9 ps and +36.0 ps. Areas are of cells and macros without
 taps, and that of holbaek_fec includes its partitions and replay memories.
 
 Overflow is the global placer's estimate of routing congestion at the end of
-its routability passes, where 1.0 is full. The partition reached 1.32 with
+its routability passes for placement runs, where 1.0 is full, and the global
+router's count of overflowing track segments for route runs (global route 2
+of the top was stopped after its first 5 extra iterations). The partition reached 1.32 with
 6.3% of its tiles over capacity and could not reach its target, so it is
 likely to be hard to route on M2 to M5.
