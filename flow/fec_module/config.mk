@@ -78,6 +78,11 @@ export SCAN_CHAINS = core_clk core_clk core_clk rx_clk
 # the last overflows of the first routes sat over the transmit input pins
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
+# detailed route
+# the first full route held 6 violations from its 7th to its 50th iteration,
+# after which its guide-tile iterations took about 50 minutes each
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 # the partition's hold is 4 to 6 ps worse in flat timing than alone
