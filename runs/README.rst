@@ -35,6 +35,7 @@ fec_module global route 3       5_1 grt     +1.8      0         n/a        0    
 holbaek_fec clock tree 1        4 cts       -338.5    -84,575   -131.1 FF  n/a       n/a  n/a
 holbaek_fec global route 1      5_1 grt     n/a       n/a       n/a        239,226   n/a  n/a
 holbaek_fec global route 2      5_1 grt     n/a       n/a       n/a        85,421    n/a  n/a
+holbaek_fec global route 3      5_1 grt     n/a       n/a       n/a        63,690    n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -44,7 +45,7 @@ taps, and that of holbaek_fec includes its partitions and replay memories.
 
 Overflow is the global placer's estimate of routing congestion at the end of
 its routability passes for placement runs, where 1.0 is full, and the global
-router's count of overflowing track segments for route runs (global route 2
-of the top was stopped after its first 5 extra iterations). The partition reached 1.32 with
+router's count of overflowing track segments for route runs (global routes 2
+and 3 of the top were stopped after their first 5 extra iterations). The partition reached 1.32 with
 6.3% of its tiles over capacity and could not reach its target, so it is
 likely to be hard to route on M2 to M5.

@@ -27,3 +27,20 @@ stand in the strip, so each PHY net ran down over the partition to its
 buffer and back. The top now buffers no port (``DONT_BUFFER_PORTS``), and
 the third route runs from a new global placement. Neither route was judged
 for timing.
+
+Global route 3
+--------------
+
+With no port buffers, the third route still overflowed over the partitions
+(63,690 after 5 extra iterations, now in the row of tiles at y = 160 um), and
+its nets were ``phy_rx<m>_data`` and hold buffers. Each of the 1,032
+``phy_rx`` port nets had a hold buffer from the repair after the tree (of the
+tree's 5,272), and 1,033 hold buffers stood in the channels above the strip.
+The top's SDC counts the PHY inputs from ``at_mean_arrival rx_clk<m>``,
+which finds no register of the top on that clock and falls back to the
+ideal edge at the port, while the partition's views clock those inputs'
+registers after the partition's own rx insertion of about 270 ps. The
+inputs therefore read as hold misses of that size at the top. The PHY's
+inputs must be referenced to the partition's internal mean arrival, as in
+the partition's own SDC, before the top is routed again. The run was
+stopped in its extra iterations.
