@@ -36,6 +36,7 @@ holbaek_fec clock tree 1        4 cts       -338.5    -84,575   -131.1 FF  n/a  
 holbaek_fec global route 1      5_1 grt     n/a       n/a       n/a        239,226   n/a  n/a
 holbaek_fec global route 2      5_1 grt     n/a       n/a       n/a        85,421    n/a  n/a
 holbaek_fec global route 3      5_1 grt     n/a       n/a       n/a        63,690    n/a  n/a
+CI with the frozen outline      3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
