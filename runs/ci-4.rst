@@ -26,5 +26,5 @@ route and the top's tree ran beside it:
 It took 30 min 26 s of wall time. The sign-off groups (lock, design, bench,
 coverage, mutants at each level) took most of it, each level on 4 threads.
 The placed partition on the frozen outline reads ``PASS utilization: 50.2%
-of 15454 um2, target 45.0 to 53.0%`` in the floorplan check, against 47.4%
-on the trial outline at the same stage.
+of 15454 um2, target 45.0 to 53.0%`` in the floorplan check after global
+placement.
