@@ -40,3 +40,29 @@ hold buffers after the tree  2,958        3,239        2,550
 Route 2 and 3 differ in the pin fix (new global placement) and the extra
 iterations. Timing after global route is the flow's own report with global
 route parasitics.
+
+Detailed route
+--------------
+
+The first detailed route from global route 3 held 6 violations from its 7th
+iteration to its 50th and then spent about 50 minutes on each guide-tile
+iteration; it was stopped. With ``DETAILED_ROUTE_END_ITERATION = 20`` the
+route took 1 h 34 min on 10 threads (peak 19 GB) and ended with the same 6
+violations, ``Design area 8371 um^2 51% utilization`` and no antenna
+violation. All six lie at the transmit input pins on the south edge,
+between neighbouring ``tx_data`` pins on M3 (three shorts, two cut spacings
+on V3 and V4, one M4 spacing to VDD):
+
+::
+
+   Short                  tx_data[223] tx_data[160]   (136.692, 0.043) on M3
+   Short                  tx_data[22]  tx_data[122]   (136.944, 0.067) on M3
+   Short                  tx_data[251] tx_data[190]   (137.556, 0.031) on M3
+   Lef58CutSpacingTable   tx_data[24]  tx_data[122]   (136.962, 0.120) on V3
+   Lef58CutSpacingTable   tx_data[139] tx_data[122]   (137.208, 0.072) on V4
+   Metal Spacing          VDD net8329                 (136.520, 1.902) on M4
+
+The 258 transmit input pins stand one track apart in 18 um, too close for
+the router to reach each from its own via. They need two tracks between pins
+or a wider share of the south edge, which moves the partition's pins and so
+waits for the next full pass on the frozen outline.
