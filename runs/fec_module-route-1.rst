@@ -66,3 +66,9 @@ The 258 transmit input pins stand one track apart in 18 um, too close for
 the router to reach each from its own via. They need two tracks between pins
 or a wider share of the south edge, which moves the partition's pins and so
 waits for the next full pass on the frozen outline.
+
+On the final database, ``make layout-checks LEVEL=fec_module`` read 50.98%
+utilization (7,359 um2 of cells, 75 um2 of taps and 936 um2 of macros over
+16,418 um2 of core), 2,782 hold buffers of 203 um2 (2.76% of cell area) and
+no SLVT cell, and ``make scan-shift LEVEL=fec_module`` shifted a pattern
+through all four chains (1,734, 1,734, 1,733 and 827 flops).
