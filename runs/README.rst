@@ -33,6 +33,7 @@ fec_module global route 1       5_1 grt     n/a       n/a       n/a        695  
 fec_module global route 2       5_1 grt     n/a       n/a       n/a        3         n/a  n/a
 fec_module global route 3       5_1 grt     +1.8      0         n/a        0         n/a  n/a
 fec_module detailed route       6 final     n/a       n/a       n/a        0         6    8,371
+fec_module sign-off 1           signoff     -8.4      -9.9      n/a        n/a       6    8,371
 holbaek_fec clock tree 1        4 cts       -338.5    -84,575   -131.1 FF  n/a       n/a  n/a
 holbaek_fec global route 1      5_1 grt     n/a       n/a       n/a        239,226   n/a  n/a
 holbaek_fec global route 2      5_1 grt     n/a       n/a       n/a        85,421    n/a  n/a
