@@ -31,4 +31,7 @@ apply (frozen, rebuilt, antenna, levels, goals, faults).
   correction stage, and removal at FF in shift -2.7 ps at the rx reset
   synchronizer.
 
-Each stands as a row in ``signoff/pending``.
+- record: ``runs/signoff.csv has no row for fec_module``, since the run
+  was made without ``--record``.
+
+Each stands as a row in ``signoff/pending``. The run took 24 min 27 s.
