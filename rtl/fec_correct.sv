@@ -47,6 +47,7 @@ module fec_correct #(
   logic       push;
 
   logic [7:0][29:0] slot_pattern;
+  logic [7:0][29:0] held_pattern;
   logic [255:0]     corrected_data;
   logic             corrected_start;
   logic [5:0]       corrected_status;
@@ -142,11 +143,17 @@ module fec_correct #(
     if (read_valid) begin
       held_slot <= read_slot;
       held_beat <= read_beat;
+      held_pattern <= patterns[read_slot];
     end
   end
 
-  // correction of the held beat
-  assign slot_pattern = patterns[held_slot];
+  // correction of the held beat. Its slot's patterns are selected while the
+  // macro reads, so that the correction starts from a register: selected from
+  // held_slot, the fan-out of three bits to 240 pattern multiplexers took
+  // 0.37 ns and the path missed setup at the slow corner. A slot's last
+  // patterns are stored one cycle after it becomes readable, which is before
+  // its first read_valid cycle, and they stay until the slot is freed.
+  assign slot_pattern = held_pattern;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin

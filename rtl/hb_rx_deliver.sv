@@ -168,9 +168,20 @@ module hb_rx_deliver #(
     end
   end
 
-  // checks on the partition's side of the interface
+  // checks on the partition's side of the interface, simulation only. They judge
+  // only once the logic has been reset: flops power up in any state, and srst_n
+  // comes through the reset pipeline, so it is high for its first cycles.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && checks_armed) begin
       if (take_start) begin
         assert (queue_count != 4'd0);
         assert (!(queue[queue_read] && dec_uncorrectable));
@@ -183,5 +194,7 @@ module hb_rx_deliver #(
       end
     end
   end
+
+`endif
 
 endmodule

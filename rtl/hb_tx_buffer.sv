@@ -134,11 +134,22 @@ module hb_tx_buffer #(
     end
   end
 
-  // pop only what is held
+  // pop only what is held; simulation only, judged once the logic has been reset
+  // (flops power up in any state and srst_n comes through the reset pipeline)
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n && pop) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && checks_armed && pop) begin
       assert (count != 4'd0);
     end
   end
+`endif
 
 endmodule
