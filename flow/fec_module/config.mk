@@ -57,7 +57,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# two tracks between pins: at one track, neighbouring tx_data pins on M3 gave
+# the first route's only shorts and spacing markers
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # hooks
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

@@ -82,8 +82,10 @@ set_output_delay {*}$rx -min 0 [get_ports {scan_out[3]}]
 set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
 # rx_rst_n is asynchronous and reaches only the reset synchronizer and its scan bypass, bounded to one period
 set_max_delay $period -ignore_clock_latency -from [get_ports rx_rst_n]
-# rx_rst_n is asynchronous, so it has no hold requirement
-set_false_path -hold -from [get_ports rx_rst_n]
+# rx_rst_n is asynchronous, but its removal is timed here from the rx clock
+# edge, as in the shift mode, where the tester drives it: the flow repairs hold
+# in this mode only, and the partition's first sign-off run missed removal in
+# shift at FF by 2.7 ps at u_rx_reset_sync/stage1
 
 # crossings between rx_clk and core_clk
 set sync_inputs [get_pins {u_dispatch/*/stage1*/D u_rx_slots/*/stage1*/D}]
