@@ -30,7 +30,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -90,7 +90,16 @@ fec_module-views:
 	$(call view,lib,WC,slow,fec_module_slow.lib)
 	$(call view,lib,TC,typical,fec_module_typical.lib)
 	$(call view,lib,BC,fast,fec_module_fast.lib)
+	$(MAKE) --no-print-directory fec_module-arrival
 	test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_typical.lib -a -s $(VIEWS)/fec_module_fast.lib
+	test -s $(VIEWS)/fec_module_slow.arrival.tcl -a -s $(VIEWS)/fec_module_fast.arrival.tcl
+
+# the mean clock arrival inside the partition at the slow and fast corners,
+# which the top's flow reads; from a database with a clock tree
+fec_module-arrival:
+	mkdir -p $(VIEWS)
+	$(call view,arrival,WC,slow_arrival,fec_module_slow.arrival.tcl)
+	$(call view,arrival,BC,fast_arrival,fec_module_fast.arrival.tcl)
 
 # the top reads the partition's views from synthesis on
 holbaek_fec-synth holbaek_fec-floorplan: views-present

@@ -1,19 +1,38 @@
 # the replay memories' clock pins go back on the register tree
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock.tcl
-clock::attach_macros
+source /opt/signoff/sdc.tcl
+clock::attach_macros 2
+
+# the strip's root: the tree builder's buffer on the core_clk port
+set port_net [[[design::block] findBTerm core_clk] getNet]
+set strip_roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+if {[llength $strip_roots] != 1} {
+  error "core_clk drives [llength $strip_roots] instances, expected the tree builder's root alone"
+}
+set strip_root [[lindex $strip_roots 0] getName]
+puts "clock: strip root $strip_root"
+
+# the partitions' pins on the trunk, then the earlier side delayed
+clock::build_trunk core_clk BUFx24_ASAP7_75t_L 120.0
+foreach corner {slow fast} {
+  set arrivals [apply {{file} { source $file; array get partition_arrival }} \
+    $::env(PARTITION_VIEWS)/fec_module_$corner.arrival.tcl]
+  foreach clock {core_clk rx_clk} {
+    set ::partition_inner($corner,$clock) [dict get $arrivals $clock]
+  }
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+clock::balance_trunk core_clk $strip_root BUFx4_ASAP7_75t_L 10.0 24
 
 # the port budgets follow the built tree, so the SDC is read again before repair
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# The tree builder clocks the strip's registers about 130 ps after the
-# partitions' mean (fec_module's views carry their insertion delay), so the
-# partitions' outputs into the strip need about 200 ps of hold delay each.
-# Unbounded, hold repair met the buffer limit (RSZ-0060) and its buffers then
-# could not be legalized in the channels (DPL-0036). Setup is repaired first,
-# hold only up to 8% of the instances, and the rest is left to the reports.
+# Setup is repaired first, and hold up to 8% of the instances, which kept the
+# first tree's repair under the buffer limit (RSZ-0060); what is left stands
+# in the reports.
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   puts "clock: hold repair stopped: $message"

@@ -20,6 +20,8 @@ export FLOW_SDC = $(SDC_FILE)
 
 # macros, and the placed partition's views
 VIEWS = $(PROJECT_DIR)/build/fec_module/views
+# the flow's SDC reads the partition's clock arrivals from here
+export PARTITION_VIEWS = $(VIEWS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(VIEWS)/fec_module.lef
 # the partition's decode buffer macro is listed so that its RTL elaborates inside the black box
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

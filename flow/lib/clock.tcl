@@ -58,8 +58,12 @@ proc clock::detach_macros {masters} {
 
 # each macro clock pin gets a buffer of its own beside it, driven from the net
 # above the leaf buffer of the nearest ungated register, so that it sits at the
-# leaf level of the tree without a long leaf wire
-proc clock::attach_macros {} {
+# leaf level of the tree without a long leaf wire. With levels 2 or more it is
+# driven from that many tree levels above the register, for a macro whose pin
+# stands so far from the registers that the wire to its buffer takes the time
+# of a tree level: the top's first attempt at level 1 clocked the replay
+# memories 75 to 130 ps after the registers at FF (hold -700 ps at ce_in).
+proc clock::attach_macros {{levels 1}} {
   set block [design::block]
   set sinks {}
   foreach inst [$block getInsts] {
@@ -99,6 +103,16 @@ proc clock::attach_macros {} {
       error "no leaf buffer drives [$best getName]"
     }
     set parent [[$leaf findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set driver ""
+      foreach other [$parent getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} break
+      set parent [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
@@ -115,4 +129,180 @@ proc clock::attach_macros {} {
 proc clock::pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------------------
+# A trunk of the top's own for the partitions' clock pins. The tree builder
+# balances a partition's pin, with its insertion delay, against the strip's
+# clock gates, not against the registers behind them: the first top tree
+# clocked the strip's registers 130 ps after the partitions' and up to 950 ps
+# from the port. The pins are taken off before the tree builder runs, which
+# then clocks the strip alone, and are hung afterwards on an H-tree of their
+# own from the port: a trunk along the west edge and the channel between the
+# strip and the partitions to the middle of the die, and branches of equal
+# length to the four pins. The side that is clocked earlier, the strip's
+# registers or the partitions' (their pins plus the mean arrival inside them
+# that the partition's views give), then gets delay at its root.
+
+proc clock::detach_blocks {master pin} {
+  set ::clock_blocks {}
+  foreach inst [design::macros] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin has no net"
+    }
+    lappend ::clock_blocks [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+    puts "clock: [$inst getName]/$pin taken off [$net getName]"
+  }
+  if {![llength $::clock_blocks]} {
+    error "no $master instance to take off the tree"
+  }
+}
+
+proc clock::new_buffer {master name x y input} {
+  set block [design::block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [design::dbu $x] [design::dbu $y]
+  $buffer setPlacementStatus PLACED
+  incr ::clock_trunk_count
+  return $net
+}
+
+# buffers from (x0, y0) to (x1, y1), at most spacing um apart; the net of the last
+proc clock::segment {master stem input x0 y0 x1 y1 spacing} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set net [clock::new_buffer $master "${stem}_$i" $x $y $net]
+  }
+  return $net
+}
+
+proc clock::build_trunk {port master spacing} {
+  set block [design::block]
+  set ::clock_trunk_count 0
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set port_x [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [design::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [design::core] core_x0 core_y0 core_x1 core_y1
+  set master [[ord::get_db] findMaster $master]
+
+  # the pins, west to east, and the channel below the partitions
+  set pins {}
+  set bottom {}
+  foreach entry $::clock_blocks {
+    lassign $entry name pin_name
+    set inst [$block findInst $name]
+    lassign [clock::pin_location [$inst findITerm $pin_name]] x y
+    lappend pins [list [design::um $x] [design::um $y] $name $pin_name]
+    lappend bottom [design::um [[$inst getBBox] yMin]]
+  }
+  set pins [lsort -real -index 0 $pins]
+  if {[llength $pins] != 4} {
+    error "the trunk serves four partitions, found [llength $pins]"
+  }
+  set channel_y [expr {[tcl::mathfunc::min {*}$bottom] - $::env(PARTITION_CHANNEL) / 2.0}]
+  set leaf_y [expr {[tcl::mathfunc::min {*}$bottom] - 2.6}]
+  set xs [lmap entry $pins {lindex $entry 0}]
+  set middle [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
+  set west [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+  set east [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]
+
+  # trunk: beside the port, up the west edge to the channel, along it to the middle
+  set edge_x [expr {$core_x0 + 3.0}]
+  set net [clock::new_buffer $master trunk_root $edge_x $port_y $root]
+  set ::clock_trunk_root [$block findInst trunk_root]
+  set net [clock::segment $master trunk_up $net $edge_x $port_y $edge_x $channel_y $spacing]
+  set net [clock::segment $master trunk_east $net $edge_x $channel_y $middle $channel_y $spacing]
+  # branches of equal length: middle to each half's middle, then to each pin
+  set halves [list [list $west 0 1] [list $east 2 3]]
+  foreach half $halves side {w e} {
+    lassign $half half_x first second
+    set half_net [clock::segment $master trunk_$side $net $middle $channel_y $half_x $channel_y $spacing]
+    foreach index [list $first $second] {
+      lassign [lindex $pins $index] x y name pin_name
+      set leg [clock::segment $master trunk_p$index $half_net $half_x $channel_y $x $channel_y $spacing]
+      set leaf [clock::new_buffer $master trunk_leaf$index $x $leaf_y $leg]
+      [[$block findInst $name] findITerm $pin_name] connect $leaf
+      puts "clock: $name/$pin_name on trunk_leaf$index at [format %.1f $x] [format %.1f $leaf_y]"
+    }
+  }
+  puts "clock: trunk of $::clock_trunk_count buffers from $port ([format %.1f $port_x] [format %.1f $port_y]) through the channel at [format %.1f $channel_y]"
+}
+
+# the mean arrival at a corner, in ps, of a rising clock edge at a pin
+proc clock::pin_arrival {pin clock corner} {
+  set found [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+  if {![dict exists $found $clock $corner]} {
+    error "no arrival of $clock at $pin at $corner"
+  }
+  return [sta::time_sta_ui [dict get $found $clock $corner]]
+}
+
+# one more delay buffer ahead of a root instance's clock input
+proc clock::delay_root {inst master index} {
+  set block [design::block]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block $master "clkdelay_$index"]
+  set new [odb::dbNet_create $block "clkdelay_${index}_net"]
+  $new setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new
+  $input connect $new
+  $buffer setLocation [expr {$x + [design::dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# delay the earlier side until the partitions' registers and the strip's meet
+# at the slow corner within tolerance ps, or until the side that is earlier
+# changes (one buffer is then the step), at most limit buffers
+proc clock::balance_trunk {clock strip_root master tolerance limit} {
+  set block [design::block]
+  set master [[ord::get_db] findMaster $master]
+  set previous ""
+  for {set round 0} {$round <= $limit} {incr round} {
+    estimate_parasitics -placement
+    set strip [mean_clock_arrival $clock slow]
+    set partitions {}
+    foreach entry $::clock_blocks {
+      lassign $entry name pin_name
+      set arrival [clock::pin_arrival $name/$pin_name $clock slow]
+      lappend partitions [expr {$arrival + $::partition_inner(slow,$pin_name)}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+    set gap [expr {$mean - $strip}]
+    puts [format "clock: balance %d: strip registers %.1f ps, partition registers %s ps, gap %.1f ps" \
+      $round $strip [join [lmap value $partitions {format %.1f $value}] " "] $gap]
+    if {abs($gap) <= $tolerance} {
+      return
+    }
+    if {$previous ne "" && ($gap > 0) != ($previous > 0)} {
+      puts "clock: the earlier side changed, which ends the balance"
+      return
+    }
+    set previous $gap
+    if {$round == $limit} break
+    if {$gap > 0} {
+      clock::delay_root [$block findInst $strip_root] $master strip_$round
+    } else {
+      clock::delay_root $::clock_trunk_root $master trunk_$round
+    }
+  }
+  puts "clock: the strip and the partitions are still [format %.1f $gap] ps apart after $limit delay buffers"
 }

@@ -42,16 +42,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
+# ports that meet a partition's registers: flow/sdc/holbaek_fec_partition.tcl
+source [expr {[info exists ::env(PROJECT_DIR)] ? "$::env(PROJECT_DIR)/flow/sdc" : "flow/sdc"}]/holbaek_fec_partition.tcl
+
 # PHY, 350 ps each way
 foreach m $modules {
-  set rx [at_mean_arrival rx_clk$m]
   set phy_in [get_ports "phy_rx${m}_data* phy_rx${m}_valid phy_rx${m}_start"]
-  set_input_delay {*}$rx -max 350 $phy_in
-  set_input_delay {*}$rx -min 0 $phy_in
+  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 350 0 $phy_in
+  partition_budget $partition_block $inner out $m core_clk core_clk 350 0 [get_ports "phy_tx${m}*"]
 }
-set phy_out [get_ports {phy_tx*}]
-set_output_delay {*}$core -max 350 $phy_out
-set_output_delay {*}$core -min 0 $phy_out
 
 # adapter, 500 ps each way
 set adapter_in [get_ports {adp_tx*_data* adp_tx*_valid adp_rx*_ready}]
@@ -72,13 +71,13 @@ set_output_delay {*}$apb -min 0 $apb_out
 # scan chains at 40% of the period: partition m holds 4m to 4m+3 (the last on rx_clk<m>), 16-18 core_clk, 19 apb_clk
 set core_chains {}
 foreach m $modules {
-  lappend core_chains [expr {4 * $m}] [expr {4 * $m + 1}] [expr {4 * $m + 2}]
-  set rx [at_mean_arrival rx_clk$m]
+  foreach chain [list [expr {4 * $m}] [expr {4 * $m + 1}] [expr {4 * $m + 2}]] {
+    partition_budget $partition_block $inner in $m core_clk core_clk 4000 0 [get_ports "scan_in\[$chain\]"]
+    partition_budget $partition_block $inner out $m core_clk core_clk 4000 0 [get_ports "scan_out\[$chain\]"]
+  }
   set chain [expr {4 * $m + 3}]
-  set_input_delay {*}$rx -max 4000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$rx -max 4000 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$chain\]"]
+  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 4000 0 [get_ports "scan_in\[$chain\]"]
+  partition_budget $partition_block $inner out $m rx_clk rx_clk$m 4000 0 [get_ports "scan_out\[$chain\]"]
 }
 lappend core_chains 16 17 18
 foreach chain $core_chains {
@@ -98,9 +97,7 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb -max 4000 [get_ports apb_rst_n]
 set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
 foreach m $modules {
-  set rx [at_mean_arrival rx_clk$m]
-  set_input_delay {*}$rx -max 4000 [get_ports rx_rst${m}_n]
-  set_input_delay {*}$rx -min 0 [get_ports rx_rst${m}_n]
+  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 4000 0 [get_ports rx_rst${m}_n]
 }
 
 # crossings between apb_clk and core_clk
