@@ -30,11 +30,11 @@ clock::balance_trunk core_clk $strip_root BUFx4_ASAP7_75t_L 10.0 24
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Setup is repaired first, and hold up to 8% of the instances, which kept the
-# first tree's repair under the buffer limit (RSZ-0060); what is left stands
-# in the reports.
+# Setup is repaired first, and hold up to 12% of the instances, which keeps
+# the repair under the buffer limit (RSZ-0060); what is left stands in the
+# reports.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 12} message]} {
   puts "clock: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {200 40}

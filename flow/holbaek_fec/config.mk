@@ -79,6 +79,10 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+# the stock arguments and level balancing: the strip's gated registers were
+# clocked up to 53 ps at FF after the port registers' mean without it, and the
+# adapter inputs took about five hold buffers each
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
 
 # scan, chains 0-15 run through the partitions
@@ -86,7 +90,8 @@ export SCAN_CHAINS = - - - - - - - - - - - - - - - - core_clk core_clk core_clk 
 
 # timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+# flat timing found hold inside a block 4 to 6 ps worse than alone
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 # the repair after global route would meet the same buffer limit as the one after the tree

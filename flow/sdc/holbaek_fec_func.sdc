@@ -37,6 +37,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # the flow leaves the scan controls free so that shift paths are repaired too,
   # and bounds their trees by the shift period, the only one in which they switch
   set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
+  # no mode times their hold: func holds them at 0 and shift at 1. Counted
+  # from the ideal edge, every scan enable pin of the strip missed hold by
+  # the tree's insertion (-618 ps before repair), and hold repair spent its
+  # whole buffer allowance on them
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
 # drivers and loads
