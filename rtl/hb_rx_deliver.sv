@@ -172,7 +172,9 @@ module hb_rx_deliver #(
   // only once the logic has been reset: flops power up in any state, and srst_n
   // comes through the reset pipeline, so it is high for its first cycles.
 `ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

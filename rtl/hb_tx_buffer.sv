@@ -137,7 +137,9 @@ module hb_tx_buffer #(
   // pop only what is held; simulation only, judged once the logic has been reset
   // (flops power up in any state and srst_n comes through the reset pipeline)
 `ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
