@@ -387,14 +387,16 @@ inverts once for each flop on it.
 =============  =====================  ================
 level          chains                 longest chain
 =============  =====================  ================
-fec_module     1,734 / 1,734 / 1,733  1,734 flops
+fec_module     1,814 / 1,814 / 1,813  1,814 flops
                / 827
 holbaek_fec    6,684 / 6,684 / 6,684  6,684 flops
                / 91 (own chains)
 =============  =====================  ================
 
-The lengths are those of the placement runs in the run records. The top's
-chains 0-15 are the partitions' chains, passed through.
+The partition's lengths are those of its final layout on the frozen outline
+(fec_module route 2, traced by ``make scan-shift``), the top's those of its
+placement runs in the run records. The top's chains 0-15 are the
+partitions' chains, passed through.
 
 Memories
 --------
@@ -457,26 +459,37 @@ the M8 mesh. Sign-off feeds each rail at these 40 points.
 Clock trees
 -----------
 
-``core_clk`` runs from its pin to the middle of the strip and then through a
-buffered H-tree on M6 and M7 with double-width wires to the four partition
-pins and the four module columns of the strip. The tree builder's wire
-resistance is set to match those layers. The partition pins are balanced
-against each other and against the strip's sinks, allowing for each
-partition's own insertion delay, which the partition's timing views carry.
-The partition tree was planned at about 220 ps from its pin and the trunk at
-about 280 ps, for a latest sink at 520 ps at SS with the late derate,
-against the limit of 600 ps. Planned offsets inside the partitions are
-therefore early ones.
+``core_clk`` runs from its pin at the south-west corner on a buffered trunk
+up the west edge and along the channel between the strip and the partitions
+to the middle of the die, and from there on branches of equal length to the
+middles of the two halves and on to the four partition pins. The plan drew
+this trunk on M6 and M7 with double-width wires at about 280 ps; as built
+(``clock::build_trunk`` in the flow) it is 17 ``BUFx24`` at most 120 um
+apart, estimated on M7 but routed where the global router puts it, and
+reaches the partition pins after about 400 ps at SS. The strip's own sinks
+get their tree from the tree builder, from the same pin. The partition pins
+are kept off that tree, and after it is built the side that is clocked
+earlier, the strip's registers or the partitions' (their pin plus the mean
+arrival inside the partition, which the partition's views give), gets
+buffer delay at its root until both meet at SS. The partition tree was
+planned at about 220 ps from its pin and the trunk at about 280 ps, for a
+latest sink at 520 ps at SS with the late derate, against the limit of
+600 ps; as built, the registers of both levels are clocked about 675 ps
+from the pin (holbaek_fec clock tree 2 in the run records), which misses
+the limit. Planned offsets inside the partitions are therefore early ones.
 
-The trees of both levels are built by the tree builder, in its own H-tree
-topology. Macro clock pins are taken off the clock nets before the tree is
-built, because the tree builder would otherwise give them a tree of their
-own and delay the register tree to match it. After the tree each macro clock
-pin gets a clock buffer of its own beside it, driven from the net above the
-leaf buffer of the nearest ungated register, so that it is clocked at the
-leaf level. The partition tree reaches its registers and macro pins in 146
-to 350 ps on ``core_clk`` and 118 to 292 ps on ``rx_clk`` (fec_module clock
-tree 5 in the run records). Clock gate clock pins stand above their own
+The partition's tree and the strip's are built by the tree builder, in its
+own H-tree topology. Macro clock pins are taken off the clock nets before the
+tree is built, because the tree builder would otherwise give them a tree of
+their own and delay the register tree to match it. After the tree each macro
+clock pin gets a clock buffer of its own beside it, driven from the net
+above the leaf buffer of the nearest ungated register, so that it is clocked
+at the leaf level; a replay memory, whose pin stands far from the registers,
+is driven from one level higher. The partition tree reaches its registers
+and macro pins in 146 to 350 ps on ``core_clk`` and 118 to 292 ps on
+``rx_clk`` (fec_module clock tree 5 in the run records); on the frozen
+outline the latest sinks are at 353 ps and 291 ps, with skews of 71 and
+27 ps (fec_module route 2). Clock gate clock pins stand above their own
 subtrees, so skew is measured at registers and macro pins only.
 
 A planned offset is allowed only at an SRAM clock pin or a solver loop
@@ -504,6 +517,20 @@ hierarchy, an input needs (60 + 110) x 1.05 + 100 = 279 ps and an output
 pins (``tx_*``, ``dec_ready``, ``core_srst_n`` in; ``hdr_*``, ``dec_*``
 out), counted like the block's from the mean clock arrival at the port
 registers.
+
+At the top, the registers behind the PHY ports and the partitions' scan
+ports stand inside the partitions. Where the partition is a block with a
+timing view, as in the top's flow, ``at_mean_arrival`` does not see them:
+``rx_clk<m>`` then has no register at all, and its inputs would count from
+the ideal edge at the port while the partition clocks its capture registers
+about 160 ps (FF) to 240 ps (SS) later. The flow's SDC
+(``flow/sdc/holbaek_fec_partition.tcl``) therefore counts these budgets
+from the partition's clock pin plus the mean arrival inside the partition,
+at SS for the late side and at FF for the early side. The sign-off
+configuration keeps the budgets as written from ``at_mean_arrival``, which
+there counts the PHY inputs from the ideal ``rx_clk<m>`` edge; the
+difference between the two is the partition's own insertion delay, and the
+sign-off runs show what it costs.
 
 Size
 ----

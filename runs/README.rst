@@ -6,9 +6,10 @@ run's name. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 30 ps of setup uncertainty, from placement parasitics and ideal clocks unless a
 record says otherwise. Hold is the worst slack at the fast corner, before any
 hold repair for placement runs and after it for the tree and route runs.
-Runs from fec_module clock tree 1 on use the trial outline of 151.2 by
+Runs from fec_module clock tree 1 to fec_module sign-off 1 use the trial outline of 151.2 by
 112.32 um for a partition (640.224 by 213.84 um for the die), from which the
-outline of the RTL freeze was derived.
+outline of the RTL freeze was derived; fec_module route 2 and the runs after
+it use the frozen outline.
 
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 run                             stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)
@@ -39,6 +40,9 @@ holbaek_fec global route 1      5_1 grt     n/a       n/a       n/a        239,2
 holbaek_fec global route 2      5_1 grt     n/a       n/a       n/a        85,421    n/a  n/a
 holbaek_fec global route 3      5_1 grt     n/a       n/a       n/a        63,690    n/a  n/a
 CI with the frozen outline      3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+fec_module route 2 (frozen)     6 final     n/a       n/a       n/a        0         0    8,436
+fec_module sign-off 2           signoff     +75.4     0         +3.0       n/a       0    8,436
+holbaek_fec clock tree 2        4 cts       -161.3    -521      -66.3 FF   n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
