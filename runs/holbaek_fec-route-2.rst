@@ -28,5 +28,10 @@ Detailed route
 The first detailed route ran on 6 threads beside the partition's whole
 sign-off run and a CI run, and was killed by the kernel's out-of-memory
 handler 40% into its first pass (18.4 GB resident, 7,904 violations so far).
-It was started again from global route on 12 threads with nothing else
+A second start on 12 threads re-ran synthesis, since a simulation-only
+change to two RTL files (the checkers' flag, outside synthesis) was newer
+than the netlist, and was stopped in global placement. Its netlist,
+floorplan and first placement steps came out the same size as before; the
+stage files were then given new dates in flow order, and the third start
+routes the same global route database on 12 threads with nothing else
 beside it.
