@@ -99,3 +99,25 @@ setup WNS after repair (SS)              -161.3 ps, 6 endpoints (scan outputs)
 hold WNS after repair (FF)               -66.3 ps (adapter inputs)
 hold buffers                             7,881 (+0.7% area)
 =======================================  ==============================
+
+Flat clock check
+----------------
+
+``make clock-skew LEVEL=holbaek_fec STAGE=cts`` reads the top's and the
+partition's tree databases flat (placement parasitics, SS with the late
+derate) and measures every sink across the hierarchy:
+
+::
+
+   FAIL insertion: core_clk latest sink 842.3 ps (g_column[3].u_logic/u_tx_frame/event_replay$_SDFF_PN0_/CLK), limit 600 ps
+   FAIL skew: core_clk 167.2 ps after offsets, from u_module3/g_solver[3].u_solver/delta[29]$_DFF_P_/CLK to g_column[3].u_logic/u_tx_frame/event_replay$_SDFF_PN0_/CLK, limit 100 ps
+   PASS insertion: rx_clk0 latest sink 292.0 ps (u_module0/u_decode_buffer/g_bank[0].u_regfile/wclk), limit 350 ps
+   PASS skew: rx_clk0 26.7 ps after offsets, from u_module0/u_rx_syndrome/syndromes[53]$_DFF_P_/CLK to u_module0/u_decode_buffer/g_bank[0].u_regfile/wclk, limit 80 ps
+
+(``rx_clk1`` to ``rx_clk3`` read the same as ``rx_clk0``; ``apb_clk``
+reaches its registers in 177 to 193 ps.) The ``core_clk`` sinks spread from
+675 ps (partition 3's solver registers) to 842 ps (the transmit framers'
+registers of columns 1 and 3): balancing the means leaves the strip's own
+spread of gated against ungated branches over 620 um, which the tree
+builder does not close.
+
