@@ -44,6 +44,7 @@ fec_module route 2 (frozen)     6 final     n/a       n/a       n/a        0    
 fec_module sign-off 2           signoff     +75.4     0         +3.0       n/a       0    8,436
 holbaek_fec clock tree 2        4 cts       -161.3    -521      -66.3 FF   n/a       n/a  n/a
 holbaek_fec global route 4      5_1 grt     n/a       n/a       n/a        0         n/a  n/a
+holbaek_fec detailed route 1    5_2 failed  n/a       n/a       n/a        0         2    n/a
 CI after the frozen partition   3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 

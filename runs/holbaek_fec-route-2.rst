@@ -35,3 +35,39 @@ floorplan and first placement steps came out the same size as before; the
 stage files were then given new dates in flow order, and the third start
 routes the same global route database on 12 threads with nothing else
 beside it.
+
+The third start ran the stock 64 passes in 2 h 15 min on 12 threads (peak
+24.6 GB): 24,409 violations after the first pass, 2,834 after the second,
+1,752, 52, 7, then 4 from the seventh pass to the 28th and 2 from the 29th
+to the end. The two left are M4 spacing markers at the west edge, between
+the ``core_clk`` port and its neighbours one track away:
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:apb_pwdata[15] net:core_clk
+           bbox = (0.0000, 74.6160) - (0.0840, 74.6400) on Layer M4
+   violation type: Metal Spacing
+           srcs: net:apb_pwdata[26] net:core_clk
+           bbox = (0.0000, 74.6640) - (0.0840, 74.6880) on Layer M4
+
+The stage then stopped at the stock flow's final check and wrote no
+database:
+
+::
+
+   [INFO ANT-0002] Found 0 net violations.
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+No net named in the check's output, since it ran without ``-verbose``. On
+the global route database, 2,068 nets join a port and a partition pin
+whose shapes overlap (``phy_*`` and ``rx_clk<m>``, where the PHY ports
+stand on the partitions' own pins); such a net needs no wire, and they are
+the likely ones that the check counts. For the next route
+``flow/holbaek_fec/route.tcl`` (``POST_DETAIL_ROUTE_TCL``) writes
+``5_2_route_unchecked.odb`` ahead of the check and lists the nets that it
+counts, and the top's pins stand two tracks apart as the partition's do
+(``PLACE_PINS_ARGS``), which moves them and so needs a new placement. Neither
+has run yet. The top has no routed database, GDS or whole sign-off run from
+this pass.
+

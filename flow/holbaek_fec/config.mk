@@ -66,7 +66,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# two tracks between pins: at one, the first complete detailed route left
+# two M4 spacing markers between core_clk and its apb_pwdata neighbours
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # hooks
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -83,6 +85,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 # clocked up to 53 ps at FF after the port registers' mean without it, and the
 # adapter inputs took about five hold buffers each
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
 
 # scan, chains 0-15 run through the partitions
