@@ -532,6 +532,16 @@ there counts the PHY inputs from the ideal ``rx_clk<m>`` edge; the
 difference between the two is the partition's own insertion delay, and the
 sign-off runs show what it costs.
 
+The scan ports have their budgets in the ``shift`` mode (4 ns of the 10 ns
+period). In the ``func`` mode ``scan_en`` is low: a scan input selects
+nothing and nothing outside reads a scan output, yet the paths exist and are
+timed at 1 GHz. Chains 0 to 15 start and end in the partitions, up to
+500 um from the scan ports at the southwest corner, so in that mode their
+ports keep no time outside the block and the whole cycle goes to the
+partition and the top's wire. With 400 ps outside, ``scan_out[12]`` to
+``scan_out[15]`` had missed setup by 161 ps after the top's clock tree 2,
+and ``scan_in[12]`` by 27 ps after tree 3.
+
 Size
 ----
 

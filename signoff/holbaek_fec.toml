@@ -49,8 +49,11 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+# functional mode holds scan_en low: the scan inputs select nothing and nothing
+# reads the scan outputs. Chains 0 to 15 start and end in the partitions, up to
+# 500 um from the corner, and keep the whole cycle (flow/sdc/holbaek_fec_func.sdc)
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

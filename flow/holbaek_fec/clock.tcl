@@ -26,15 +26,22 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 clock::balance_trunk core_clk $strip_root BUFx4_ASAP7_75t_L 10.0 24
 
+# the gated registers' groups against the ungated ones, for the run record
+foreach corner {slow fast} {
+  clock::report_groups core_clk core_clk $corner
+}
+
 # the port budgets follow the built tree, so the SDC is read again before repair
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Setup is repaired first, and hold up to 12% of the instances, which keeps
-# the repair under the buffer limit (RSZ-0060); what is left stands in the
-# reports.
+# Setup is repaired first, then hold, with up to 15% of the instances in
+# buffers. At 12% the repair of tree 3 stopped at the limit (RSZ-0060, 7,873
+# buffers, -55 ps at the adapter inputs). At 15% tree 4 stopped there too,
+# after 9,841 buffers, at -28.5 ps with the 10 ps margin and 3.2 ns of total
+# negative slack, still on the adapter's transmit inputs.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 12} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
   puts "clock: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {200 40}

@@ -306,3 +306,86 @@ proc clock::balance_trunk {clock strip_root master tolerance limit} {
   }
   puts "clock: the strip and the partitions are still [format %.1f $gap] ps apart after $limit delay buffers"
 }
+
+# ---------------------------------------------------------------------------
+# Registers grouped by the clock gate above them, for the reports. On the
+# top's tree 3 (placement parasitics) the strip's 1,066 ungated core_clk
+# registers came at 690.5 ps at SS, and the means of the 90 gates' groups
+# 3.9 to 93.8 ps before them: the tree builder leaves the ungated registers
+# late, not the gated ones.
+
+# the driver instance of a net, or ""
+proc clock::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# {gate {register clock pins}} for the registers of a clock port's tree; the
+# gate "" holds the ungated ones. A register belongs to the nearest gate above it.
+proc clock::register_groups {port} {
+  set groups {}
+  foreach inst [[design::block] getInsts] {
+    if {![design::is_flop $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[design::clock_port $clock_pin] ne $port} continue
+    set iterm $clock_pin
+    set gate ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      set driver [clock::net_driver $net]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match "ICG*" $master]} {
+        set gate [$driver getName]
+        break
+      }
+      set iterm [$driver findITerm A]
+    }
+    dict lappend groups $gate "[$inst getName]/CLK"
+  }
+  return $groups
+}
+
+# the mean arrival in ps of a clock at a list of register clock pins; pins
+# that the clock does not reach in the timing graph are left out (OpenSTA
+# passes no edge through a clock gate whose enable is tied), "" if none is left
+proc clock::group_arrival {pins clock corner} {
+  # the clock arrivals are searched with the timing, not before
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    if {[catch {clock::pin_arrival $pin $clock $corner} arrival]} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# the spread of the gates' means against the ungated registers' mean, for reports
+proc clock::report_groups {port clock corner} {
+  estimate_parasitics -placement
+  set groups [clock::register_groups $port]
+  set target [clock::group_arrival [dict get $groups ""] $clock $corner]
+  set gaps {}
+  dict for {gate pins} $groups {
+    if {$gate eq ""} continue
+    set mean [clock::group_arrival $pins $clock $corner]
+    if {$mean eq ""} {
+      puts "clock:   $gate: $clock reaches none of its [llength $pins] registers in the timing graph"
+      continue
+    }
+    lappend gaps [list [expr {$mean - $target}] $gate [llength $pins]]
+  }
+  set gaps [lsort -real -index 0 $gaps]
+  puts [format "clock: %s at %s: %d ungated registers at %.1f ps, %d gates from %+.1f to %+.1f ps" \
+    $port $corner [llength [dict get $groups ""]] $target [llength $gaps] [lindex $gaps 0 0] [lindex $gaps end 0]]
+  foreach entry [lrange $gaps end-4 end] {
+    lassign $entry gap gate count
+    puts [format "clock:   %+.1f ps  %s (%d registers)" $gap $gate $count]
+  }
+}
