@@ -72,8 +72,6 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-# closure ECO on the routed database, in the fill step (eco.tcl)
-export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/eco.tcl
 
 # scan, chains 0-2 on core_clk and 3 on rx_clk
 export SCAN_CHAINS = core_clk core_clk core_clk rx_clk
