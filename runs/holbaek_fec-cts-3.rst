@@ -117,3 +117,36 @@ Detailed routing started from global route 6 with these misses, to reach a
 first routed and streamed top; they are left to an ECO on the routed
 database, and the tree itself (the strip's registers 160 ps apart between
 its register and gate branches) to the next tree.
+
+Tree builder options
+--------------------
+
+Two trees were built on copies of tree 4's placement (``FLOW_VARIANT``
+treeexp, 3 threads, beside the detailed route) and read flat with ``make
+clock-skew LEVEL=holbaek_fec STAGE=cts`` (placement parasitics, SS with the
+late derate, the partition's tree database):
+
+==========================================  ============  ==============  ================
+tree                                        delay bufs    core_clk latest  core_clk skew
+==========================================  ============  ==============  ================
+tree 4 arguments, ``-delay_buffer_derate``  34            769.5 ps        164.6 ps
+0.5 (the same tree as without it)
+``-no_insertion_delay``                     0             748.4 ps        262.9 ps
+==========================================  ============  ==============  ================
+
+The tree builder takes the strip's 90 clock gates for macros ("Clock net
+core_clk for macros has 90 sinks", "core_clk_regs for registers has 1066
+sinks") and delays the register tree to match them. With its delay buffers
+the gates' groups come 6.1 to 38.3 ps before the ungated registers (662.1
+ps) at SS; without them, 67.1 to 176.9 ps after (ungated 511.9 ps), and
+hold repair met 6,051 endpoints against 3,781. ``-balance_levels`` is
+obsolete in this OpenROAD ("CTS-0132"), and the derate changed nothing.
+
+In tree 4 the ``core_clk`` sinks spread from 604.9 ps (the replay memory
+of column 2, two levels above the leaves) to 769.5 ps (the transmit
+framer's registers of column 1); the registers alone span 655.7 to
+769.5 ps around a mean of 697.4 ps. The insertion limit of 600 ps is
+missed by the trunk: with global-route parasitics the partitions' pins are
+reached at 473 to 488 ps, of which 92 ps to the trunk's root (the port's
+driving cell included) and about 60 ps for each 103 um along the channel,
+on M2 to M4.
