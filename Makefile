@@ -30,7 +30,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -210,3 +210,15 @@ pictures:
 		$(openroad_run) flow/scripts/write_def.tcl
 	EXTRA_LEFS=$(VIEWS)/fec_module.lef klayout -zz -rd src=$(PICTURES)/holbaek_fec_place.def \
 		-rd out=doc/images/holbaek_fec_place.png -rd width=900 -rd height=440 -r flow/scripts/layout_picture.py
+
+# layout pictures of the final layouts
+pictures-final:
+	mkdir -p $(PICTURES)
+	PICTURE_ODB=$(call RESULTS,fec_module)/6_final.odb PICTURE_DEF=$(PICTURES)/fec_module_final.def \
+		$(openroad_run) flow/scripts/write_def.tcl
+	klayout -zz -rd src=$(PICTURES)/fec_module_final.def -rd out=doc/images/fec_module_route.png \
+		-rd width=640 -rd height=780 -r flow/scripts/layout_picture.py
+	PICTURE_ODB=$(call RESULTS,holbaek_fec)/6_final.odb PICTURE_DEF=$(PICTURES)/holbaek_fec_final.def \
+		$(openroad_run) flow/scripts/write_def.tcl
+	EXTRA_LEFS=$(VIEWS)/fec_module.lef klayout -zz -rd src=$(PICTURES)/holbaek_fec_final.def \
+		-rd out=doc/images/holbaek_fec_route.png -rd width=900 -rd height=440 -r flow/scripts/layout_picture.py

@@ -537,8 +537,8 @@ period). In the ``func`` mode ``scan_en`` is low: a scan input selects
 nothing and nothing outside reads a scan output, yet the paths exist and are
 timed at 1 GHz. Chains 0 to 15 start and end in the partitions, up to
 500 um from the scan ports at the southwest corner, so in that mode their
-ports keep no time outside the block and the whole cycle goes to the
-partition and the top's wire. With 400 ps outside, ``scan_out[12]`` to
+ports keep 50 ps outside the block (sign-off takes no budget of 0) and
+nearly the whole cycle goes to the partition and the top's wire. With 400 ps outside, ``scan_out[12]`` to
 ``scan_out[15]`` had missed setup by 161 ps after the top's clock tree 2,
 and ``scan_in[12]`` by 27 ps after tree 3.
 

@@ -46,12 +46,25 @@ holbaek_fec clock tree 2        4 cts       -161.3    -521      -66.3 FF   n/a  
 holbaek_fec global route 4      5_1 grt     n/a       n/a       n/a        0         n/a  n/a
 holbaek_fec detailed route 1    5_2 failed  n/a       n/a       n/a        0         2    n/a
 CI after the frozen partition   3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec clock tree 3        4 cts       -26.7     n/a       -55.4 FF   n/a       n/a  n/a
+holbaek_fec global route 5      5_1 failed  n/a       n/a       n/a        stopped   n/a  n/a
+holbaek_fec clock tree 4        4 cts       +0.9      0         -28.5 FF   n/a       n/a  n/a
+holbaek_fec global route 6      5_1 grt     -83.1     -2,308    -73.3      0         n/a  n/a
+fec_module IR ECO 1             stopped     n/a       n/a       n/a        n/a       641  n/a
+holbaek_fec detailed route 2    6 final     n/a       n/a       n/a        0         0    n/a
+holbaek_fec sign-off 1          signoff     -93.4     -2,070    -143.5 SS  n/a       0    n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
 scan-enable pins under a bound that the flow alone set. Their worst paths from
 registers have +184.9 ps and +36.0 ps. Areas are of cells and macros without
 taps, and that of holbaek_fec includes its partitions and replay memories.
+
+The hold figures of holbaek_fec clock trees 3 and 4 are the hold repair's
+own, with its 10 ps margin; that of global route 6 is from global-route
+parasitics in a separate session, and that of sign-off 1 its worst over
+the corners (SS). Global route 5 was stopped after two rounds of extra
+iterations.
 
 Overflow is the global placer's estimate of routing congestion at the end of
 its routability passes for placement runs, where 1.0 is full, and the global

@@ -51,9 +51,10 @@ name = "scan_*"
 modes = ["func"]
 # functional mode holds scan_en low: the scan inputs select nothing and nothing
 # reads the scan outputs. Chains 0 to 15 start and end in the partitions, up to
-# 500 um from the corner, and keep the whole cycle (flow/sdc/holbaek_fec_func.sdc)
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+# 500 um from the corner, and keep nearly the whole cycle
+# (flow/sdc/holbaek_fec_func.sdc)
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -150,8 +151,8 @@ reason = "acknowledge toggle, through u_apb/u_acknowledge_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset/shared_pipe*"]
-reason = "the core side's reset state, through u_apb/u_core_state_sync"
+from = ["u_reset/partition_pipe*"]
+reason = "the core side's reset state, through u_apb/u_core_state_sync; synthesis merges u_reset/shared_pipe into the equal u_reset/partition_pipe[1] (holbaek_fec sign-off 1 found the crossing from partition_pipe[1][1])"
 
 [[crossing]]
 scheme = "qualified"
@@ -181,3 +182,12 @@ reason = "scan mode bypasses the reset synchronizers, and the tester holds the r
 module = "fec_chien_forney"
 text = ["default: count_ok = 1'b0;"]
 reason = "degree_q is loaded only with 0, 1 or 2 by the degree logic, so the fourth code of the case never occurs"
+
+# CONTROL is the one writable register with data, and its field is [11:0]
+# (replay_timeout); the counters clear on a write of any value, and the
+# register map has no bit above 11 to write ("Registers" in the interface
+# document), so the APB block registers only apb_pwdata[11:0]
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map has no writable bit above 11: CONTROL holds replay_timeout in [11:0], a write of any value clears a counter, and writes to ID and STATUS have no effect"

@@ -87,17 +87,18 @@ set_output_delay {*}$apb -min 0 $apb_out
 # Chains 0 to 15 start and end in the partitions, up to 500 um from the scan
 # ports at the south-west corner: with 400 ps outside, their outputs missed
 # setup by 161 ps after the top's clock tree 2 (partition 3), and scan_in[12]
-# by 27 ps after the next tree. They keep no time outside, which leaves the
-# whole cycle to the partition and the top's wire.
+# by 27 ps after the next tree. They keep 50 ps outside (sign-off takes no
+# budget of 0), which leaves nearly the whole cycle to the partition and the
+# top's wire.
 set core_chains {}
 foreach m $modules {
   foreach chain [list [expr {4 * $m}] [expr {4 * $m + 1}] [expr {4 * $m + 2}]] {
-    partition_budget $partition_block $inner in $m core_clk core_clk 0 0 [get_ports "scan_in\[$chain\]"]
-    partition_budget $partition_block $inner out $m core_clk core_clk 0 0 [get_ports "scan_out\[$chain\]"]
+    partition_budget $partition_block $inner in $m core_clk core_clk 50 0 [get_ports "scan_in\[$chain\]"]
+    partition_budget $partition_block $inner out $m core_clk core_clk 50 0 [get_ports "scan_out\[$chain\]"]
   }
   set chain [expr {4 * $m + 3}]
-  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 0 0 [get_ports "scan_in\[$chain\]"]
-  partition_budget $partition_block $inner out $m rx_clk rx_clk$m 0 0 [get_ports "scan_out\[$chain\]"]
+  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 50 0 [get_ports "scan_in\[$chain\]"]
+  partition_budget $partition_block $inner out $m rx_clk rx_clk$m 50 0 [get_ports "scan_out\[$chain\]"]
 }
 lappend core_chains 16 17 18
 foreach chain $core_chains {
