@@ -465,8 +465,12 @@ to the middle of the die, and from there on branches of equal length to the
 middles of the two halves and on to the four partition pins. The plan drew
 this trunk on M6 and M7 with double-width wires at about 280 ps; as built
 (``clock::build_trunk`` in the flow) it is 17 ``BUFx24`` at most 120 um
-apart, estimated on M7 but routed where the global router puts it, and
-reaches the partition pins after about 400 ps at SS. The strip's own sinks
+apart, estimated on M7 but routed where the global router puts it (M2 to
+M5 in holbaek_fec global route 6), and reaches the partition pins after
+473 to 488 ps at SS with global-route parasitics, 92 ps of it to the
+trunk's root. Putting every clock net above the leaves on M6 and M7 (the
+clock layer range of the global router) left overflow that did not clear
+(holbaek_fec global route 5). The strip's own sinks
 get their tree from the tree builder, from the same pin. The partition pins
 are kept off that tree, and after it is built the side that is clocked
 earlier, the strip's registers or the partitions' (their pin plus the mean
@@ -474,9 +478,12 @@ arrival inside the partition, which the partition's views give), gets
 buffer delay at its root until both meet at SS. The partition tree was
 planned at about 220 ps from its pin and the trunk at about 280 ps, for a
 latest sink at 520 ps at SS with the late derate, against the limit of
-600 ps; as built, the registers of both levels are clocked about 675 ps
-from the pin (holbaek_fec clock tree 2 in the run records), which misses
-the limit. Planned offsets inside the partitions are therefore early ones.
+600 ps; as built, the registers of both levels are clocked about 640 ps
+from the pin at the tree (holbaek_fec clock tree 4 in the run records),
+and on the final layouts the sinks reach from 503.6 ps (clock gate pins)
+to 826.4 ps with 239.8 ps of skew (holbaek_fec sign-off 1), which misses
+both limits. The tree builder takes the strip's clock gates for macros and
+delays the register tree with 34 delay buffers to match them. Planned offsets inside the partitions are therefore early ones.
 
 The partition's tree and the strip's are built by the tree builder, in its
 own H-tree topology. Macro clock pins are taken off the clock nets before the
