@@ -54,9 +54,9 @@ Bytes 0 and 1 of beat 0 form the link header. The adapter sends them as
 zero, and the top delivers them as zero. The header is the 16-bit value
 {byte 1, byte 0}:
 
-======  =======  ==================================================
+======  =======  ===================================================
 bits    field    meaning
-======  =======  ==================================================
+======  =======  ===================================================
 1:0     type     0 NOP, 1 data, 2 init, 3 init with the peer seen
 7:2     seq      sequence number of a data flit; for a NOP, the
                  number of the next flit to be sent whole
@@ -65,7 +65,7 @@ bits    field    meaning
 14      nak      1 while the sender's receiver waits for a replay
                  from ``ack``
 15      req      toggled by the receiver for each new replay request
-======  =======  ==================================================
+======  =======  ===================================================
 
 Init flits carry zero in every other field, and so do the payload bytes of
 NOP and init flits. The sequence space has 64 numbers, twice the 32-flit
@@ -238,16 +238,16 @@ earlier session are still in flight for up to one round trip, and this
 flush keeps them from being taken as confirmation. The replay timeout must
 therefore be at least one link round trip.
 
-=================================  ============================================
-event in init                      action
-=================================  ============================================
-init flit of type 2                the peer is seen; send type 3 from now on
-init flit of type 3                the peer is seen and has seen this end; go
-                                   active
-NOP or data after the peer is seen go active; the flit is dropped
-NOP or data before that            drop
-uncorrectable flit                 drop, with no replay request
-=================================  ============================================
+====================================  ============================================
+event in init                         action
+====================================  ============================================
+init flit of type 2                   the peer is seen; send type 3 from now on
+init flit of type 3                   the peer is seen and has seen this end; go
+                                      active
+NOP or data after the peer is seen    go active; the flit is dropped
+NOP or data before that               drop
+uncorrectable flit                    drop, with no replay request
+====================================  ============================================
 
 In the active state an end starts with expected, next and oldest
 unacknowledged numbers at zero, and sends NOP frames. It takes adapter
@@ -303,16 +303,16 @@ the true latency.
 Clocks, resets and crossings
 ----------------------------
 
-============  ==========================  ==============================
-clock         source                      domain
-============  ==========================  ==============================
-``core_clk``  retimer PLL, southwest      top logic, partition decode,
-              corner, 1.0 GHz             correction and transmit
-``rx_clk<m>`` module m's PHY, 1.0 GHz,    partition m's syndromes and
-              asynchronous                decode-buffer write side
-``apb_clk``   management, 100 MHz,        APB interface
-              asynchronous
-============  ==========================  ==============================
+=============  ==========================  ==============================
+clock          source                      domain
+=============  ==========================  ==============================
+``core_clk``   retimer PLL, southwest      top logic, partition decode,
+               corner, 1.0 GHz             correction and transmit
+``rx_clk<m>``  module m's PHY, 1.0 GHz,    partition m's syndromes and
+               asynchronous                decode-buffer write side
+``apb_clk``    management, 100 MHz,        APB interface
+               asynchronous
+=============  ==========================  ==============================
 
 The crossings are the decode buffer (data in the macros, slot state by
 toggle and Gray pointer), the syndrome holding register (qualified by its
@@ -364,15 +364,15 @@ enables low. ``scan_en`` is the test enable of every clock gate and selects
 the scan input of every flop. Each chain holds the flops of one clock domain,
 so no lockup latch is needed.
 
-==============  =====  ======================================
-level           chain  clock
-==============  =====  ======================================
-``fec_module``  0-2    ``core_clk``
-``fec_module``  3      ``rx_clk``
-``holbaek_fec`` 0-15   partition m's chains at 4m to 4m+3
-``holbaek_fec`` 16-18  ``core_clk``
-``holbaek_fec`` 19     ``apb_clk``
-==============  =====  ======================================
+===============  =====  ======================================
+level            chain  clock
+===============  =====  ======================================
+``fec_module``   0-2    ``core_clk``
+``fec_module``   3      ``rx_clk``
+``holbaek_fec``  0-15   partition m's chains at 4m to 4m+3
+``holbaek_fec``  16-18  ``core_clk``
+``holbaek_fec``  19     ``apb_clk``
+===============  =====  ======================================
 
 The flops become scan flops after the floorplan, and the chains are
 stitched after global placement. Within a clock domain a chain runs through

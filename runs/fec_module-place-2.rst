@@ -6,15 +6,15 @@ After the fix of placement run 1, ``make fec_module-place`` reached
 parasitics and ideal clocks (``flow/scripts/report_timing.tcl``), with the
 SDC as the flow carries it, so the scan controls are free and bounded:
 
-=====================================  ========  ==========
-figure                                 slow      fast
-=====================================  ========  ==========
-setup WNS, every path                  -14.7 ps  +132.7 ps
-setup TNS, every path                  -1,822 ps 0
+=====================================  =========  ==========
+figure                                 slow       fast
+=====================================  =========  ==========
+setup WNS, every path                  -14.7 ps   +132.7 ps
+setup TNS, every path                  -1,822 ps  0
 setup WNS, register to register        +184.9 ps
-hold WNS (before the tree and repair)  +10.1 ps  -8.6 ps
-hold TNS                               0         -117.3 ps
-=====================================  ========  ==========
+hold WNS (before the tree and repair)  +10.1 ps   -8.6 ps
+hold TNS                               0          -117.3 ps
+=====================================  =========  ==========
 
 Every failing setup endpoint was a scan-enable pin under the flow's bound on
 ``scan_en`` of 500 ps (its buffered tree to 6,000 pins took 418 ps). The bound

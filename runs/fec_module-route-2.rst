@@ -9,17 +9,17 @@ the decode buffer macros, and removal from ``rx_rst_n`` timed in the flow.
 ``make fec_module-place``, ``-cts``, ``-grt``, ``-route`` and ``-final`` on
 8 threads.
 
-==========================================  ================  =================
-figure                                      route 1 (trial)   route 2 (frozen)
-==========================================  ================  =================
-cells after synthesis                       45,740            46,802
-design area at global placement             n/a               7,960 um2 (52%)
-setup misses after the tree (flow)          0                 0
-hold buffers after the tree                 2,550             2,856 (+2.5%)
-global route overflow                       0 (60 iterations) 0 (3 iterations)
-hold buffers after global route             n/a               186
-wire length after global route              n/a               379,492 um
-==========================================  ================  =================
+==========================================  =================  =================
+figure                                      route 1 (trial)    route 2 (frozen)
+==========================================  =================  =================
+cells after synthesis                       45,740             46,802
+design area at global placement             n/a                7,960 um2 (52%)
+setup misses after the tree (flow)          0                  0
+hold buffers after the tree                 2,550              2,856 (+2.5%)
+global route overflow                       0 (60 iterations)  0 (3 iterations)
+hold buffers after global route             n/a                186
+wire length after global route              n/a                379,492 um
+==========================================  =================  =================
 
 The 240 pattern registers add about 1,060 cells. Layer usage after global
 route: M2 47.3%, M3 43.6%, M4 19.2%, M5 7.6%, no overflow; the repair after
@@ -46,17 +46,17 @@ The detailed route ran from global route with ``DETAILED_ROUTE_END_ITERATION
 = 20`` and ended clean after its seventh pass, in 1 h 34 min on 8 threads
 (peak 18.3 GB), with ``Design area 8507 um^2 55% utilization``:
 
-=====  ==========  ==========
-pass   kind        violations
-=====  ==========  ==========
-0      routing     13,562
-1      routing     1,721
-2      routing     1,105
-3      routing     16
-4      guide tiles 3
-5      guide tiles 3
-6      stubborn    0
-=====  ==========  ==========
+=====  ===========  ==========
+pass   kind         violations
+=====  ===========  ==========
+0      routing      13,562
+1      routing      1,721
+2      routing      1,105
+3      routing      16
+4      guide tiles  3
+5      guide tiles  3
+6      stubborn     0
+=====  ===========  ==========
 
 The transmit input pins, two tracks apart now, left no marker.
 

@@ -11,22 +11,22 @@ will move with it.
 Cells by unit at ``NUM_SOLVERS = 4`` (``make fec_module-units``), solver units
 summed over their four copies:
 
-=========================  ======  ==========
-unit                       cells   area (um2)
-=========================  ======  ==========
-g_solver.u_chien_forney    13,550  1,723.0
-g_solver.u_solver          11,485  1,447.4
-u_correct                   9,692  1,464.8
-u_tx_encoder                5,890    939.5
-u_rx_syndrome               3,385    568.6
-u_dispatch                    610     93.5
-u_decode_buffer               517     86.5
-u_header                      257     34.6
-u_rx_slots                    131     18.2
-u_rx_reset_sync, top           11      1.3
-macros (fakeregfile_64x64)      4    936.3
-total                      45,532  7,313.7
-=========================  ======  ==========
+==========================  ======  ==========
+unit                        cells   area (um2)
+==========================  ======  ==========
+g_solver.u_chien_forney     13,550  1,723.0
+g_solver.u_solver           11,485  1,447.4
+u_correct                   9,692   1,464.8
+u_tx_encoder                5,890   939.5
+u_rx_syndrome               3,385   568.6
+u_dispatch                  610     93.5
+u_decode_buffer             517     86.5
+u_header                    257     34.6
+u_rx_slots                  131     18.2
+u_rx_reset_sync, top        11      1.3
+macros (fakeregfile_64x64)  4       936.3
+total                       45,532  7,313.7
+==========================  ======  ==========
 
 With ``NUM_SOLVERS = 8`` (``make fec_module-count SOLVERS=8``) the partition
 has 70,503 cells, so each solver with its Chien and Forney unit costs about

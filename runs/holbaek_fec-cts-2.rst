@@ -43,14 +43,14 @@ of both levels are clocked about 675 ps from the port, over the limit of
 Hold
 ----
 
-=====  ==============================================  ========  =========  =========  ============
-try    change                                          hold WNS  endpoints  buffers    after repair
-=====  ==============================================  ========  =========  =========  ============
-2      replay memory clock one level above the leaf    -700 ps   27,715     5,253 (8%) -79 ps
-3      memory clock two levels above the leaf          -618 ps   27,392     5,255 (8%) -74 ps
-4      no hold on scan_en and scan_mode in the flow    -101 ps   24,626     5,253 (8%) -74 ps
-5      level balancing, margin 10 ps, up to 12%        -101 ps   4,891      7,881      -66 ps
-=====  ==============================================  ========  =========  =========  ============
+=====  ==============================================  ========  =========  ==========  ============
+try    change                                          hold WNS  endpoints  buffers     after repair
+=====  ==============================================  ========  =========  ==========  ============
+2      replay memory clock one level above the leaf    -700 ps   27,715     5,253 (8%)  -79 ps
+3      memory clock two levels above the leaf          -618 ps   27,392     5,255 (8%)  -74 ps
+4      no hold on scan_en and scan_mode in the flow    -101 ps   24,626     5,253 (8%)  -74 ps
+5      level balancing, margin 10 ps, up to 12%        -101 ps   4,891      7,881       -66 ps
+=====  ==============================================  ========  =========  ==========  ============
 
 Endpoints are those under the flow's hold margin (20 ps to try 4, then
 10 ps) at the start of repair. In try 2 the replay memories' clock buffers
@@ -89,16 +89,16 @@ the 400 ps of the top's budget.
 Figures
 -------
 
-=======================================  ==============================
+=======================================  ==============================================
 figure                                   try 5
-=======================================  ==============================
+=======================================  ==============================================
 trunk buffers                            17 ``BUFx24``, 5 ``BUFx4`` at the strip's root
 strip registers' mean at SS              684.7 ps (placement parasitics)
 partition registers' mean at SS          674 ps (pin plus 275.3 ps)
 setup WNS after repair (SS)              -161.3 ps, 6 endpoints (scan outputs)
 hold WNS after repair (FF)               -66.3 ps (adapter inputs)
 hold buffers                             7,881 (+0.7% area)
-=======================================  ==============================
+=======================================  ==============================================
 
 Flat clock check
 ----------------

@@ -126,13 +126,13 @@ treeexp, 3 threads, beside the detailed route) and read flat with ``make
 clock-skew LEVEL=holbaek_fec STAGE=cts`` (placement parasitics, SS with the
 late derate, the partition's tree database):
 
-==========================================  ============  ==============  ================
+==========================================  ============  ===============  ===============
 tree                                        delay bufs    core_clk latest  core_clk skew
-==========================================  ============  ==============  ================
-tree 4 arguments, ``-delay_buffer_derate``  34            769.5 ps        164.6 ps
+==========================================  ============  ===============  ===============
+tree 4 arguments, ``-delay_buffer_derate``  34            769.5 ps         164.6 ps
 0.5 (the same tree as without it)
-``-no_insertion_delay``                     0             748.4 ps        262.9 ps
-==========================================  ============  ==============  ================
+``-no_insertion_delay``                     0             748.4 ps         262.9 ps
+==========================================  ============  ===============  ===============
 
 The tree builder takes the strip's 90 clock gates for macros ("Clock net
 core_clk for macros has 90 sinks", "core_clk_regs for registers has 1066
