@@ -56,8 +56,9 @@ proc clock::detach_macros {masters} {
   }
 }
 
-# each macro clock pin gets a buffer of its own beside it, driven from the net
-# above the leaf buffer of the nearest ungated register, so that it sits at the
+# each macro clock pin gets a buffer of its own on the nearest supply strap to
+# its left, driven from the net above the leaf buffer of the nearest ungated
+# register, so that it sits at the
 # leaf level of the tree without a long leaf wire. With levels 2 or more it is
 # driven from that many tree levels above the register, for a macro whose pin
 # stands so far from the registers that the wire to its buffer takes the time
@@ -119,11 +120,37 @@ proc clock::attach_macros {{levels 1}} {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [expr {$x0 - [design::dbu 2.0]}] $y0
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {[clock::strap_x [expr {$x0 - [design::dbu 2.0]}] $y0] - $width / 2}] $y0
     $buffer setPlacementStatus PLACED
     puts "clock: $name/$pin on [$buffer getName], beside [$leaf getName] on [$parent getName]"
     incr index
   }
+}
+
+# The centre of the nearest M5 VDD strap at or left of x that runs at least
+# 5 um past y both ways. Left beside the macro's halo, where the core straps
+# are cut, a macro's two BUFx24 drew their current along 3 um of M1 and M2
+# rail and read 1.08% of static drop against the partition's 0.8%.
+proc clock::strap_x {x y} {
+  set margin [design::dbu 5.0]
+  set net [[design::block] findNet VDD]
+  set best ""
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] > $y - $margin || [$box yMax] < $y + $margin} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre > $x} continue
+      if {$best eq "" || $centre > $best} {
+        set best $centre
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 VDD strap left of [design::um $x] um at [design::um $y] um"
+  }
+  return $best
 }
 
 proc clock::pin_location {iterm} {
