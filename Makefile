@@ -30,7 +30,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -106,6 +106,20 @@ holbaek_fec-synth holbaek_fec-floorplan: views-present
 views-present:
 	@test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_fast.lib || \
 		(echo "the partition's views are missing: make fec_module-place fec_module-views"; false)
+
+# The grid of pdn.tcl on a top routed with an earlier grid, as the variant
+# grid: only supply shapes change (flow/holbaek_fec/grid_eco.tcl), and the
+# final report and stream follow; sign-off then runs with -D variant=grid
+GRID_FROM ?= base
+GRID_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(GRID_FROM)
+holbaek_fec-grid-eco: VARIANT = grid
+holbaek_fec-grid-eco:
+	mkdir -p $(call RESULTS,holbaek_fec) $(call LOGS,holbaek_fec)
+	cp $(GRID_FROM_RESULTS)/5_route.sdc $(GRID_FROM_RESULTS)/6_1_fill.sdc $(call RESULTS,holbaek_fec)/
+	PROJECT_DIR=$(CURDIR) PDN_TCL=$(CURDIR)/flow/holbaek_fec/pdn.tcl \
+		GRID_INPUT=$(GRID_FROM_RESULTS)/6_1_fill.odb GRID_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
+		$(openroad_run) -log $(call LOGS,holbaek_fec)/grid_eco.log flow/holbaek_fec/grid_eco.tcl
+	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
 
 # the top's netlist alone, which needs no partition views
 holbaek_fec-netlist:

@@ -4,12 +4,15 @@ design = "designs/holbaek_fec.json"
 patience = 3
 
 [vars]
-results = "build/holbaek_fec/results/asap7/holbaek_fec/base"
+# -D variant=grid for the grid of flow/holbaek_fec/grid_eco.tcl on a routed top
+variant = "base"
+synthesized = "build/holbaek_fec/results/asap7/holbaek_fec/base"
+results = "build/holbaek_fec/results/asap7/holbaek_fec/$variant"
 partition = "build/fec_module/results/asap7/fec_module/base"
 views = "build/fec_module/views"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -21,11 +24,12 @@ sdc = ["flow/sdc/holbaek_fec_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/holbaek_fec_shift.sdc"]
 
-# power bumps on the M9 straps, 54 um rows with VDD and VSS alternating on every
-# other strap pair; the two lines below are printed by flow/scripts/bump_sources.py
+# power bumps in rows 43.2 um apart, VDD and VSS alternating every 32 um and
+# swapping from row to row; each bump's 16 um pad feeds the M9 strap under it
+# at eight points. The two lines below are printed by flow/scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 8.28, 27.0], ["M9", 73.08, 27.0], ["M9", 137.88, 27.0], ["M9", 202.68, 27.0], ["M9", 267.48, 27.0], ["M9", 332.28, 27.0], ["M9", 397.08, 27.0], ["M9", 461.88, 27.0], ["M9", 526.68, 27.0], ["M9", 591.48, 27.0], ["M9", 8.28, 81.0], ["M9", 73.08, 81.0], ["M9", 137.88, 81.0], ["M9", 202.68, 81.0], ["M9", 267.48, 81.0], ["M9", 332.28, 81.0], ["M9", 397.08, 81.0], ["M9", 461.88, 81.0], ["M9", 526.68, 81.0], ["M9", 591.48, 81.0], ["M9", 8.28, 135.0], ["M9", 73.08, 135.0], ["M9", 137.88, 135.0], ["M9", 202.68, 135.0], ["M9", 267.48, 135.0], ["M9", 332.28, 135.0], ["M9", 397.08, 135.0], ["M9", 461.88, 135.0], ["M9", 526.68, 135.0], ["M9", 591.48, 135.0], ["M9", 8.28, 189.0], ["M9", 73.08, 189.0], ["M9", 137.88, 189.0], ["M9", 202.68, 189.0], ["M9", 267.48, 189.0], ["M9", 332.28, 189.0], ["M9", 397.08, 189.0], ["M9", 461.88, 189.0], ["M9", 526.68, 189.0], ["M9", 591.48, 189.0]]
-sources.VSS = [["M9", 37.48, 27.0], ["M9", 102.28, 27.0], ["M9", 167.08, 27.0], ["M9", 231.88, 27.0], ["M9", 296.68, 27.0], ["M9", 361.48, 27.0], ["M9", 426.28, 27.0], ["M9", 491.08, 27.0], ["M9", 555.88, 27.0], ["M9", 620.68, 27.0], ["M9", 37.48, 81.0], ["M9", 102.28, 81.0], ["M9", 167.08, 81.0], ["M9", 231.88, 81.0], ["M9", 296.68, 81.0], ["M9", 361.48, 81.0], ["M9", 426.28, 81.0], ["M9", 491.08, 81.0], ["M9", 555.88, 81.0], ["M9", 620.68, 81.0], ["M9", 37.48, 135.0], ["M9", 102.28, 135.0], ["M9", 167.08, 135.0], ["M9", 231.88, 135.0], ["M9", 296.68, 135.0], ["M9", 361.48, 135.0], ["M9", 426.28, 135.0], ["M9", 491.08, 135.0], ["M9", 555.88, 135.0], ["M9", 620.68, 135.0], ["M9", 37.48, 189.0], ["M9", 102.28, 189.0], ["M9", 167.08, 189.0], ["M9", 231.88, 189.0], ["M9", 296.68, 189.0], ["M9", 361.48, 189.0], ["M9", 426.28, 189.0], ["M9", 491.08, 189.0], ["M9", 555.88, 189.0], ["M9", 620.68, 189.0]]
+sources.VDD = [["M9", 8.28, 14.6], ["M9", 8.28, 16.6], ["M9", 8.28, 18.6], ["M9", 8.28, 20.6], ["M9", 8.28, 22.6], ["M9", 8.28, 24.6], ["M9", 8.28, 26.6], ["M9", 8.28, 28.6], ["M9", 72.28, 14.6], ["M9", 72.28, 16.6], ["M9", 72.28, 18.6], ["M9", 72.28, 20.6], ["M9", 72.28, 22.6], ["M9", 72.28, 24.6], ["M9", 72.28, 26.6], ["M9", 72.28, 28.6], ["M9", 136.28, 14.6], ["M9", 136.28, 16.6], ["M9", 136.28, 18.6], ["M9", 136.28, 20.6], ["M9", 136.28, 22.6], ["M9", 136.28, 24.6], ["M9", 136.28, 26.6], ["M9", 136.28, 28.6], ["M9", 200.28, 14.6], ["M9", 200.28, 16.6], ["M9", 200.28, 18.6], ["M9", 200.28, 20.6], ["M9", 200.28, 22.6], ["M9", 200.28, 24.6], ["M9", 200.28, 26.6], ["M9", 200.28, 28.6], ["M9", 264.28, 14.6], ["M9", 264.28, 16.6], ["M9", 264.28, 18.6], ["M9", 264.28, 20.6], ["M9", 264.28, 22.6], ["M9", 264.28, 24.6], ["M9", 264.28, 26.6], ["M9", 264.28, 28.6], ["M9", 328.28, 14.6], ["M9", 328.28, 16.6], ["M9", 328.28, 18.6], ["M9", 328.28, 20.6], ["M9", 328.28, 22.6], ["M9", 328.28, 24.6], ["M9", 328.28, 26.6], ["M9", 328.28, 28.6], ["M9", 392.28, 14.6], ["M9", 392.28, 16.6], ["M9", 392.28, 18.6], ["M9", 392.28, 20.6], ["M9", 392.28, 22.6], ["M9", 392.28, 24.6], ["M9", 392.28, 26.6], ["M9", 392.28, 28.6], ["M9", 456.28, 14.6], ["M9", 456.28, 16.6], ["M9", 456.28, 18.6], ["M9", 456.28, 20.6], ["M9", 456.28, 22.6], ["M9", 456.28, 24.6], ["M9", 456.28, 26.6], ["M9", 456.28, 28.6], ["M9", 520.28, 14.6], ["M9", 520.28, 16.6], ["M9", 520.28, 18.6], ["M9", 520.28, 20.6], ["M9", 520.28, 22.6], ["M9", 520.28, 24.6], ["M9", 520.28, 26.6], ["M9", 520.28, 28.6], ["M9", 584.28, 14.6], ["M9", 584.28, 16.6], ["M9", 584.28, 18.6], ["M9", 584.28, 20.6], ["M9", 584.28, 22.6], ["M9", 584.28, 24.6], ["M9", 584.28, 26.6], ["M9", 584.28, 28.6], ["M9", 40.28, 57.8], ["M9", 40.28, 59.8], ["M9", 40.28, 61.8], ["M9", 40.28, 63.8], ["M9", 40.28, 65.8], ["M9", 40.28, 67.8], ["M9", 40.28, 69.8], ["M9", 40.28, 71.8], ["M9", 104.28, 57.8], ["M9", 104.28, 59.8], ["M9", 104.28, 61.8], ["M9", 104.28, 63.8], ["M9", 104.28, 65.8], ["M9", 104.28, 67.8], ["M9", 104.28, 69.8], ["M9", 104.28, 71.8], ["M9", 168.28, 57.8], ["M9", 168.28, 59.8], ["M9", 168.28, 61.8], ["M9", 168.28, 63.8], ["M9", 168.28, 65.8], ["M9", 168.28, 67.8], ["M9", 168.28, 69.8], ["M9", 168.28, 71.8], ["M9", 232.28, 57.8], ["M9", 232.28, 59.8], ["M9", 232.28, 61.8], ["M9", 232.28, 63.8], ["M9", 232.28, 65.8], ["M9", 232.28, 67.8], ["M9", 232.28, 69.8], ["M9", 232.28, 71.8], ["M9", 296.28, 57.8], ["M9", 296.28, 59.8], ["M9", 296.28, 61.8], ["M9", 296.28, 63.8], ["M9", 296.28, 65.8], ["M9", 296.28, 67.8], ["M9", 296.28, 69.8], ["M9", 296.28, 71.8], ["M9", 360.28, 57.8], ["M9", 360.28, 59.8], ["M9", 360.28, 61.8], ["M9", 360.28, 63.8], ["M9", 360.28, 65.8], ["M9", 360.28, 67.8], ["M9", 360.28, 69.8], ["M9", 360.28, 71.8], ["M9", 424.28, 57.8], ["M9", 424.28, 59.8], ["M9", 424.28, 61.8], ["M9", 424.28, 63.8], ["M9", 424.28, 65.8], ["M9", 424.28, 67.8], ["M9", 424.28, 69.8], ["M9", 424.28, 71.8], ["M9", 488.28, 57.8], ["M9", 488.28, 59.8], ["M9", 488.28, 61.8], ["M9", 488.28, 63.8], ["M9", 488.28, 65.8], ["M9", 488.28, 67.8], ["M9", 488.28, 69.8], ["M9", 488.28, 71.8], ["M9", 552.28, 57.8], ["M9", 552.28, 59.8], ["M9", 552.28, 61.8], ["M9", 552.28, 63.8], ["M9", 552.28, 65.8], ["M9", 552.28, 67.8], ["M9", 552.28, 69.8], ["M9", 552.28, 71.8], ["M9", 616.28, 57.8], ["M9", 616.28, 59.8], ["M9", 616.28, 61.8], ["M9", 616.28, 63.8], ["M9", 616.28, 65.8], ["M9", 616.28, 67.8], ["M9", 616.28, 69.8], ["M9", 616.28, 71.8], ["M9", 8.28, 101.0], ["M9", 8.28, 103.0], ["M9", 8.28, 105.0], ["M9", 8.28, 107.0], ["M9", 8.28, 109.0], ["M9", 8.28, 111.0], ["M9", 8.28, 113.0], ["M9", 8.28, 115.0], ["M9", 72.28, 101.0], ["M9", 72.28, 103.0], ["M9", 72.28, 105.0], ["M9", 72.28, 107.0], ["M9", 72.28, 109.0], ["M9", 72.28, 111.0], ["M9", 72.28, 113.0], ["M9", 72.28, 115.0], ["M9", 136.28, 101.0], ["M9", 136.28, 103.0], ["M9", 136.28, 105.0], ["M9", 136.28, 107.0], ["M9", 136.28, 109.0], ["M9", 136.28, 111.0], ["M9", 136.28, 113.0], ["M9", 136.28, 115.0], ["M9", 200.28, 101.0], ["M9", 200.28, 103.0], ["M9", 200.28, 105.0], ["M9", 200.28, 107.0], ["M9", 200.28, 109.0], ["M9", 200.28, 111.0], ["M9", 200.28, 113.0], ["M9", 200.28, 115.0], ["M9", 264.28, 101.0], ["M9", 264.28, 103.0], ["M9", 264.28, 105.0], ["M9", 264.28, 107.0], ["M9", 264.28, 109.0], ["M9", 264.28, 111.0], ["M9", 264.28, 113.0], ["M9", 264.28, 115.0], ["M9", 328.28, 101.0], ["M9", 328.28, 103.0], ["M9", 328.28, 105.0], ["M9", 328.28, 107.0], ["M9", 328.28, 109.0], ["M9", 328.28, 111.0], ["M9", 328.28, 113.0], ["M9", 328.28, 115.0], ["M9", 392.28, 101.0], ["M9", 392.28, 103.0], ["M9", 392.28, 105.0], ["M9", 392.28, 107.0], ["M9", 392.28, 109.0], ["M9", 392.28, 111.0], ["M9", 392.28, 113.0], ["M9", 392.28, 115.0], ["M9", 456.28, 101.0], ["M9", 456.28, 103.0], ["M9", 456.28, 105.0], ["M9", 456.28, 107.0], ["M9", 456.28, 109.0], ["M9", 456.28, 111.0], ["M9", 456.28, 113.0], ["M9", 456.28, 115.0], ["M9", 520.28, 101.0], ["M9", 520.28, 103.0], ["M9", 520.28, 105.0], ["M9", 520.28, 107.0], ["M9", 520.28, 109.0], ["M9", 520.28, 111.0], ["M9", 520.28, 113.0], ["M9", 520.28, 115.0], ["M9", 584.28, 101.0], ["M9", 584.28, 103.0], ["M9", 584.28, 105.0], ["M9", 584.28, 107.0], ["M9", 584.28, 109.0], ["M9", 584.28, 111.0], ["M9", 584.28, 113.0], ["M9", 584.28, 115.0], ["M9", 40.28, 144.2], ["M9", 40.28, 146.2], ["M9", 40.28, 148.2], ["M9", 40.28, 150.2], ["M9", 40.28, 152.2], ["M9", 40.28, 154.2], ["M9", 40.28, 156.2], ["M9", 40.28, 158.2], ["M9", 104.28, 144.2], ["M9", 104.28, 146.2], ["M9", 104.28, 148.2], ["M9", 104.28, 150.2], ["M9", 104.28, 152.2], ["M9", 104.28, 154.2], ["M9", 104.28, 156.2], ["M9", 104.28, 158.2], ["M9", 168.28, 144.2], ["M9", 168.28, 146.2], ["M9", 168.28, 148.2], ["M9", 168.28, 150.2], ["M9", 168.28, 152.2], ["M9", 168.28, 154.2], ["M9", 168.28, 156.2], ["M9", 168.28, 158.2], ["M9", 232.28, 144.2], ["M9", 232.28, 146.2], ["M9", 232.28, 148.2], ["M9", 232.28, 150.2], ["M9", 232.28, 152.2], ["M9", 232.28, 154.2], ["M9", 232.28, 156.2], ["M9", 232.28, 158.2], ["M9", 296.28, 144.2], ["M9", 296.28, 146.2], ["M9", 296.28, 148.2], ["M9", 296.28, 150.2], ["M9", 296.28, 152.2], ["M9", 296.28, 154.2], ["M9", 296.28, 156.2], ["M9", 296.28, 158.2], ["M9", 360.28, 144.2], ["M9", 360.28, 146.2], ["M9", 360.28, 148.2], ["M9", 360.28, 150.2], ["M9", 360.28, 152.2], ["M9", 360.28, 154.2], ["M9", 360.28, 156.2], ["M9", 360.28, 158.2], ["M9", 424.28, 144.2], ["M9", 424.28, 146.2], ["M9", 424.28, 148.2], ["M9", 424.28, 150.2], ["M9", 424.28, 152.2], ["M9", 424.28, 154.2], ["M9", 424.28, 156.2], ["M9", 424.28, 158.2], ["M9", 488.28, 144.2], ["M9", 488.28, 146.2], ["M9", 488.28, 148.2], ["M9", 488.28, 150.2], ["M9", 488.28, 152.2], ["M9", 488.28, 154.2], ["M9", 488.28, 156.2], ["M9", 488.28, 158.2], ["M9", 552.28, 144.2], ["M9", 552.28, 146.2], ["M9", 552.28, 148.2], ["M9", 552.28, 150.2], ["M9", 552.28, 152.2], ["M9", 552.28, 154.2], ["M9", 552.28, 156.2], ["M9", 552.28, 158.2], ["M9", 616.28, 144.2], ["M9", 616.28, 146.2], ["M9", 616.28, 148.2], ["M9", 616.28, 150.2], ["M9", 616.28, 152.2], ["M9", 616.28, 154.2], ["M9", 616.28, 156.2], ["M9", 616.28, 158.2], ["M9", 8.28, 187.4], ["M9", 8.28, 189.4], ["M9", 8.28, 191.4], ["M9", 8.28, 193.4], ["M9", 8.28, 195.4], ["M9", 8.28, 197.4], ["M9", 8.28, 199.4], ["M9", 8.28, 201.4], ["M9", 72.28, 187.4], ["M9", 72.28, 189.4], ["M9", 72.28, 191.4], ["M9", 72.28, 193.4], ["M9", 72.28, 195.4], ["M9", 72.28, 197.4], ["M9", 72.28, 199.4], ["M9", 72.28, 201.4], ["M9", 136.28, 187.4], ["M9", 136.28, 189.4], ["M9", 136.28, 191.4], ["M9", 136.28, 193.4], ["M9", 136.28, 195.4], ["M9", 136.28, 197.4], ["M9", 136.28, 199.4], ["M9", 136.28, 201.4], ["M9", 200.28, 187.4], ["M9", 200.28, 189.4], ["M9", 200.28, 191.4], ["M9", 200.28, 193.4], ["M9", 200.28, 195.4], ["M9", 200.28, 197.4], ["M9", 200.28, 199.4], ["M9", 200.28, 201.4], ["M9", 264.28, 187.4], ["M9", 264.28, 189.4], ["M9", 264.28, 191.4], ["M9", 264.28, 193.4], ["M9", 264.28, 195.4], ["M9", 264.28, 197.4], ["M9", 264.28, 199.4], ["M9", 264.28, 201.4], ["M9", 328.28, 187.4], ["M9", 328.28, 189.4], ["M9", 328.28, 191.4], ["M9", 328.28, 193.4], ["M9", 328.28, 195.4], ["M9", 328.28, 197.4], ["M9", 328.28, 199.4], ["M9", 328.28, 201.4], ["M9", 392.28, 187.4], ["M9", 392.28, 189.4], ["M9", 392.28, 191.4], ["M9", 392.28, 193.4], ["M9", 392.28, 195.4], ["M9", 392.28, 197.4], ["M9", 392.28, 199.4], ["M9", 392.28, 201.4], ["M9", 456.28, 187.4], ["M9", 456.28, 189.4], ["M9", 456.28, 191.4], ["M9", 456.28, 193.4], ["M9", 456.28, 195.4], ["M9", 456.28, 197.4], ["M9", 456.28, 199.4], ["M9", 456.28, 201.4], ["M9", 520.28, 187.4], ["M9", 520.28, 189.4], ["M9", 520.28, 191.4], ["M9", 520.28, 193.4], ["M9", 520.28, 195.4], ["M9", 520.28, 197.4], ["M9", 520.28, 199.4], ["M9", 520.28, 201.4], ["M9", 584.28, 187.4], ["M9", 584.28, 189.4], ["M9", 584.28, 191.4], ["M9", 584.28, 193.4], ["M9", 584.28, 195.4], ["M9", 584.28, 197.4], ["M9", 584.28, 199.4], ["M9", 584.28, 201.4]]
+sources.VSS = [["M9", 37.08, 14.6], ["M9", 37.08, 16.6], ["M9", 37.08, 18.6], ["M9", 37.08, 20.6], ["M9", 37.08, 22.6], ["M9", 37.08, 24.6], ["M9", 37.08, 26.6], ["M9", 37.08, 28.6], ["M9", 101.08, 14.6], ["M9", 101.08, 16.6], ["M9", 101.08, 18.6], ["M9", 101.08, 20.6], ["M9", 101.08, 22.6], ["M9", 101.08, 24.6], ["M9", 101.08, 26.6], ["M9", 101.08, 28.6], ["M9", 165.08, 14.6], ["M9", 165.08, 16.6], ["M9", 165.08, 18.6], ["M9", 165.08, 20.6], ["M9", 165.08, 22.6], ["M9", 165.08, 24.6], ["M9", 165.08, 26.6], ["M9", 165.08, 28.6], ["M9", 229.08, 14.6], ["M9", 229.08, 16.6], ["M9", 229.08, 18.6], ["M9", 229.08, 20.6], ["M9", 229.08, 22.6], ["M9", 229.08, 24.6], ["M9", 229.08, 26.6], ["M9", 229.08, 28.6], ["M9", 293.08, 14.6], ["M9", 293.08, 16.6], ["M9", 293.08, 18.6], ["M9", 293.08, 20.6], ["M9", 293.08, 22.6], ["M9", 293.08, 24.6], ["M9", 293.08, 26.6], ["M9", 293.08, 28.6], ["M9", 357.08, 14.6], ["M9", 357.08, 16.6], ["M9", 357.08, 18.6], ["M9", 357.08, 20.6], ["M9", 357.08, 22.6], ["M9", 357.08, 24.6], ["M9", 357.08, 26.6], ["M9", 357.08, 28.6], ["M9", 421.08, 14.6], ["M9", 421.08, 16.6], ["M9", 421.08, 18.6], ["M9", 421.08, 20.6], ["M9", 421.08, 22.6], ["M9", 421.08, 24.6], ["M9", 421.08, 26.6], ["M9", 421.08, 28.6], ["M9", 485.08, 14.6], ["M9", 485.08, 16.6], ["M9", 485.08, 18.6], ["M9", 485.08, 20.6], ["M9", 485.08, 22.6], ["M9", 485.08, 24.6], ["M9", 485.08, 26.6], ["M9", 485.08, 28.6], ["M9", 549.08, 14.6], ["M9", 549.08, 16.6], ["M9", 549.08, 18.6], ["M9", 549.08, 20.6], ["M9", 549.08, 22.6], ["M9", 549.08, 24.6], ["M9", 549.08, 26.6], ["M9", 549.08, 28.6], ["M9", 613.08, 14.6], ["M9", 613.08, 16.6], ["M9", 613.08, 18.6], ["M9", 613.08, 20.6], ["M9", 613.08, 22.6], ["M9", 613.08, 24.6], ["M9", 613.08, 26.6], ["M9", 613.08, 28.6], ["M9", 5.08, 57.8], ["M9", 5.08, 59.8], ["M9", 5.08, 61.8], ["M9", 5.08, 63.8], ["M9", 5.08, 65.8], ["M9", 5.08, 67.8], ["M9", 5.08, 69.8], ["M9", 5.08, 71.8], ["M9", 69.08, 57.8], ["M9", 69.08, 59.8], ["M9", 69.08, 61.8], ["M9", 69.08, 63.8], ["M9", 69.08, 65.8], ["M9", 69.08, 67.8], ["M9", 69.08, 69.8], ["M9", 69.08, 71.8], ["M9", 133.08, 57.8], ["M9", 133.08, 59.8], ["M9", 133.08, 61.8], ["M9", 133.08, 63.8], ["M9", 133.08, 65.8], ["M9", 133.08, 67.8], ["M9", 133.08, 69.8], ["M9", 133.08, 71.8], ["M9", 197.08, 57.8], ["M9", 197.08, 59.8], ["M9", 197.08, 61.8], ["M9", 197.08, 63.8], ["M9", 197.08, 65.8], ["M9", 197.08, 67.8], ["M9", 197.08, 69.8], ["M9", 197.08, 71.8], ["M9", 261.08, 57.8], ["M9", 261.08, 59.8], ["M9", 261.08, 61.8], ["M9", 261.08, 63.8], ["M9", 261.08, 65.8], ["M9", 261.08, 67.8], ["M9", 261.08, 69.8], ["M9", 261.08, 71.8], ["M9", 325.08, 57.8], ["M9", 325.08, 59.8], ["M9", 325.08, 61.8], ["M9", 325.08, 63.8], ["M9", 325.08, 65.8], ["M9", 325.08, 67.8], ["M9", 325.08, 69.8], ["M9", 325.08, 71.8], ["M9", 389.08, 57.8], ["M9", 389.08, 59.8], ["M9", 389.08, 61.8], ["M9", 389.08, 63.8], ["M9", 389.08, 65.8], ["M9", 389.08, 67.8], ["M9", 389.08, 69.8], ["M9", 389.08, 71.8], ["M9", 453.08, 57.8], ["M9", 453.08, 59.8], ["M9", 453.08, 61.8], ["M9", 453.08, 63.8], ["M9", 453.08, 65.8], ["M9", 453.08, 67.8], ["M9", 453.08, 69.8], ["M9", 453.08, 71.8], ["M9", 517.08, 57.8], ["M9", 517.08, 59.8], ["M9", 517.08, 61.8], ["M9", 517.08, 63.8], ["M9", 517.08, 65.8], ["M9", 517.08, 67.8], ["M9", 517.08, 69.8], ["M9", 517.08, 71.8], ["M9", 581.08, 57.8], ["M9", 581.08, 59.8], ["M9", 581.08, 61.8], ["M9", 581.08, 63.8], ["M9", 581.08, 65.8], ["M9", 581.08, 67.8], ["M9", 581.08, 69.8], ["M9", 581.08, 71.8], ["M9", 37.08, 101.0], ["M9", 37.08, 103.0], ["M9", 37.08, 105.0], ["M9", 37.08, 107.0], ["M9", 37.08, 109.0], ["M9", 37.08, 111.0], ["M9", 37.08, 113.0], ["M9", 37.08, 115.0], ["M9", 101.08, 101.0], ["M9", 101.08, 103.0], ["M9", 101.08, 105.0], ["M9", 101.08, 107.0], ["M9", 101.08, 109.0], ["M9", 101.08, 111.0], ["M9", 101.08, 113.0], ["M9", 101.08, 115.0], ["M9", 165.08, 101.0], ["M9", 165.08, 103.0], ["M9", 165.08, 105.0], ["M9", 165.08, 107.0], ["M9", 165.08, 109.0], ["M9", 165.08, 111.0], ["M9", 165.08, 113.0], ["M9", 165.08, 115.0], ["M9", 229.08, 101.0], ["M9", 229.08, 103.0], ["M9", 229.08, 105.0], ["M9", 229.08, 107.0], ["M9", 229.08, 109.0], ["M9", 229.08, 111.0], ["M9", 229.08, 113.0], ["M9", 229.08, 115.0], ["M9", 293.08, 101.0], ["M9", 293.08, 103.0], ["M9", 293.08, 105.0], ["M9", 293.08, 107.0], ["M9", 293.08, 109.0], ["M9", 293.08, 111.0], ["M9", 293.08, 113.0], ["M9", 293.08, 115.0], ["M9", 357.08, 101.0], ["M9", 357.08, 103.0], ["M9", 357.08, 105.0], ["M9", 357.08, 107.0], ["M9", 357.08, 109.0], ["M9", 357.08, 111.0], ["M9", 357.08, 113.0], ["M9", 357.08, 115.0], ["M9", 421.08, 101.0], ["M9", 421.08, 103.0], ["M9", 421.08, 105.0], ["M9", 421.08, 107.0], ["M9", 421.08, 109.0], ["M9", 421.08, 111.0], ["M9", 421.08, 113.0], ["M9", 421.08, 115.0], ["M9", 485.08, 101.0], ["M9", 485.08, 103.0], ["M9", 485.08, 105.0], ["M9", 485.08, 107.0], ["M9", 485.08, 109.0], ["M9", 485.08, 111.0], ["M9", 485.08, 113.0], ["M9", 485.08, 115.0], ["M9", 549.08, 101.0], ["M9", 549.08, 103.0], ["M9", 549.08, 105.0], ["M9", 549.08, 107.0], ["M9", 549.08, 109.0], ["M9", 549.08, 111.0], ["M9", 549.08, 113.0], ["M9", 549.08, 115.0], ["M9", 613.08, 101.0], ["M9", 613.08, 103.0], ["M9", 613.08, 105.0], ["M9", 613.08, 107.0], ["M9", 613.08, 109.0], ["M9", 613.08, 111.0], ["M9", 613.08, 113.0], ["M9", 613.08, 115.0], ["M9", 5.08, 144.2], ["M9", 5.08, 146.2], ["M9", 5.08, 148.2], ["M9", 5.08, 150.2], ["M9", 5.08, 152.2], ["M9", 5.08, 154.2], ["M9", 5.08, 156.2], ["M9", 5.08, 158.2], ["M9", 69.08, 144.2], ["M9", 69.08, 146.2], ["M9", 69.08, 148.2], ["M9", 69.08, 150.2], ["M9", 69.08, 152.2], ["M9", 69.08, 154.2], ["M9", 69.08, 156.2], ["M9", 69.08, 158.2], ["M9", 133.08, 144.2], ["M9", 133.08, 146.2], ["M9", 133.08, 148.2], ["M9", 133.08, 150.2], ["M9", 133.08, 152.2], ["M9", 133.08, 154.2], ["M9", 133.08, 156.2], ["M9", 133.08, 158.2], ["M9", 197.08, 144.2], ["M9", 197.08, 146.2], ["M9", 197.08, 148.2], ["M9", 197.08, 150.2], ["M9", 197.08, 152.2], ["M9", 197.08, 154.2], ["M9", 197.08, 156.2], ["M9", 197.08, 158.2], ["M9", 261.08, 144.2], ["M9", 261.08, 146.2], ["M9", 261.08, 148.2], ["M9", 261.08, 150.2], ["M9", 261.08, 152.2], ["M9", 261.08, 154.2], ["M9", 261.08, 156.2], ["M9", 261.08, 158.2], ["M9", 325.08, 144.2], ["M9", 325.08, 146.2], ["M9", 325.08, 148.2], ["M9", 325.08, 150.2], ["M9", 325.08, 152.2], ["M9", 325.08, 154.2], ["M9", 325.08, 156.2], ["M9", 325.08, 158.2], ["M9", 389.08, 144.2], ["M9", 389.08, 146.2], ["M9", 389.08, 148.2], ["M9", 389.08, 150.2], ["M9", 389.08, 152.2], ["M9", 389.08, 154.2], ["M9", 389.08, 156.2], ["M9", 389.08, 158.2], ["M9", 453.08, 144.2], ["M9", 453.08, 146.2], ["M9", 453.08, 148.2], ["M9", 453.08, 150.2], ["M9", 453.08, 152.2], ["M9", 453.08, 154.2], ["M9", 453.08, 156.2], ["M9", 453.08, 158.2], ["M9", 517.08, 144.2], ["M9", 517.08, 146.2], ["M9", 517.08, 148.2], ["M9", 517.08, 150.2], ["M9", 517.08, 152.2], ["M9", 517.08, 154.2], ["M9", 517.08, 156.2], ["M9", 517.08, 158.2], ["M9", 581.08, 144.2], ["M9", 581.08, 146.2], ["M9", 581.08, 148.2], ["M9", 581.08, 150.2], ["M9", 581.08, 152.2], ["M9", 581.08, 154.2], ["M9", 581.08, 156.2], ["M9", 581.08, 158.2], ["M9", 37.08, 187.4], ["M9", 37.08, 189.4], ["M9", 37.08, 191.4], ["M9", 37.08, 193.4], ["M9", 37.08, 195.4], ["M9", 37.08, 197.4], ["M9", 37.08, 199.4], ["M9", 37.08, 201.4], ["M9", 101.08, 187.4], ["M9", 101.08, 189.4], ["M9", 101.08, 191.4], ["M9", 101.08, 193.4], ["M9", 101.08, 195.4], ["M9", 101.08, 197.4], ["M9", 101.08, 199.4], ["M9", 101.08, 201.4], ["M9", 165.08, 187.4], ["M9", 165.08, 189.4], ["M9", 165.08, 191.4], ["M9", 165.08, 193.4], ["M9", 165.08, 195.4], ["M9", 165.08, 197.4], ["M9", 165.08, 199.4], ["M9", 165.08, 201.4], ["M9", 229.08, 187.4], ["M9", 229.08, 189.4], ["M9", 229.08, 191.4], ["M9", 229.08, 193.4], ["M9", 229.08, 195.4], ["M9", 229.08, 197.4], ["M9", 229.08, 199.4], ["M9", 229.08, 201.4], ["M9", 293.08, 187.4], ["M9", 293.08, 189.4], ["M9", 293.08, 191.4], ["M9", 293.08, 193.4], ["M9", 293.08, 195.4], ["M9", 293.08, 197.4], ["M9", 293.08, 199.4], ["M9", 293.08, 201.4], ["M9", 357.08, 187.4], ["M9", 357.08, 189.4], ["M9", 357.08, 191.4], ["M9", 357.08, 193.4], ["M9", 357.08, 195.4], ["M9", 357.08, 197.4], ["M9", 357.08, 199.4], ["M9", 357.08, 201.4], ["M9", 421.08, 187.4], ["M9", 421.08, 189.4], ["M9", 421.08, 191.4], ["M9", 421.08, 193.4], ["M9", 421.08, 195.4], ["M9", 421.08, 197.4], ["M9", 421.08, 199.4], ["M9", 421.08, 201.4], ["M9", 485.08, 187.4], ["M9", 485.08, 189.4], ["M9", 485.08, 191.4], ["M9", 485.08, 193.4], ["M9", 485.08, 195.4], ["M9", 485.08, 197.4], ["M9", 485.08, 199.4], ["M9", 485.08, 201.4], ["M9", 549.08, 187.4], ["M9", 549.08, 189.4], ["M9", 549.08, 191.4], ["M9", 549.08, 193.4], ["M9", 549.08, 195.4], ["M9", 549.08, 197.4], ["M9", 549.08, 199.4], ["M9", 549.08, 201.4], ["M9", 613.08, 187.4], ["M9", 613.08, 189.4], ["M9", 613.08, 191.4], ["M9", 613.08, 193.4], ["M9", 613.08, 195.4], ["M9", 613.08, 197.4], ["M9", 613.08, 199.4], ["M9", 613.08, 201.4]]
 
 # drivers and loads beside the specification's budgets
 [[timing.port]]

@@ -58,8 +58,8 @@ proc clock::detach_macros {masters} {
 
 # each macro clock pin gets a buffer of its own on the nearest supply strap to
 # its left, driven from the net above the leaf buffer of the nearest ungated
-# register, so that it sits at the
-# leaf level of the tree without a long leaf wire. With levels 2 or more it is
+# register, so that it sits at the leaf level of the tree without a long leaf
+# wire. With levels 2 or more it is
 # driven from that many tree levels above the register, for a macro whose pin
 # stands so far from the registers that the wire to its buffer takes the time
 # of a tree level: the top's first attempt at level 1 clocked the replay

@@ -105,6 +105,26 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/sdc/holbaek_fec_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The partition's own exceptions for its crossings between rx_clk and
+# core_clk, as its SDC of each mode has them, on each copy. The top's SDC
+# has none inside a partition, so without these the first flat run timed
+# every synchronizer input and the holding register's capture (hold -543.7 ps).
+set core_period [get_property [get_clocks core_clk] period]
+foreach m {0 1 2 3} {
+  set sync_inputs [get_pins -quiet [list u_module$m/u_dispatch/*/stage1*/D u_module$m/u_rx_slots/*/stage1*/D]]
+  set holding [get_cells -quiet u_module$m/u_rx_syndrome/holding_*]
+  if {![llength $sync_inputs] || ![llength $holding]} {
+    report::item inputs 0 "u_module$m: [llength $sync_inputs] synchronizer inputs and [llength $holding] holding registers found"
+    report::close
+    exit 1
+  }
+  set_max_delay $core_period -ignore_clock_latency -to $sync_inputs
+  set_false_path -hold -to $sync_inputs
+  set_max_delay $core_period -ignore_clock_latency -from $holding -to [get_clocks core_clk]
+  set_false_path -hold -from $holding -to [get_clocks core_clk]
+  report::item inputs 1 "u_module$m: the partition's crossing exceptions on [llength $sync_inputs] synchronizer inputs and [llength $holding] holding registers"
+}
+
 # the SDC's port loads are timed only once the parasitics are read again
 read_parasitics $spefs
 
