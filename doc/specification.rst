@@ -450,11 +450,23 @@ M7 straps and an M8 and M9 mesh fed from bump sites. The static IR drop
 limit of 3% is shared as 2.2% at the top and 0.8% in a partition, with 2 mW
 for each ``fakeregfile_64x64`` and 8 mW for each ``fakeram7_256x256``.
 
-The M9 straps are 1.6 um wide at a pitch of 32.4 um for each rail. The power
-bumps stand on them in four rows 54 um apart (y = 27, 81, 135 and 189 um).
-Along a row, VDD and VSS bumps alternate on every other strap pair, so each
-rail's bumps are 64.8 um apart and half of the straps are fed only through
-the M8 mesh. Sign-off feeds each rail at these 40 points.
+The top's M8 and M9 straps are 1.8 um wide at a pitch of 6.4 um for each
+rail, below the 2 um width limit of the design rules. Sign-off takes M7 to
+M9 at 0.4 ohm a square, so the mesh carries the block's current sideways
+from the bumps. Over each partition the M7 straps belong to a grid of the
+partition's own (0.544 um at 10.8 um), placed so that a VSS and a VDD strap
+stand 0.544 um either side of the partition's middle. Sign-off feeds a
+block's current into the middle of each of its supply pins, and the core
+grid's M7, 4.8 um from there, left that current on the M6 pins.
+
+The power bumps stand in five rows 43.2 um apart (y = 21.6 to 194.4 um).
+Along a row VDD and VSS bumps alternate every 32 um, and they swap places
+from one row to the next, so each rail's nearest bumps are 53.8 um apart.
+A bump's 16 um pad joins the M9 strap of its rail under its middle, and
+sign-off feeds that strap at eight points 2 um apart over the pad's height
+(``flow/scripts/bump_sources.py``). The first grid, with 1.6 um straps every
+32.4 um, four bump rows and one feed point for each bump, read 10.18% of
+drop at the partitions' middles (holbaek_fec sign-off 1).
 
 Clock trees
 -----------
@@ -489,9 +501,12 @@ The partition's tree and the strip's are built by the tree builder, in its
 own H-tree topology. Macro clock pins are taken off the clock nets before the
 tree is built, because the tree builder would otherwise give them a tree of
 their own and delay the register tree to match it. After the tree each macro
-clock pin gets a clock buffer of its own beside it, driven from the net
-above the leaf buffer of the nearest ungated register, so that it is clocked
-at the leaf level; a replay memory, whose pin stands far from the registers,
+clock pin gets a clock buffer of its own, driven from the net above the leaf
+buffer of the nearest ungated register, so that it is clocked at the leaf
+level. The buffer stands on the nearest M5 VDD strap to the left of the pin,
+because beside the macro's halo, where the core straps are cut, a pair of
+``BUFx24`` drew its current along 3 um of rail and read 1.08% of drop
+(fec_module sign-off 2); a replay memory, whose pin stands far from the registers,
 is driven from one level higher. The partition tree reaches its registers
 and macro pins in 146 to 350 ps on ``core_clk`` and 118 to 292 ps on
 ``rx_clk`` (fec_module clock tree 5 in the run records); on the frozen
@@ -535,9 +550,12 @@ about 160 ps (FF) to 240 ps (SS) later. The flow's SDC
 from the partition's clock pin plus the mean arrival inside the partition,
 at SS for the late side and at FF for the early side. The sign-off
 configuration keeps the budgets as written from ``at_mean_arrival``, which
-there counts the PHY inputs from the ideal ``rx_clk<m>`` edge; the
-difference between the two is the partition's own insertion delay, and the
-sign-off runs show what it costs.
+there counts the PHY inputs from the ideal ``rx_clk<m>`` edge. The
+difference between the two is the partition's own insertion delay, which
+cost 115.6 ps of hold at FF (holbaek_fec sign-off 1). The partition's flow
+therefore counts the early side of its PHY inputs from the ``rx_clk`` edge
+at its pin, so that its hold repair delays them by its own insertion, while
+its sign-off keeps the budget from the mean arrival.
 
 The scan ports have their budgets in the ``shift`` mode (4 ns of the 10 ns
 period). In the ``func`` mode ``scan_en`` is low: a scan input selects

@@ -54,6 +54,7 @@ fec_module IR ECO 1             stopped     n/a       n/a       n/a        n/a  
 holbaek_fec detailed route 2    6 final     n/a       n/a       n/a        0         0    n/a
 holbaek_fec sign-off 1          signoff     -93.4     -2,070    -143.5 SS  n/a       0    n/a
 CI after the top's sign-off 1   3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+CI with the new top grid        3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all

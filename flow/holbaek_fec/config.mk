@@ -53,6 +53,8 @@ export ABC_AREA = 0
 export DIE_AREA = 0 0 628.128 209.52
 export CORE_AREA = 1.08 1.08 627.048 209.52
 export PARTITION_CHANNEL = 10.368
+# rows between the north edge and the partitions, for buffers on the PHY ports
+export PARTITION_SETBACK ?= 0
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0

@@ -27,7 +27,10 @@ set partition_height [design::um [$master getHeight]]
 set pitch [expr {$partition_width + $channel}]
 set row_width [expr {4 * $partition_width + 3 * $channel}]
 set west [expr {($die_x0 + $die_x1 - $row_width) / 2.0}]
-set partition_y [design::snap [expr {$die_y1 - $partition_height}] 0.048]
+# PARTITION_SETBACK leaves rows between the north edge and the partitions for
+# the PHY ports' buffers; 0 puts the ports on the partitions' own pins
+set setback [expr {[info exists ::env(PARTITION_SETBACK)] ? $::env(PARTITION_SETBACK) : 0.0}]
+set partition_y [design::snap [expr {$die_y1 - $partition_height - $setback}] 0.048]
 set index 0
 foreach inst $partitions {
   set x [design::snap [expr {$west + $index * $pitch}] 0.432]

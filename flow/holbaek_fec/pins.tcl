@@ -30,6 +30,10 @@ foreach m {0 1 2 3} {
     set y [design::um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set width [design::um [expr {[$box xMax] - [$box xMin]}]]
     set height [design::um [expr {[$box yMax] - [$box yMin]}]]
+    # with the partitions set back from the edge, the port stands at the edge above its pin
+    if {[design::um [$box yMax]] < $die_y1} {
+      set y [expr {$die_y1 - $height / 2.0}]
+    }
     place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr placed
   }
