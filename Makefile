@@ -30,7 +30,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -106,6 +106,20 @@ holbaek_fec-synth holbaek_fec-floorplan: views-present
 views-present:
 	@test -s $(VIEWS)/fec_module.lef -a -s $(VIEWS)/fec_module_slow.lib -a -s $(VIEWS)/fec_module_fast.lib || \
 		(echo "the partition's views are missing: make fec_module-place fec_module-views"; false)
+
+# The partition's setup mended on its routed database by VT swaps of hold
+# buffers (flow/fec_module/eco.tcl), as the variant eco, with its final
+# report and stream; the views and sign-off of the partition come from it
+PARTITION_VARIANT := eco
+PARTITION_BASE = $(BUILD)/fec_module/results/asap7/fec_module/base
+fec_module-eco: VARIANT = eco
+fec_module-eco:
+	mkdir -p $(call RESULTS,fec_module) $(call LOGS,fec_module)
+	cp $(PARTITION_BASE)/5_route.sdc $(PARTITION_BASE)/6_1_fill.sdc $(call RESULTS,fec_module)/
+	ECO_INPUT=$(PARTITION_BASE)/6_1_fill.odb ECO_SPEF=$(PARTITION_BASE)/6_final.spef \
+		ECO_OUTPUT=$(call RESULTS,fec_module)/6_1_fill.odb \
+		$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/fec_module/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call orfs,fec_module) do-6_final.sdc do-6_report do-gds
 
 # The grid of pdn.tcl on a top routed with an earlier grid, as the variant
 # grid: only supply shapes change (flow/holbaek_fec/grid_eco.tcl), and the
@@ -203,12 +217,14 @@ model:
 # every level from its sources to GDS, the whole sign-off of each, then the project's own checks
 signoff:
 	$(MAKE) --no-print-directory fec_module-final
-	$(MAKE) --no-print-directory fec_module-views VIEW_ODB=$(call RESULTS,fec_module)/6_final.odb \
-		VIEW_SPEF=$(call RESULTS,fec_module)/6_final.spef
+	$(MAKE) --no-print-directory fec_module-eco
+	$(MAKE) --no-print-directory fec_module-views \
+		VIEW_ODB=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.odb \
+		VIEW_SPEF=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.spef
 	status=0; \
-	signoff run signoff/fec_module.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/fec_module.toml -D variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory holbaek_fec-final || exit 1; \
-	signoff run signoff/holbaek_fec.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/holbaek_fec.toml -D partition_variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
 	bash flow/scripts/own_checks.sh || status=1; \
 	exit $$status
 

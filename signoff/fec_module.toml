@@ -2,10 +2,13 @@ include = "signoff/fec_module.limits.toml"
 design = "designs/fec_module.json"
 
 [vars]
-results = "build/fec_module/results/asap7/fec_module/base"
+# -D variant=eco for the partition after flow/fec_module/eco.tcl
+variant = "base"
+synthesized = "build/fec_module/results/asap7/fec_module/base"
+results = "build/fec_module/results/asap7/fec_module/$variant"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -104,4 +104,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # the partition's layout goes into the stream
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fec_module/results/asap7/fec_module/base/6_final.gds
+# the partition after its ECO (flow/fec_module/eco.tcl)
+PARTITION_VARIANT ?= eco
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.gds
