@@ -55,12 +55,24 @@ holbaek_fec detailed route 2    6 final     n/a       n/a       n/a        0    
 holbaek_fec sign-off 1          signoff     -93.4     -2,070    -143.5 SS  n/a       0    n/a
 CI after the top's sign-off 1   3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 CI with the new top grid        3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+fec_module route 3              6 final     n/a       n/a       n/a        0         0    8,670
+fec_module sign-off 3           stopped     -24.9     -47       n/a        n/a       0    8,670
+fec_module setup ECO 1          6 final     +10.1     0         n/a        n/a       n/a  8,670
+fec_module sign-off 5           signoff     +15.5     0         +0.9       n/a       0    8,670
+holbaek_fec grid 1              grid ECO    n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec set-back 1          5_1 failed  n/a       n/a       n/a        435,259   n/a  n/a
+holbaek_fec sign-off 2          signoff     -88.6     -1,888    -83.0 SS   n/a       0    n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
 scan-enable pins under a bound that the flow alone set. Their worst paths from
 registers have +184.9 ps and +36.0 ps. Areas are of cells and macros without
 taps, and that of holbaek_fec includes its partitions and replay memories.
+
+fec_module sign-off 4, on the ECO's database, was stopped once its IR drop
+had passed, because the pending row for that check would have failed the
+run; fec_module sign-off 5 repeated it without the row. The WNS of the setup
+ECO is the ECO's own figure at SS with the flow's extraction.
 
 The hold figures of holbaek_fec clock trees 3 and 4 are the hold repair's
 own, with its 10 ps margin; that of global route 6 is from global-route

@@ -3,19 +3,19 @@ fec_module,bench_cycles,3710
 fec_module,bench_cycles_per_flit,9
 fec_module,bench_decode_latency_cycles,27
 fec_module,bench_replay_latency_cycles,6
-fec_module,cell_area_um2,7500.13
+fec_module,cell_area_um2,7734.18
 fec_module,core_area_um2,15454.3
 fec_module,die_area_um2,16003
 fec_module,excepted_endpoints,1635
 fec_module,exceptions,13
-fec_module,hold_slack_ns,0.003005
+fec_module,hold_slack_ns,0.000905
 fec_module,max_delays_ns,11
 fec_module,period_ns,1
-fec_module,power_mw,46.9303
-fec_module,setup_slack_ns,0.075429
+fec_module,power_mw,47.6192
+fec_module,setup_slack_ns,0.015484
 fec_module,synth_cells,46798
 fec_module,timed_endpoints,26977
-fec_module,wire_length_um,295402
+fec_module,wire_length_um,301574
 holbaek_fec,bench_cycles,3710
 holbaek_fec,bench_cycles_per_flit,9
 holbaek_fec,bench_decode_latency_cycles,27
@@ -25,11 +25,11 @@ holbaek_fec,core_area_um2,130477
 holbaek_fec,die_area_um2,131605
 holbaek_fec,excepted_endpoints,2456
 holbaek_fec,exceptions,22
-holbaek_fec,hold_slack_ns,-0.143537
+holbaek_fec,hold_slack_ns,-0.082952
 holbaek_fec,max_delays_ns,11
 holbaek_fec,period_ns,1
-holbaek_fec,power_mw,262.864
-holbaek_fec,setup_slack_ns,-0.093351
+holbaek_fec,power_mw,75.1548
+holbaek_fec,setup_slack_ns,-0.088649
 holbaek_fec,synth_cells,55209
 holbaek_fec,timed_endpoints,91314
 holbaek_fec,wire_length_um,740591
