@@ -1,5 +1,5 @@
 fec_module route 3: clock buffers on the straps, PHY input hold for the top
-==========================================================================
+===========================================================================
 
 The partition of fec_module route 2, rebuilt from its placed database
 (``3_place.odb``) through the tree, global and detailed route to GDS, with
