@@ -464,11 +464,9 @@ Along a row VDD and VSS bumps alternate every 32 um, and they swap places
 from one row to the next, so each rail's nearest bumps are 53.8 um apart.
 A bump's 16 um pad joins the M9 strap of its rail under its middle, and
 sign-off feeds that strap at eight points 2 um apart over the pad's height
-(``flow/scripts/bump_sources.py``). With this grid and bump map an estimate with
-``analyze_power_grid``, sign-off's instance powers and 46.9 mW for each
-partition reads 1.81% of static drop on VDD and 1.88% on VSS (holbaek_fec
-grid 1 in the run records). holbaek_fec sign-off 2 read 1.72% and 1.15%, but
-without the partitions' power. The first grid, with 1.6 um straps every 32.4 um, four bump rows and one feed
+(``flow/scripts/bump_sources.py``). With this grid and bump map the top reads 1.82%
+of static drop on VDD and 1.90% on VSS, with 47.6 mW for each partition
+(holbaek_fec IR check in the run records). The first grid, with 1.6 um straps every 32.4 um, four bump rows and one feed
 point for each bump, read 10.18% at the partitions' middles (holbaek_fec
 sign-off 1).
 

@@ -62,6 +62,7 @@ fec_module sign-off 5           signoff     +15.5     0         +0.9       n/a  
 holbaek_fec grid 1              grid ECO    n/a       n/a       n/a        n/a       n/a  n/a
 holbaek_fec set-back 1          5_1 failed  n/a       n/a       n/a        435,259   n/a  n/a
 holbaek_fec sign-off 2          signoff     -88.6     -1,888    -83.0 SS   n/a       0    n/a
+holbaek_fec IR check            signoff     n/a       n/a       n/a        n/a       n/a  n/a
 CI with the setup ECO           3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
