@@ -244,7 +244,7 @@ pictures:
 # layout pictures of the final layouts
 pictures-final:
 	mkdir -p $(PICTURES)
-	PICTURE_ODB=$(call RESULTS,fec_module)/6_final.odb PICTURE_DEF=$(PICTURES)/fec_module_final.def \
+	PICTURE_ODB=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.odb PICTURE_DEF=$(PICTURES)/fec_module_final.def \
 		$(openroad_run) flow/scripts/write_def.tcl
 	klayout -zz -rd src=$(PICTURES)/fec_module_final.def -rd out=doc/images/fec_module_route.png \
 		-rd width=640 -rd height=780 -r flow/scripts/layout_picture.py

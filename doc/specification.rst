@@ -512,8 +512,8 @@ because beside the macro's halo, where the core straps are cut, a pair of
 is driven from one level higher. The partition tree reaches its registers
 and macro pins in 146 to 350 ps on ``core_clk`` and 118 to 292 ps on
 ``rx_clk`` (fec_module clock tree 5 in the run records); on the frozen
-outline the latest sinks are at 353 ps and 291 ps, with skews of 71 and
-27 ps (fec_module route 2). Clock gate clock pins stand above their own
+outline the latest sinks are at 347.3 ps and 273.2 ps, with skews of 81.3
+and 26.5 ps (fec_module sign-off 5, with its netlist and parasitics). Clock gate clock pins stand above their own
 subtrees, so skew is measured at registers and macro pins only.
 
 A planned offset is allowed only at an SRAM clock pin or a solver loop
