@@ -587,3 +587,19 @@ RTL freeze
 The RTL is frozen with the outline above. Later RTL changes need a reason
 from a report, a review or a failing test, and the bench's coverage runs in
 CI from the freeze on.
+
+Changes since the freeze, each with the report that called for it:
+
+- ``fec_correct`` registers its slot's correction pattern in the read
+  cycle: fec_module sign-off 1 missed setup by 8.4 ps on the held slot's
+  fan-out.
+- The interface checkers of the bench judge only after the first reset
+  (simulation only): gate-level runs from all ones fired them before the
+  reset pipeline had acted.
+- ``hb_reset_ctrl`` has one reset pipeline for every destination, and the
+  replay memory's address in ``hb_tx_frame`` takes its upper bits from the
+  registered sequence number: holbaek_fec sign-off 1 found 35 registers of
+  the RTL without a partner in the netlist (``u_reset.partition_pipe[0][1]``,
+  ``u_tx_frame.issue_address[6]`` and others), which synthesis had merged
+  with equal registers, and 17,140 of 19,872 registers whose next state
+  differed from the RTL's.

@@ -29,25 +29,18 @@ module hb_reset_ctrl #(
     .rst_sync_n (apb_srst_n)
   );
 
-  // equal-depth pipelines, one per destination, so every part leaves reset in the same cycle
-  logic [PIPE_STAGES-1:0] shared_pipe;
-  logic [PIPE_STAGES-1:0] module_pipe [4];
-  logic [PIPE_STAGES-1:0] partition_pipe [4];
+  // One pipeline for every destination, so every part leaves reset in the
+  // same cycle; the flow buffers its fan-out. One pipeline a destination, as
+  // written before, was merged by synthesis into one, which left the RTL's
+  // registers without a partner in the netlist (holbaek_fec sign-off 1, rtl).
+  logic [PIPE_STAGES-1:0] reset_pipe;
 
   always_ff @(posedge core_clk) begin
-    shared_pipe <= {shared_pipe[PIPE_STAGES-2:0], core_sync_n};
+    reset_pipe <= {reset_pipe[PIPE_STAGES-2:0], core_sync_n};
   end
 
-  for (genvar m = 0; m < 4; m++) begin : g_module
-    always_ff @(posedge core_clk) begin
-      module_pipe[m] <= {module_pipe[m][PIPE_STAGES-2:0], core_sync_n};
-      partition_pipe[m] <= {partition_pipe[m][PIPE_STAGES-2:0], core_sync_n};
-    end
-
-    assign module_srst_n[m] = module_pipe[m][PIPE_STAGES-1];
-    assign partition_srst_n[m] = partition_pipe[m][PIPE_STAGES-1];
-  end
-
-  assign shared_srst_n = shared_pipe[PIPE_STAGES-1];
+  assign shared_srst_n = reset_pipe[PIPE_STAGES-1];
+  assign module_srst_n = {4{reset_pipe[PIPE_STAGES-1]}};
+  assign partition_srst_n = {4{reset_pipe[PIPE_STAGES-1]}};
 
 endmodule

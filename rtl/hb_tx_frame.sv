@@ -269,6 +269,7 @@ module hb_tx_frame (
   logic         issue_enable;
   logic         issue_write;
   logic [7:0]   issue_address;
+  logic [2:0]   issue_beat;
   logic         issue_valid;
   logic         issue_start;
   logic [1:0]   issue_kind;
@@ -288,12 +289,18 @@ module hb_tx_frame (
   end
 
   always_ff @(posedge clk) begin
-    issue_address <= {seq_now[4:0], beat_now};
+    issue_beat <= beat_now;
     issue_start <= frame_start;
     issue_kind <= kind_now;
     issue_init3 <= frame_start ? (peer_seen | restart) : frame_init3;
     issue_seq <= seq_now;
   end
+
+  // the address's upper bits are the sequence number's lower ones, from the
+  // same register: synthesis had merged a register of their own into
+  // issue_seq, which left the RTL's registers without a partner in the
+  // netlist (holbaek_fec sign-off 1, rtl)
+  assign issue_address = {issue_seq[4:0], issue_beat};
 
   // the buffer is read one cycle after the decision, straight into the macro, and
   // advances then. beat 0 takes the type and sequence number before it is stored

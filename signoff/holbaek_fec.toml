@@ -157,8 +157,8 @@ reason = "acknowledge toggle, through u_apb/u_acknowledge_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset/partition_pipe*"]
-reason = "the core side's reset state, through u_apb/u_core_state_sync; synthesis merges u_reset/shared_pipe into the equal u_reset/partition_pipe[1] (holbaek_fec sign-off 1 found the crossing from partition_pipe[1][1])"
+from = ["u_reset/reset_pipe*"]
+reason = "the core side's reset state, through u_apb/u_core_state_sync"
 
 [[crossing]]
 scheme = "qualified"
