@@ -39,9 +39,12 @@ estimate_parasitics -placement
 # buffers. At 12% the repair of tree 3 stopped at the limit (RSZ-0060, 7,873
 # buffers, -55 ps at the adapter inputs). At 15% tree 4 stopped there too,
 # after 9,841 buffers, at -28.5 ps with the 10 ps margin and 3.2 ns of total
-# negative slack, still on the adapter's transmit inputs.
+# negative slack, still on the adapter's transmit inputs. The allowance is
+# 20% since then: the final top of holbaek_fec sign-off 2 held 6.80% of its
+# cell area in hold buffers, against the 10% limit, and missed hold by
+# 78.0 ps at FF in u_registers, which the repair had not reached.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 20} message]} {
   puts "clock: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {200 40}

@@ -122,8 +122,18 @@ set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # apb_rst_n is asynchronous and bounded to one core period, the shorter of the two
 set_max_delay $period -ignore_clock_latency -from [get_ports apb_rst_n]
-# apb_rst_n is asynchronous, so it has no hold requirement
-set_false_path -hold -from [get_ports apb_rst_n]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # apb_rst_n is asynchronous, so it has no hold requirement
+  set_false_path -hold -from [get_ports apb_rst_n]
+} else {
+  # The flow repairs hold in this mode only, so it times the removal of
+  # apb_rst_n as the shift mode does, where the tester drives it, from the
+  # mean apb_clk arrival: holbaek_fec sign-off 2 missed removal in shift by
+  # 53.0 ps at SS at u_reset/u_apb_sync/stage1. Without -add_delay the early
+  # budget drops the late one, which is set again after it.
+  set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+  set_input_delay 0 -max -clock apb_clk -add_delay [get_ports apb_rst_n]
+}
 foreach m $modules {
   set_input_delay 0 -clock rx_clk$m [get_ports rx_rst${m}_n]
 }
