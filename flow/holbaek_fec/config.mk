@@ -53,16 +53,23 @@ export ABC_AREA = 0
 export DIE_AREA = 0 0 628.128 209.52
 export CORE_AREA = 1.08 1.08 627.048 209.52
 export PARTITION_CHANNEL = 10.368
-# rows between the north edge and the partitions, for buffers on the PHY ports
-export PARTITION_SETBACK ?= 0
+# Eight rows between the north edge and the partitions, with rows and taps of
+# their own (tapcell.tcl), for a buffer on each PHY port, placed there by
+# script before global placement (global_place.tcl, flow/lib/band.tcl). With
+# the ports on the partitions' pins, their 2,068 nets had no wire and no
+# buffer (holbaek_fec sign-off 2); with the set-back and stock port buffers,
+# global route did not converge (holbaek_fec set-back 1). 0 puts the ports
+# on the pins again.
+export PARTITION_SETBACK ?= 2.16
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PLACE_DENSITY = 0.50
-# The PHY ports sit on the partitions' pins, so a port buffer could only stand
-# in the strip, and the first global route overflowed over the partitions'
-# north edge with the PHY nets going down to their buffers and back. No port
-# is buffered; repair sizes the adapter ports' loads instead.
+# The stock port buffering stays off: placed by the placer, the PHY ports'
+# buffers went down into the strip, and global route overflowed over the
+# partitions' north edge (the first top, and holbaek_fec set-back 1). The
+# PHY ports get their buffers in the band above the partitions by script;
+# the other ports have none, and repair sizes the adapter ports' loads.
 export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -79,7 +86,8 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl

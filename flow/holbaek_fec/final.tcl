@@ -9,6 +9,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 source $::env(PROJECT_DIR)/flow/lib/abutment.tcl
 set count [abutment::remove_wires]
 puts "final: $count wires of a port on a partition pin taken off"
-if {$count != 2068} {
-  error "final: expected 2068 wires of a port on a partition pin, found $count"
+# with the partitions set back from the north edge (flow/lib/band.tcl) every
+# PHY net has a wire and a buffer of its own, and there is none
+set expected [expr {[info exists ::env(PARTITION_SETBACK)] && $::env(PARTITION_SETBACK) > 0 ? 0 : 2068}]
+if {$count != $expected} {
+  error "final: expected $expected wires of a port on a partition pin, found $count"
 }

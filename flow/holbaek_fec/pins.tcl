@@ -31,10 +31,21 @@ foreach m {0 1 2 3} {
     set width [design::um [expr {[$box xMax] - [$box xMin]}]]
     set height [design::um [expr {[$box yMax] - [$box yMin]}]]
     # with the partitions set back from the edge, the port stands at the edge above its pin
-    if {[design::um [$box yMax]] < $die_y1} {
+    set setback [expr {[design::um [$box yMax]] < $die_y1}]
+    if {$setback} {
       set y [expr {$die_y1 - $height / 2.0}]
     }
     place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    # a pin of an odd height in dbu, centred half its height below the edge,
+    # rounded 1 nm past the die (GRT-0036): it goes down by that much
+    set bterm_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    if {$setback && [$bterm_box yMax] > [design::dbu $die_y1]} {
+      place_pin -pin_name $port -layer $layer -location [list $x [expr {$y - 0.001}]] -pin_size [list $width $height]
+      set bterm_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    }
+    if {[$bterm_box yMax] > [design::dbu $die_y1]} {
+      error "pins: $port reaches [design::um [$bterm_box yMax]] um, past the die's north edge"
+    }
     incr placed
   }
 }

@@ -8,8 +8,11 @@
 source $::env(PROJECT_DIR)/flow/lib/abutment.tcl
 set count [abutment::add_wires]
 puts "route: $count nets of a port on a partition pin got a wire inside their overlap"
-if {$count != 2068} {
-  error "route: expected 2068 nets of a port on a partition pin, found $count"
+# with the partitions set back from the north edge (flow/lib/band.tcl) every
+# PHY net has a wire and a buffer of its own, and there is none
+set expected [expr {[info exists ::env(PARTITION_SETBACK)] && $::env(PARTITION_SETBACK) > 0 ? 0 : 2068}]
+if {$count != $expected} {
+  error "route: expected $expected nets of a port on a partition pin, found $count"
 }
 # written before the check, so that a failed check leaves the routed database
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unchecked.odb
