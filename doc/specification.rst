@@ -420,7 +420,8 @@ Floorplan
 
 The die is 628.128 by 209.52 um (3.0:1), fixed at RTL freeze. The four
 partitions, 148.176 by 108 um each, stand in a row along the north edge with
-channels of 10.368 um (12 um at most), and each abuts its PHY module. After
+channels of 10.368 um (12 um at most), each facing its PHY module across
+a band of 2.16 um at the edge (below), not abutting it directly. After
 the tree and global route of the first full pass, on a trial outline of
 151.2 by 112.32 um, a partition held 8,390 um2 of cells, taps and macros,
 51.1% of its core. The frozen core of 146.0 by 105.8 um gives that area 54%,
@@ -434,7 +435,15 @@ module's top logic, which fills the rest of the column (about 115 um wide).
 Adapter pins are on the south edge under their modules in module order, off
 the memories' spans. ``core_clk``, ``apb_*``, ``core_rst_n``, ``apb_rst_n``,
 the rx resets and the scan pins are at the southwest corner. PHY pins and
-``rx_clk<m>`` are on the north edge, directly on the partition pins.
+``rx_clk<m>`` are on the north edge, each directly above its partition pin.
+The partitions stand 2.16 um (eight rows) below the edge. That band has
+rows and taps of its own, and each PHY port has a buffer in it
+(``BUFx2``, ``BUFx4`` on ``rx_clk<m>``), placed by script next to its
+pin, at most 0.36 um to the side (holbaek_fec set-back 2). With the ports
+on the partitions' pins, shape on shape, as the requirements' abutment
+reads, the 2,068 PHY nets had neither a wire nor a buffer, and sign-off
+wants a buffer at every port that switches; the band departs from the
+abutment by its 2.16 um and one buffer on each PHY signal.
 
 Inside a partition the receive path takes the west part and the transmit
 path a column on the east, each sized by its cell area from synthesis
@@ -528,8 +537,9 @@ offset with the path that it serves.
 Partition port budgets
 ----------------------
 
-The PHY ports of a partition abut the PHY at the north edge, so the
-block's own 350 ps budgets apply at the partition's pins. The other ports
+The PHY ports of a partition face the PHY at the north edge, 2.16 um and
+one port buffer away, so the block's own 350 ps budgets apply at the
+partition's pins. The other ports
 face the top's strip across the channel. A top register that faces a
 partition pin sits in its module's column, at most 90 um (strip) and 10 um
 (channel) below the pin and 60 um to its side. Its 160 um of M4 and M5

@@ -1,6 +1,8 @@
-# Clock wires are estimated on M5, where the global router puts the tree's
-# nets (M2 to M5 on every top so far), not on M7: with M7's estimate the
-# tree builder drew leaves that took up to 196.5 ps once routed on the lower
-# layers (holbaek_fec global route 6, u_apb/access), and the final tree read
-# 112.3 ps of clock slew at TT (holbaek_fec sign-off 1) against 60.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M7, where the trunk runs, not at the platform's
+# 51 ohm/um average. The router puts the clock nets on M2 to M5, so the
+# estimate is low, and the final tree reads slower than the tree step's
+# (holbaek_fec sign-off 2). An estimate on M5 was tried (holbaek_fec clock
+# tree 5): hold repair after the tree then stopped at -147 ps after 703
+# buffers (RSZ-0064), against none left after 12,362 with M7 on the same
+# placement (holbaek_fec clock tree 6).
+set_wire_rc -clock -layer M7
