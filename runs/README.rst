@@ -64,6 +64,14 @@ holbaek_fec set-back 1          5_1 failed  n/a       n/a       n/a        435,2
 holbaek_fec sign-off 2          signoff     -88.6     -1,888    -83.0 SS   n/a       0    n/a
 holbaek_fec IR check            signoff     n/a       n/a       n/a        n/a       n/a  n/a
 CI with the setup ECO           3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+CI of the landing 6b17d28       3_3 gpl     n/a       n/a       n/a        n/a       n/a  n/a
+fec_module sign-off 6           signoff     +15.5     0         +0.9       n/a       0    8,670
+holbaek_fec rtl 1               rtl         n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec clock tree 5        4 cts       -23.0     -45       -96.2 FF   n/a       n/a  n/a
+holbaek_fec global route 7      5_1 grt     -76.5     -9,821    -115.2     0         n/a  n/a
+holbaek_fec set-back 2          5_1 grt     -113.7    -17,187   -92.5      0         n/a  n/a
+holbaek_fec clock tree 6        4 cts       +0.2      0         +10.0 FF   n/a       n/a  n/a
+holbaek_fec global route 8      5_1 grt     -98.5     -15,079   -37.3      0         n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -81,6 +89,11 @@ own, with its 10 ps margin; that of global route 6 is from global-route
 parasitics in a separate session, and that of sign-off 1 its worst over
 the corners (SS). Global route 5 was stopped after two rounds of extra
 iterations.
+
+The figures of holbaek_fec global routes 7 and 8 and set-back 2 are from
+global-route parasitics in a separate session, hold at FF; the CI run of
+6b17d28 checked the landing of the work before this table's last rows.
+fec_module sign-off 6 is the rebuild of route 3 on a new machine.
 
 Overflow is the global placer's estimate of routing congestion at the end of
 its routability passes for placement runs, where 1.0 is full, and the global
