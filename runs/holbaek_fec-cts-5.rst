@@ -40,3 +40,21 @@ of column 1, ``wd_in``, whose clock pin hangs two levels above the leaf),
 hold -6.7 ps at SS and -37.3 ps at FF (``u_rx_deliver`` pointers and
 counters of columns 0 and 1). Global route 7 (M5, ports on the pins) had
 read -76.5, -106.3 and -115.2 ps. Detailed route started from here.
+
+Replay memory clock pins one level lower
+----------------------------------------
+
+The setup misses at ``wd_in`` point at the memories' early clock. A third
+tree step on the same placement (variant ``m7a1``, the M7 estimate, the
+memories' clock buffers hung one level above the leaf in place of two)
+started setup repair from 37 endpoints instead of 150 and ended at
++0.8 ps, but its hold repair stopped at the memories' own inputs:
+
+::
+
+   final |       0 |   12827 |            0 |    +1.5% | -27.899 | -687.258 | g_column[0].u_logic/u_tx_frame/u_ram/u_macro/wd_in[43]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The memories need 50 ps of hold at every input; the flow keeps two levels.
+A step between the two (a delay cell on the memory's clock buffer) is not
+tried yet.
