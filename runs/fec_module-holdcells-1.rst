@@ -32,7 +32,8 @@ global-route parasitics: setup +28.3 ps at SS (base +41.9 ps), hold
 +8.1 ps at FF (base +8.0 ps).
 
 244 um2 less is 1.6 points of the 15,454 um2 core, which would put the
-final layout near 55.0%. The trial was not routed in detail: that, the
-setup ECO (which swaps ``BUFx2`` hold buffers) and the own hold-buffer
-check (which knows ``BUF`` cells only) would change with it, and the top
-was being built on the current partition.
+final layout near 55.0%. The trial was not routed in detail. The setup
+ECO, which swaps ``BUFx2`` hold buffers to LVT, would need the delay cells'
+LVT twins, and the top was being built on the current partition, so the
+flow keeps the stock list for now. The own hold-buffer check counts
+``HB`` cells as hold buffers already.
