@@ -30,7 +30,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -111,6 +111,8 @@ views-present:
 # buffers (flow/fec_module/eco.tcl), as the variant eco, with its final
 # report and stream; the views and sign-off of the partition come from it
 PARTITION_VARIANT := eco
+# the top's sign-off and views come from its edge ECO (holbaek_fec-edge-eco below)
+TOP_VARIANT := edge
 PARTITION_BASE = $(BUILD)/fec_module/results/asap7/fec_module/base
 fec_module-eco: VARIANT = eco
 fec_module-eco:
@@ -133,6 +135,24 @@ holbaek_fec-grid-eco:
 	PROJECT_DIR=$(CURDIR) PDN_TCL=$(CURDIR)/flow/holbaek_fec/pdn.tcl \
 		GRID_INPUT=$(GRID_FROM_RESULTS)/6_1_fill.odb GRID_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
 		$(openroad_run) -log $(call LOGS,holbaek_fec)/grid_eco.log flow/holbaek_fec/grid_eco.tcl
+	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+
+# Supply straps cut back at the router's markers along the north edge of a
+# routed top, as the variant edge (flow/holbaek_fec/edge_eco.tcl): detailed
+# route 3 of the top left 8 markers between PHY port pins and the straps
+# and via stacks of the band; the final report and stream follow, and
+# sign-off runs with -D variant=edge
+EDGE_FROM ?= base
+EDGE_MARKERS ?= 8
+EDGE_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(EDGE_FROM)
+holbaek_fec-edge-eco: VARIANT = edge
+holbaek_fec-edge-eco:
+	mkdir -p $(call RESULTS,holbaek_fec) $(call LOGS,holbaek_fec)
+	cp $(EDGE_FROM_RESULTS)/5_route.sdc $(EDGE_FROM_RESULTS)/6_1_fill.sdc $(call RESULTS,holbaek_fec)/
+	PROJECT_DIR=$(CURDIR) EDGE_INPUT=$(EDGE_FROM_RESULTS)/6_1_fill.odb \
+		EDGE_DRC=$(BUILD)/holbaek_fec/reports/asap7/holbaek_fec/$(EDGE_FROM)/5_route_drc.rpt EDGE_MARKERS=$(EDGE_MARKERS) \
+		EDGE_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
+		$(openroad_run) -log $(call LOGS,holbaek_fec)/edge_eco.log flow/holbaek_fec/edge_eco.tcl
 	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
 
 # the top's netlist alone, which needs no partition views
@@ -215,16 +235,19 @@ bench:
 model:
 	$(MAKE) -C model model
 # every level from its sources to GDS, the whole sign-off of each, then the project's own checks
+# Detailed route repeats exactly only at the same thread count: the signed-off
+# partition was routed on 8 threads and the top on 10
 signoff:
-	$(MAKE) --no-print-directory fec_module-final
-	$(MAKE) --no-print-directory fec_module-eco
+	$(MAKE) --no-print-directory fec_module-final NUM_CORES=8
+	$(MAKE) --no-print-directory fec_module-eco NUM_CORES=8
 	$(MAKE) --no-print-directory fec_module-views \
 		VIEW_ODB=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.odb \
 		VIEW_SPEF=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.spef
 	status=0; \
 	signoff run signoff/fec_module.toml -D variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory holbaek_fec-final || exit 1; \
-	signoff run signoff/holbaek_fec.toml -D partition_variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory holbaek_fec-final NUM_CORES=10 || exit 1; \
+	$(MAKE) --no-print-directory holbaek_fec-edge-eco || exit 1; \
+	signoff run signoff/holbaek_fec.toml -D variant=$(TOP_VARIANT) -D partition_variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
 	bash flow/scripts/own_checks.sh || status=1; \
 	exit $$status
 
