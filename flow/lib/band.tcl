@@ -59,7 +59,11 @@ proc band::add_rows {} {
     set x1 [$box xMax]
     set sites [expr {($x1 - $x0) / $site_width}]
     set m [string range [$inst getName] end end]
-    for {set y [$box yMax]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+    # The first row stands one row above the partition: a row on its edge has
+    # its supply rail, and its cells' rail pins, 9 nm over the partition, and
+    # the first top with such rows failed LVS with VSS shorted to three of
+    # u_module0's PHY nets (holbaek_fec sign-off 3)
+    for {set y [expr {[$box yMax] + $row_height}]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
       if {![dict exists $orient $y]} {
         error "band: no stock row at y [design::um $y] to take the orientation from"
       }
