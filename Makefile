@@ -143,7 +143,9 @@ holbaek_fec-grid-eco:
 # and via stacks of the band; the final report and stream follow, and
 # sign-off runs with -D variant=edge
 EDGE_FROM ?= base
-EDGE_MARKERS ?= 8
+# the number of markers that the route must have left, if given (detailed
+# route 3 of the top: 8); a route without markers passes through unchanged
+EDGE_MARKERS ?=
 EDGE_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(EDGE_FROM)
 holbaek_fec-edge-eco: VARIANT = edge
 holbaek_fec-edge-eco:

@@ -32,8 +32,14 @@ while {[gets $in line] >= 0} {
   }
 }
 close $in
-if {[llength $markers] != $::env(EDGE_MARKERS)} {
+if {[info exists ::env(EDGE_MARKERS)] && $::env(EDGE_MARKERS) ne "" && [llength $markers] != $::env(EDGE_MARKERS)} {
   error "edge_eco: [llength $markers] markers in $::env(EDGE_DRC), expected $::env(EDGE_MARKERS)"
+}
+puts "edge_eco: [llength $markers] markers in [file tail $::env(EDGE_DRC)]"
+if {![llength $markers]} {
+  # a route without markers at the edge passes through unchanged
+  write_db $::env(EDGE_OUTPUT)
+  return
 }
 
 proc via_layers {box} {

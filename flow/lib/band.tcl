@@ -3,6 +3,7 @@
 # buffer on each PHY port. The stock row cut leaves no row there, since the
 # band is narrower than the macros' row halo; this file gives it rows of its
 # own, with taps, and puts each PHY port's buffer in them near its port.
+# Of the band's eight row heights, the six inner ones get rows.
 #
 # With the ports on the partitions' pins, shape on shape, the 2,068 PHY nets
 # had no wire and no buffer, and sign-off found them without parasitics and
@@ -59,11 +60,14 @@ proc band::add_rows {} {
     set x1 [$box xMax]
     set sites [expr {($x1 - $x0) / $site_width}]
     set m [string range [$inst getName] end end]
-    # The first row stands one row above the partition: a row on its edge has
-    # its supply rail, and its cells' rail pins, 9 nm over the partition, and
-    # the first top with such rows failed LVS with VSS shorted to three of
-    # u_module0's PHY nets (holbaek_fec sign-off 3)
-    for {set y [expr {[$box yMax] + $row_height}]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+    # The rows leave one row free at each end of the band. On the partition's
+    # edge a row's supply rail lies 9 nm over the partition's obstruction,
+    # and the grid's straps do not reach it; on the die's edge the straps'
+    # via stacks meet the PHY ports' pins. The first top with rows at both
+    # edges (holbaek_fec sign-off 3) had 42 shorts of VSS to the partitions'
+    # obstructions and to PHY ports at the edge, and 13.9% of VSS drop at a
+    # buffer in the first row.
+    for {set y [expr {[$box yMax] + $row_height}]} {$y + 2 * $row_height <= [$core yMax]} {incr y $row_height} {
       if {![dict exists $orient $y]} {
         error "band: no stock row at y [design::um $y] to take the orientation from"
       }

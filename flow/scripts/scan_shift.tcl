@@ -17,11 +17,13 @@ if {[info exists ::env(SCAN_PARTITION_CHAINS)]} {
 }
 
 # the next scan stages that a net feeds through buffers and inverters:
-# {kind object inversions}, kind flop, block or port
+# {kind object inversions}, kind flop, block or port. Up to 64 buffers deep:
+# at 8, the check took a chain of the top for broken where the hold repair
+# had put 8 buffers between two flops (holbaek_fec sign-off 3, chain 17)
 proc next_stages {net} {
   set found {}
   set nets [list $net 0]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth <= 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach {net inversions} $nets {
       foreach bterm [$net getBTerms] {

@@ -118,8 +118,17 @@ set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 # core_rst_n and apb_rst_n are asynchronous and reach only their reset synchronizers
 # and the scan bypass, so each is bounded to one period of its clock
 set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
-# core_rst_n is asynchronous, so it has no hold requirement
-set_false_path -hold -from [get_ports core_rst_n]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # core_rst_n is asynchronous, so it has no hold requirement
+  set_false_path -hold -from [get_ports core_rst_n]
+} else {
+  # As for apb_rst_n below: the flow times the removal of core_rst_n as the
+  # shift mode does, from the mean core_clk arrival (holbaek_fec sign-off 3
+  # missed it by 40.0 ps at SS at u_reset/u_core_sync/stage1). The late
+  # budget is set again after the early one.
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  set_input_delay 0 -max -clock core_clk -add_delay [get_ports core_rst_n]
+}
 # apb_rst_n is asynchronous and bounded to one core period, the shorter of the two
 set_max_delay $period -ignore_clock_latency -from [get_ports apb_rst_n]
 if {[info exists ::env(SIGNOFF_MODE)]} {
