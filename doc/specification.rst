@@ -504,8 +504,14 @@ latest sink at 520 ps at SS with the late derate, against the limit of
 600 ps; as built, the registers of both levels are clocked about 640 ps
 from the pin at the tree (holbaek_fec clock tree 4 in the run records),
 and on the final layouts the sinks reach from 503.6 ps (clock gate pins)
-to 826.4 ps with 239.8 ps of skew (holbaek_fec sign-off 1), which misses
-both limits. The tree builder takes the strip's clock gates for macros and
+to 826.4 ps with 239.8 ps of skew (holbaek_fec sign-off 1), and up to
+812.7 ps with 232.4 ps of skew (holbaek_fec sign-off 3, measured from a
+replay memory's clock pin), which misses both limits. On that layout the
+trunk takes 455 ps to the farthest partition pin at SS with global-route
+parasitics (holbaek_fec clock tree 5), about 50 ps for each of its nine
+stages. An estimate of the clock wires on M5, where they are routed, left
+the hold repair after the tree stuck at -147 ps (holbaek_fec clock tree
+6), so the flow keeps M7. The tree builder takes the strip's clock gates for macros and
 delays the register tree with 34 delay buffers to match them. Planned offsets inside the partitions are therefore early ones.
 
 The partition's tree and the strip's are built by the tree builder, in its

@@ -72,6 +72,8 @@ holbaek_fec global route 7      5_1 grt     -76.5     -9,821    -115.2     0    
 holbaek_fec set-back 2          5_1 grt     -113.7    -17,187   -92.5      0         n/a  n/a
 holbaek_fec clock tree 6        4 cts       +0.2      0         +10.0 FF   n/a       n/a  n/a
 holbaek_fec global route 8      5_1 grt     -98.5     -15,079   -37.3      0         n/a  n/a
+holbaek_fec route 3, edge ECO   route       n/a       n/a       n/a        n/a       8/0  13,012
+holbaek_fec sign-off 3          signoff     -63.4     -5,298    -116.0 SS  n/a       42   n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -93,7 +95,9 @@ iterations.
 The figures of holbaek_fec global routes 7 and 8 and set-back 2 are from
 global-route parasitics in a separate session, hold at FF; the CI run of
 6b17d28 checked the landing of the work before this table's last rows.
-fec_module sign-off 6 is the rebuild of route 3 on a new machine.
+fec_module sign-off 6 is the rebuild of route 3 on a new machine. The
+DRC column of holbaek_fec route 3 gives the router's markers before and
+after the edge ECO; that of sign-off 3 its shorts (routing check).
 
 Overflow is the global placer's estimate of routing congestion at the end of
 its routability passes for placement runs, where 1.0 is full, and the global

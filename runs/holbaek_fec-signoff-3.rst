@@ -82,3 +82,48 @@ power (partitions counted)             75.2 mW (*)           267.1 mW
 
 (*) Sign-off 2 counted the partitions at 0 W; its IR check, run again once
 the partition had passed, read 265.6 mW.
+
+Own checks
+----------
+
+``bash flow/scripts/own_checks.sh`` after the run (49 min, mostly flat
+timing):
+
+::
+
+   OPEN fec_module_layout (5 s)    utilization 56.56%
+   PASS holbaek_fec_layout (8 s)
+   PASS fec_module_scan_shift (35 s)
+   FAIL holbaek_fec_scan_shift (175 s)
+        FAIL chain 17 is broken in the database: after 5955 flops: ...u_tx_buffer/read_pointer\[3\]... feeds 0 scan stages ()
+   PASS fec_module_clock_skew (27 s)
+   OPEN holbaek_fec_clock_skew (443 s)
+   OPEN flat_timing (2198 s)
+   PASS fec_module_xcheck (16 s)
+   PASS holbaek_fec_xcheck (79 s)
+   own checks: 5 passed, 3 open, 1 failed
+
+The scan check's tracer followed at most 8 buffers from one scan flop to
+the next, and the hold repair had put 8 buffers and a placement buffer
+between ``read_pointer[3]`` and ``read_pointer[2]`` of column 2's
+transmit buffer (traced by hand in the database). With the tracer taken to
+64 buffers, ``make scan-shift LEVEL=holbaek_fec`` passed 20 of 20 chains
+(187 s; chains 16 to 18 of 6,684 flops each, chain 19 of 91).
+
+Flat timing (each mode and corner in a session of its own):
+
+====================  ===================================  ====================================
+mode, corner          setup                                hold
+====================  ===================================  ====================================
+func, SS              -67.4 ps (493 endpoints, -7.81 ns)   +6.3 ps
+func, FF              +161.9 ps                            -48.3 ps (1,317 endpoints, -17.47 ns)
+shift, SS             +4,763.9 ps                          -13.2 ps (1 endpoint)
+shift, FF             +5,294.1 ps                          -48.3 ps (1,318 endpoints)
+====================  ===================================  ====================================
+
+Sign-off 2 had read -99.1 ps of setup and -26.8 and -78.0 ps of hold in
+func. The flat clock check: core_clk's latest sink 812.7 ps
+(``u_module0/u_decode_buffer/g_bank[0].u_regfile/rclk``), skew 232.4 ps
+from ``g_column[1]``'s replay memory clock pin, against 830.2 and
+242.4 ps; rx_clk0 to rx_clk3 307.4 ps and 26.5 ps, which pass (245.8 ps
+before the PHY port buffers).
