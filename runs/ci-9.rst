@@ -14,3 +14,8 @@ d492c93    edge ECO, band rows, scan tracer, core_rst_n removal        16 min 6s
 
 The commits after d492c93 change the run records and the specification's
 text only.
+
+A first start on 6b17d28 shared its clone's folder with an earlier start
+that had not been stopped and whose folder had been deleted under it; it
+reported "ci: 0 passed, 1 failed", with flow checks that found no
+``3_3_place_gp.odb``. It was stopped, and a new clone was run alone.
