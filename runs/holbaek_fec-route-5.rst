@@ -14,9 +14,9 @@ row heights and the flow's timing of the ``core_rst_n`` removal
 Setup repair after the tree ended at -42.1 ps (three endpoints, the last
 ``u_module0/core_srst_n``). Hold repair stopped with 12,595 buffers at
 -71.0 ps on the ``core_rst_n`` removal at ``u_reset/u_core_sync/stage1``
-(RSZ-0064, -178 ps in all), which the flow now times. On the same
-placement's inputs, tree 6 (4 threads, without that timing) had ended at
-its margin with 12,362 buffers.
+(RSZ-0064, -178 ps in all), which the flow now times. Tree 6, on the
+placement before the band's mend (4 threads, without that timing), had
+ended at its margin with 12,362 buffers.
 
 Global route 9 had no overflow (M2 25.38%). With global-route parasitics
 in a separate session: setup -93.1 ps at SS (column 1's replay memory
