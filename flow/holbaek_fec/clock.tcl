@@ -2,7 +2,10 @@
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock.tcl
 source /opt/signoff/sdc.tcl
-clock::attach_macros 2
+# leaves that the tree builder hung on the far half move to their nearest
+# node first, so that the memories' clock buffers find them there
+clock::reparent_leaves
+clock::attach_macros $::env(MACRO_CLOCK_LEVELS)
 
 # the strip's root: the tree builder's buffer on the core_clk port
 set port_net [[[design::block] findBTerm core_clk] getNet]

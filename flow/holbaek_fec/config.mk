@@ -73,6 +73,15 @@ export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets route on M5 to M7 (the platform's fastroute.tcl, read at the
+# floorplan). On the stock M4 to M7 the router took the trunk along the
+# channel on M4 and the strip's long branches lower still, while the tree
+# step estimates clock wires on M7 (setup.tcl): with global-route parasitics
+# the partitions' pins came at 427 to 433 ps at SS and the strip's registers
+# spread from 629 to 824 ps. On M5 to M7, from the same tree: 404 ps, 610 to
+# 761 ps, hold at FF -13.7 ps against -53.6 ps, and no overflow either way
+# (holbaek_fec clock tree 7).
+export MIN_CLK_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
 # two tracks between pins: at one, the first complete detailed route left
@@ -91,6 +100,9 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+# tree levels above the nearest ungated register's leaf buffer from which a
+# replay memory's clock buffer is driven (clock::attach_macros)
+export MACRO_CLOCK_LEVELS ?= 2
 # the stock arguments and level balancing: the strip's gated registers were
 # clocked up to 53 ps at FF after the port registers' mean without it, and the
 # adapter inputs took about five hold buffers each

@@ -153,6 +153,90 @@ proc clock::strap_x {x y} {
   return $best
 }
 
+# ---------------------------------------------------------------------------
+# Leaves on the far side of their tree. The tree builder hung three of the
+# strip's west leaves (clkbuf_leaf_28, _30 and _47 of the register tree, at
+# x 174 to 204 um) on a level-2 node of the east half (clkbuf_2_3_0 at x
+# 392 um), through a repair buffer of 200 um of wire. With global-route
+# parasitics at SS those leaves came 100 to 140 ps after the registers' mean,
+# the replay memory of column 1, hung there too, 115 ps late, and they held
+# the worst hold misses at FF and the worst setup at wd_in (holbaek_fec clock
+# tree 7). Each leaf whose path from its node runs only through repair
+# buffers (wire*) moves to the node of the same tree and level nearest to
+# it, where that is more than 30 um nearer; repair buffers left without a
+# load are removed. Leaves behind the builder's delay buffers stay.
+
+proc clock::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock::reparent_leaves {{margin 30.0}} {
+  set block [design::block]
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_((?:[0-9]+_)+)(.+)$} [$inst getName] -> level index tree]} {
+      dict lappend nodes "$tree,$level" $inst
+    }
+  }
+  set moved 0
+  set touched {}
+  foreach leaf [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$leaf getName]]} continue
+    set input [$leaf findITerm A]
+    set node [clock::net_driver [$input getNet]]
+    set via {}
+    while {$node ne "" && [regexp {^wire[0-9]+$} [$node getName]] && [llength $via] < 8} {
+      lappend via $node
+      set node [clock::net_driver [[$node findITerm A] getNet]]
+    }
+    if {$node eq "" || ![regexp {^clkbuf_([0-9]+)_((?:[0-9]+_)+)(.+)$} [$node getName] -> level index tree]} continue
+    lassign [clock::centre $leaf] x y
+    lassign [clock::centre $node] node_x node_y
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+    set best ""
+    set best_distance $distance
+    foreach other [dict get $nodes "$tree,$level"] {
+      lassign [clock::centre $other] other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "" || $best_distance > $distance - [design::dbu $margin]} continue
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    foreach buffer $via {
+      lappend touched [$buffer getName]
+    }
+    incr moved
+    puts [format "clock: %s from %s (%.0f um, %d repair buffers) to %s (%.0f um)" [$leaf getName] \
+      [$node getName] [design::um $distance] [llength $via] [$best getName] [design::um $best_distance]]
+  }
+  # repair buffers left without a load, until none is left
+  set removed 0
+  set touched [lsort -unique $touched]
+  for {set again 1} {$again} {} {
+    set again 0
+    foreach name $touched {
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} continue
+      set net [[$buffer findITerm Y] getNet]
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  puts "clock: $moved leaves moved to a nearer node, $removed repair buffers removed"
+}
+
 proc clock::pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -252,6 +336,19 @@ proc clock::build_trunk {port master spacing} {
   set edge_x [expr {$core_x0 + 3.0}]
   set net [clock::new_buffer $master trunk_root $edge_x $port_y $root]
   set ::clock_trunk_root [$block findInst trunk_root]
+  # The port's other loads (the tree builder's root of the strip) go on a
+  # buffer of their own beside the trunk's root, so that the port drives two
+  # inputs beside it. Before, it drove the trunk's root and, 135 um away, the
+  # strip's root, and reached the trunk's root 90 ps after the edge at SS
+  # (holbaek_fec global route 9).
+  set tap_net [clock::new_buffer $master trunk_tap $edge_x [expr {$port_y - 0.27}] $root]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] in {trunk_root trunk_tap}} continue
+    $iterm disconnect
+    $iterm connect $tap_net
+    puts "clock: [$inst getName]/[[$iterm getMTerm] getName] moved from $port to trunk_tap"
+  }
   set net [clock::segment $master trunk_up $net $edge_x $port_y $edge_x $channel_y $spacing]
   set net [clock::segment $master trunk_east $net $edge_x $channel_y $middle $channel_y $spacing]
   # branches of equal length: middle to each half's middle, then to each pin

@@ -117,17 +117,28 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 # core_rst_n and apb_rst_n are asynchronous and reach only their reset synchronizers
 # and the scan bypass, so each is bounded to one period of its clock
-set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # core_rst_n is bounded to one period, from the ideal edge
+  set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
   # core_rst_n is asynchronous, so it has no hold requirement
   set_false_path -hold -from [get_ports core_rst_n]
 } else {
   # As for apb_rst_n below: the flow times the removal of core_rst_n as the
   # shift mode does, from the mean core_clk arrival (holbaek_fec sign-off 3
-  # missed it by 40.0 ps at SS at u_reset/u_core_sync/stage1). The late
-  # budget is set again after the early one.
+  # missed it by 40.0 ps at SS at u_reset/u_core_sync/stage1). Both budgets
+  # count from the same reference pin: OpenSTA keeps one input delay for a
+  # port and clock edge, so a late budget set without -reference_pin took
+  # the pin off the early one too. The early budget then counted from the
+  # ideal edge, about 500 ps before the synchronizer's clock at FF, and hold
+  # repair stopped there (RSZ-0064) after 18 buffers, with the rest of the
+  # design unrepaired (holbaek_fec global route 9). The late budget from the
+  # mean arrival, against the capturing registers' own arrival, bounds the
+  # path to one period as sign-off's set_max_delay does; that bound with
+  # -ignore_clock_latency would count the reference pin's arrival against
+  # the bare period (-173 ps of setup at u_reset/reset_pipe[0] after the
+  # tree, holbaek_fec clock tree 7).
   set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-  set_input_delay 0 -max -clock core_clk -add_delay [get_ports core_rst_n]
+  set_input_delay {*}$core -max 0 -add_delay [get_ports core_rst_n]
 }
 # apb_rst_n is asynchronous and bounded to one core period, the shorter of the two
 set_max_delay $period -ignore_clock_latency -from [get_ports apb_rst_n]
@@ -139,9 +150,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # apb_rst_n as the shift mode does, where the tester drives it, from the
   # mean apb_clk arrival: holbaek_fec sign-off 2 missed removal in shift by
   # 53.0 ps at SS at u_reset/u_apb_sync/stage1. Without -add_delay the early
-  # budget drops the late one, which is set again after it.
+  # budget drops the late one, which is set again after it, from the same
+  # reference pin (see core_rst_n above).
   set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
-  set_input_delay 0 -max -clock apb_clk -add_delay [get_ports apb_rst_n]
+  set_input_delay {*}$apb -max 0 -add_delay [get_ports apb_rst_n]
 }
 foreach m $modules {
   set_input_delay 0 -clock rx_clk$m [get_ports rx_rst${m}_n]
