@@ -74,6 +74,10 @@ holbaek_fec clock tree 6        4 cts       +0.2      0         +10.0 FF   n/a  
 holbaek_fec global route 8      5_1 grt     -98.5     -15,079   -37.3      0         n/a  n/a
 holbaek_fec route 3, edge ECO   route       n/a       n/a       n/a        n/a       8/0  13,012
 holbaek_fec sign-off 3          signoff     -63.4     -5,298    -116.0 SS  n/a       42   n/a
+holbaek_fec global route 9      5_1 grt     -93.1     -12,327   -110.2     0         n/a  n/a
+holbaek_fec clock tree 7, v2    5_1 grt     -80.4     -10,754   -53.6      0         n/a  n/a
+holbaek_fec clock tree 7, v2m5  5_1 grt     -81.2     -3,362    -13.7      0         n/a  n/a
+holbaek_fec clock tree 7, v3    5_1 grt     -83.2     -468      -31.6      0         n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -95,7 +99,8 @@ iterations.
 The figures of holbaek_fec global routes 7 and 8 and set-back 2 are from
 global-route parasitics in a separate session, hold at FF; the CI run of
 6b17d28 checked the landing of the work before this table's last rows.
-fec_module sign-off 6 is the rebuild of route 3 on a new machine. The
+fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
+route 9 and the variants of clock tree 7 are read the same way. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 
