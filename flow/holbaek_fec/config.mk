@@ -107,6 +107,7 @@ export MACRO_CLOCK_LEVELS ?= 2
 # clocked up to 53 ps at FF after the port registers' mean without it, and the
 # adapter inputs took about five hold buffers each
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
 
