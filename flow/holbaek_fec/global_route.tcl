@@ -1,11 +1,20 @@
-# After global route, before its database is written: the electrical repair
-# (slew, capacitance, fanout) with global-route parasitics, and the nets that
-# it changed routed again. holbaek_fec sign-off 3 found 35 pins over the
-# slew limit at SS. The stock repair after global route, which repairs
-# timing as well, stays off (SKIP_INCREMENTAL_REPAIR): its hold repair took
-# 7 minutes for 260 of 5,330 endpoints (holbaek_fec clock tree 7, v3r).
+# After global route, before its database is written: repair with
+# global-route parasitics, then the changed nets routed again.
+# - The electrical repair (slew, capacitance, fanout): holbaek_fec sign-off 3
+#   found 35 pins over the slew limit at SS; on global route 10 it mended 32
+#   nets with 10 buffers.
+# - Setup, then hold, each to a margin of 0. The tree step repaired against
+#   placement parasitics with the clock wires estimated on M7; with
+#   global-route parasitics global route 10 read setup -79.4 ps (the
+#   partitions' core_srst_n) and hold -32.8 ps at FF on 2,588 endpoints.
+#   The stock repair after global route (SKIP_INCREMENTAL_REPAIR), with the
+#   tree step's 10 ps hold margin, had 5,330 endpoints and took 7 minutes for
+#   its first 260 iterations (holbaek_fec clock tree 7, v3r); this one took
+#   23 minutes on 5 threads (holbaek_fec global route 11).
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20 -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
