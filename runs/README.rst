@@ -79,6 +79,7 @@ holbaek_fec clock tree 7, v2    5_1 grt     -80.4     -10,754   -53.6      0    
 holbaek_fec clock tree 7, v2m5  5_1 grt     -81.2     -3,362    -13.7      0         n/a  n/a
 holbaek_fec clock tree 7, v3    5_1 grt     -83.2     -468      -31.6      0         n/a  n/a
 holbaek_fec global route 10     5_1 grt     -79.4     -355      -32.8      0         n/a  n/a
+holbaek_fec global route 11     5_1 grt     -19.5     -168      -1.2       0         n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -101,8 +102,8 @@ The figures of holbaek_fec global routes 7 and 8 and set-back 2 are from
 global-route parasitics in a separate session, hold at FF; the CI run of
 6b17d28 checked the landing of the work before this table's last rows.
 fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
-route 9, the variants of clock tree 7 and global route 10 are read the same
-way. The
+route 9, the variants of clock tree 7 and global routes 10 and 11 are read
+the same way. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 

@@ -48,3 +48,30 @@ partitions' pins at 402 ps and the 231.8 ps of setup that their views give
 at that pin. The worst hold at FF is the replay memory of column 0
 (``wd_in``, -32.8 ps), whose clock buffer hangs on a node 183 um away; at
 SS it is ``u_module0/scan_in[0]`` (-21.5 ps).
+
+Global route 11: repair with global-route parasitics
+----------------------------------------------------
+
+The same tree step (``4_cts.odb`` of global route 10, copied to variant
+``g10r``) routed again, with setup and hold repair to a margin of 0 in the
+hook after global route: ``make -C $FLOW_HOME ... FLOW_VARIANT=g10r
+NUM_CORES=5 do-5_1_grt`` with the hook that ``flow/holbaek_fec/global_route.tcl``
+now holds (its commands unchanged). The step took 31 min 46 s, 23 min of it
+in the repair:
+
+::
+
+   setup:  -79.369 ps (19 endpoints) -> final -19.406 ps (2 endpoints), 5 buffers removed, 7 resized, 3 inserted
+   [INFO RSZ-0046] Found 2588 endpoints with hold violations.
+   hold:   -32.779 ps (-20,000.7 ps in all) -> final -1.346 ps
+   [WARNING RSZ-0066] Unable to repair all hold violations.
+   [INFO RSZ-0032] Inserted 1984 hold buffers.
+
+In a separate session with global-route parasitics: setup -19.5 ps at SS
+(-168 ps in all; ``core_srst_n`` of partitions 0 and 1, then ``wd_in`` of
+column 0's replay memory), hold +6.7 ps at SS and -1.2 ps at FF (-2.8 ps in
+all, ``g_column[0].u_logic/u_rx_deliver/fifo_count[1]``). The incremental
+route after the repair printed no congestion table. Its database took the
+place of global route 10's in the top's build folder (``5_1_grt.odb``,
+``5_1_grt.sdc``, ``route.guide`` and the step's log), and detailed route
+started from it on 10 threads (``make holbaek_fec-final NUM_CORES=10``).
