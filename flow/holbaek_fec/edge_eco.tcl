@@ -37,9 +37,11 @@ if {[info exists ::env(EDGE_MARKERS)] && $::env(EDGE_MARKERS) ne "" && [llength 
 }
 puts "edge_eco: [llength $markers] markers in [file tail $::env(EDGE_DRC)]"
 if {![llength $markers]} {
-  # a route without markers at the edge passes through unchanged
+  # A route without markers at the edge passes through unchanged. The script
+  # runs at the top level of the session, where return is an error: the
+  # first run of make signoff from a clean checkout stopped here.
   write_db $::env(EDGE_OUTPUT)
-  return
+  exit 0
 }
 
 proc via_layers {box} {
