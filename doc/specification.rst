@@ -514,6 +514,19 @@ the hold repair after the tree stuck at -147 ps (holbaek_fec clock tree
 6), so the flow keeps M7. The tree builder takes the strip's clock gates for macros and
 delays the register tree with 34 delay buffers to match them. Planned offsets inside the partitions are therefore early ones.
 
+Since holbaek_fec clock tree 7 the pin drives two buffers beside it, the
+trunk's root and the root of the strip's tree, in place of the trunk's root
+and, 135 um away, the strip's root; the clock nets route on M5 to M7, which
+left no overflow where M6 and M7 alone had; and leaves that the tree builder
+hung on a node of the far half (three of the strip's west leaves on an east
+node, through 200 um of wire) move to the nearest node of their tree and
+level. With global-route parasitics the partition pins are then reached
+after 402 to 403 ps at SS, 50 ps of it to the trunk's root, and the strip's
+registers between 614 and 751 ps (holbaek_fec global route 10), against 456
+to 462 ps and a strip mean of 724 ps before (global route 9). That is still
+over the plan: with the partition's own 347 ps to its latest sink, the top
+reaches about 750 ps.
+
 The partition's tree and the strip's are built by the tree builder, in its
 own H-tree topology. Macro clock pins are taken off the clock nets before the
 tree is built, because the tree builder would otherwise give them a tree of
