@@ -1,0 +1,16 @@
+CI on this machine (2)
+======================
+
+Fresh clones of main, run as CI runs them (``.ci/run`` with an empty HOME),
+at low priority beside the flow's runs:
+
+=========  ==========================================================  ==========  ===========================
+commit     content                                                     wall time   result
+=========  ==========================================================  ==========  ===========================
+83f18ea    top clock tree 7: port buffers, leaves, clock layers,       22 min 5s   ci: 16 passed, 0 failed
+           reset budgets
+f19a2a5    repair after global route, edge ECO pass-through, records   19 min 43s  ci: 16 passed, 0 failed
+=========  ==========================================================  ==========  ===========================
+
+The first ran beside the release run's top and two tree steps, the second
+beside the top's detailed route on 10 threads.
