@@ -80,6 +80,8 @@ holbaek_fec clock tree 7, v2m5  5_1 grt     -81.2     -3,362    -13.7      0    
 holbaek_fec clock tree 7, v3    5_1 grt     -83.2     -468      -31.6      0         n/a  n/a
 holbaek_fec global route 10     5_1 grt     -79.4     -355      -32.8      0         n/a  n/a
 holbaek_fec global route 11     5_1 grt     -19.5     -168      -1.2       0         n/a  n/a
+make signoff 1                  stopped     n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec sign-off 4          signoff     -3.5      -8.5      -117.7 SS  n/a       0    12,971
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -103,7 +105,9 @@ global-route parasitics in a separate session, hold at FF; the CI run of
 6b17d28 checked the landing of the work before this table's last rows.
 fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
 route 9, the variants of clock tree 7 and global routes 10 and 11 are read
-the same way. The
+the same way. make signoff 1 stopped at the top's edge ECO; the area of
+sign-off 4 is the top's standard cells alone, without its partitions and
+memories. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 
