@@ -60,3 +60,25 @@ The misses:
 Figures written to ``runs/signoff.csv`` by ``--record``; clock latency
 624.6 ps (the port registers' mean at SS), clock skew 135.4 ps across the
 top's own sinks.
+
+Own checks
+----------
+
+``bash flow/scripts/own_checks.sh`` after the run (48 min 35 s, beside a CI
+run): 6 passed, 3 open, 0 failed.
+
+::
+
+   OPEN fec_module_layout (5 s): utilization 56.56% (the row of fec_module sign-off 6)
+   PASS holbaek_fec_layout (7 s): hold buffers 8.411% of the cell area (14,965 BUFx2), 0.00% SLVT, channels 10.368 um
+   PASS fec_module_scan_shift (37 s)
+   PASS holbaek_fec_scan_shift (178 s)
+   PASS fec_module_clock_skew (33 s)
+   OPEN holbaek_fec_clock_skew (474 s): core_clk 451.3 to 744.4 ps (mean 673.0), skew 165.7 ps after offsets; rx_clk<m> 307.3 ps, 26.5 ps
+   OPEN flat_timing (2106 s): setup -20.9 ps at SS in func (204 endpoints); hold +18.7 ps at SS, -14.8 ps at FF in both modes (211 endpoints)
+   PASS fec_module_xcheck (13 s)
+   PASS holbaek_fec_xcheck (62 s)
+
+Against sign-off 3: flat insertion 744.4 ps and skew 165.7 ps (were 812.7
+and 232.4 ps), flat setup -20.9 ps (was -67.4 ps), flat hold at FF
+-14.8 ps (was -48.3 ps), hold-buffer area 8.41% (was 8.74%).
