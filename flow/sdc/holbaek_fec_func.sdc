@@ -97,7 +97,14 @@ foreach m $modules {
     partition_budget $partition_block $inner out $m core_clk core_clk 50 0 [get_ports "scan_out\[$chain\]"]
   }
   set chain [expr {4 * $m + 3}]
-  partition_budget $partition_block $inner in $m rx_clk rx_clk$m 50 0 [get_ports "scan_in\[$chain\]"]
+  # The rx chain's input is budgeted as sign-off budgets it, from the ideal
+  # rx_clk<m> edge (rx_clk<m> has no register at the top), in the flow too:
+  # counted from the partition's pin and its inner arrival, the flow saw
+  # +68 ps of hold at u_module0/scan_in[3] at FF, and holbaek_fec sign-off 3
+  # missed it by 116.0 ps at SS (the port reaches the pin after 16 ps, and
+  # the partition's view asks 60.8 ps of hold after its rx_clk pin at
+  # 61 ps). Hold repair then delays these four nets.
+  partition_budget 0 $inner in $m rx_clk rx_clk$m 50 0 [get_ports "scan_in\[$chain\]"]
   partition_budget $partition_block $inner out $m rx_clk rx_clk$m 50 0 [get_ports "scan_out\[$chain\]"]
 }
 lappend core_chains 16 17 18
