@@ -11,53 +11,6 @@
 #   tree step's 10 ps hold margin, had 5,330 endpoints and took 7 minutes for
 #   its first 260 iterations (holbaek_fec clock tree 7, v3r); this one took
 #   23 minutes on 5 threads (holbaek_fec global route 11).
-# - A buffer at the pin of each signal port that meets logic or a partition
-#   pin without one (the stock port buffering is off, DONT_BUFFER_PORTS, and
-#   the band buffers the PHY ports alone): holbaek_fec sign-off 3 found 10
-#   (electrical, port_buffers), global route 11 had 14 (adp_rx<m>_ready,
-#   adp_tx<m>_ready, rx_rst0_n, scan_en, scan_mode, scan_in[3], scan_out[0]
-#   to [3]). The port keeps its net with the buffer alone, and the rest of
-#   the net moves to a new one; the clock ports are left to the trees.
-source $::env(PROJECT_DIR)/flow/lib/design.tcl
-set block [design::block]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set bare 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set port [$bterm getName]
-  if {[regexp {^(core_clk|apb_clk|rx_clk[0-9])$} $port]} continue
-  set others [$net getITerms]
-  if {![llength $others]} continue
-  set buffered 1
-  foreach iterm $others {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 0
-    }
-  }
-  if {$buffered} continue
-  # the port keeps its net with the buffer alone; the rest moves to a new one
-  set name portbuf_[regsub -all {[][]} $port _]
-  set inner [odb::dbNet_create $block ${name}_net]
-  $inner setSigType SIGNAL
-  foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  set box [$bterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  incr bare
-}
-puts "ports: $bare ports without a buffer got one at their pin"
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
