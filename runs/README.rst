@@ -83,6 +83,9 @@ holbaek_fec global route 11     5_1 grt     -19.5     -168      -1.2       0    
 make signoff 1                  stopped     n/a       n/a       n/a        n/a       n/a  n/a
 holbaek_fec sign-off 4          signoff     -3.5      -8.5      -117.7 SS  n/a       0    12,971
 holbaek_fec global route 12     5_1 grt     -14.8     -79       -4.1       0         n/a  n/a
+holbaek_fec global route 13     5_1 grt     -1.4      -2        -0.7       0         n/a  n/a
+holbaek_fec global route 14     5_1 grt     +0.2      0         -0.4       0         n/a  n/a
+holbaek_fec global route 15     5_1 grt     -12.2     -12       -0.4       0         n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -105,7 +108,7 @@ The figures of holbaek_fec global routes 7 and 8 and set-back 2 are from
 global-route parasitics in a separate session, hold at FF; the CI run of
 6b17d28 checked the landing of the work before this table's last rows.
 fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
-route 9, the variants of clock tree 7 and global routes 10 to 12 are read
+route 9, the variants of clock tree 7 and global routes 10 to 15 are read
 the same way. make signoff 1 stopped at the top's edge ECO; the area of
 sign-off 4 is the top's standard cells alone, without its partitions and
 memories. The

@@ -2,8 +2,12 @@
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock.tcl
 source /opt/signoff/sdc.tcl
+# the register tree's last nodes move amid their leaves; registers
+# clustered far from their leaf buffer move to a nearer leaf;
 # leaves that the tree builder hung on the far half move to their nearest
-# node first, so that the memories' clock buffers find them there
+# node, so that the memories' clock buffers find them there
+clock::centre_nodes core_clk_regs
+clock::reparent_far_sinks
 clock::reparent_leaves
 clock::attach_macros $::env(MACRO_CLOCK_LEVELS)
 

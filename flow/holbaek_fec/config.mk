@@ -68,8 +68,9 @@ export PLACE_DENSITY = 0.50
 # The stock port buffering stays off: placed by the placer, the PHY ports'
 # buffers went down into the strip, and global route overflowed over the
 # partitions' north edge (the first top, and holbaek_fec set-back 1). The
-# PHY ports get their buffers in the band above the partitions by script;
-# the other ports have none, and repair sizes the adapter ports' loads.
+# PHY ports get their buffers in the band above the partitions by script,
+# and the other ports theirs after global placement (placed.tcl,
+# flow/lib/ports.tcl).
 export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -93,7 +94,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/placed.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl

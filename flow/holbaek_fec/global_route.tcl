@@ -11,10 +11,17 @@
 #   tree step's 10 ps hold margin, had 5,330 endpoints and took 7 minutes for
 #   its first 260 iterations (holbaek_fec clock tree 7, v3r); this one took
 #   23 minutes on 5 threads (holbaek_fec global route 11).
+# - The electrical repair again after hold repair, and both with a margin of
+#   20% on slew and capacitance: on global route 12 the first found 28 slew
+#   misses and mended them, but 20 pins read over the 0.32 ns limit at SS
+#   once setup and hold repair had loaded their nets (up to 350.5 ps, in the
+#   columns' u_tx_frame and in u_apb); sign-off 4 read up to 408.5 ps at
+#   such pins with its own extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -22,3 +29,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# ports that repair has left meeting logic without a buffer (flow/lib/ports.tcl)
+source $::env(PROJECT_DIR)/flow/lib/design.tcl
+source $::env(PROJECT_DIR)/flow/lib/ports.tcl
+set bare [ports::bare]
+puts "ports: [llength $bare] without a buffer after global route: $bare"

@@ -237,6 +237,156 @@ proc clock::reparent_leaves {{margin 30.0}} {
   puts "clock: $moved leaves moved to a nearer node, $removed repair buffers removed"
 }
 
+# The tree builder places each node of its H-tree at the middle of the
+# region that the node serves, not among the leaves that it drives. On the
+# strip's register tree, whose registers crowd the west half, the last nodes
+# before the leaves stood at x = 190 um and drove leaves from 57 to 203 um:
+# with global-route parasitics a leaf's mean arrival grew from 625 ps at
+# 38 um from its node to 723 ps at 156 um, and the west leaves held the port
+# registers that sign-off 4 found 67.8 ps after their mean. Each node that
+# drives only leaf buffers, or the repair buffers (wire*) that the tree
+# builder put in front of some, moves to the middle of their bounding box,
+# where that is more than `threshold` um from where it stands; the builder's
+# dummy loads (clkload*) on its net move with it. Its wire from the node
+# above then carries a single load.
+proc clock::centre_nodes {tree {threshold 20.0}} {
+  set block [design::block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_[0-9_]+_(.+)$} [$inst getName] -> name] || $name ne $tree} continue
+    set loads {}
+    set dummies {}
+    set only_leaves 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } elseif {[regexp {^(clkbuf_leaf_|wire[0-9])} [$load getName]]} {
+        lappend loads $load
+      } else {
+        set only_leaves 0
+        break
+      }
+    }
+    if {!$only_leaves || ![llength $loads]} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [clock::centre $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [clock::centre $inst] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance <= [design::dbu $threshold]} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    # the builder's dummy loads on the node's net go with it
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] dummy_x dummy_y
+      $dummy setLocation [expr {$dummy_x + $x - $old_x}] [expr {$dummy_y + $y - $old_y}]
+      $dummy setPlacementStatus PLACED
+    }
+    incr moved
+    puts [format "clock: %s moved %.0f um to (%.1f, %.1f), amid its %d leaves" [$inst getName] \
+      [design::um $distance] [design::um $x] [design::um $y] [llength $loads]]
+  }
+  puts "clock: $moved nodes of $tree moved amid their leaves"
+  return $moved
+}
+
+# A register that the tree builder clustered far from its leaf buffer: in
+# holbaek_fec sign-off 4, g_column[3].u_logic/u_link/event_uncorrectable sat
+# 92.8 um from the BUFx24 of its leaf, whose sinks spread over 104 um, and its
+# clock pin had 86.9 ps of slew at TT against the 60 ps limit; no other
+# register sink lay more than 51 um from its leaf. A register more than
+# `limit` um from its leaf buffer moves to the nearest leaf buffer of the same
+# tree (the same name after the leaf's number), where that lies at most half
+# as far and drives fewer than `max_sinks` pins. A register that the builder
+# hung on a node above the leaves of its tree moves to the nearest leaf: on
+# global route 13, g_column[0].u_logic/u_rx_deliver/adp_rx_data[4] was
+# clocked from a node of its gate's tree 63 ps before the mean of the port
+# registers, and port skew allows 50. Clock gates and macros stay.
+proc clock::reparent_far_sinks {{limit 60.0} {max_sinks 32}} {
+  set block [design::block]
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+      dict lappend trees $tree $inst
+    }
+  }
+  set moved 0
+  dict for {tree leaves} $trees {
+    foreach leaf $leaves {
+      set net [[$leaf findITerm Y] getNet]
+      lassign [clock::centre $leaf] x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[[$sink getMaster] isBlock] || ![regexp {^(DFF|SDF)} [[$sink getMaster] getName]]} continue
+        lassign [clock::pin_location $iterm] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance <= [design::dbu $limit]} continue
+        set best ""
+        set best_distance [expr {$distance / 2}]
+        foreach other $leaves {
+          if {$other eq $leaf} continue
+          set other_net [[$other findITerm Y] getNet]
+          if {[llength [$other_net getITerms]] > $max_sinks} continue
+          lassign [clock::centre $other] other_x other_y
+          set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+          if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq ""} {
+          puts [format "clock: %s stays %.0f um from %s, no nearer leaf" [$sink getName] [design::um $distance] [$leaf getName]]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+        puts [format "clock: %s from %s (%.0f um) to %s (%.0f um)" [$sink getName] \
+          [$leaf getName] [design::um $distance] [$best getName] [design::um $best_distance]]
+      }
+    }
+  }
+  # registers that the builder hung on a node above the leaves of their tree
+  foreach node [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_[0-9]+(?:_[0-9]+)*_(?:_f_)?(.+)$} [$node getName] -> tree]} continue
+    if {![dict exists $trees $tree]} continue
+    foreach iterm [[[$node findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isBlock] || ![regexp {^(DFF|SDF)} [[$sink getMaster] getName]]} continue
+      lassign [clock::pin_location $iterm] sink_x sink_y
+      set best ""
+      foreach other [dict get $trees $tree] {
+        if {[llength [[[$other findITerm Y] getNet] getITerms]] > $max_sinks} continue
+        lassign [clock::centre $other] other_x other_y
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$best eq "" || $other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+      puts [format "clock: %s from node %s to leaf %s (%.0f um)" [$sink getName] \
+        [$node getName] [$best getName] [design::um $best_distance]]
+    }
+  }
+  puts "clock: $moved registers moved to a nearer leaf"
+  return $moved
+}
+
 proc clock::pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
