@@ -87,6 +87,7 @@ holbaek_fec global route 13     5_1 grt     -1.4      -2        -0.7       0    
 holbaek_fec global route 14     5_1 grt     +0.2      0         -0.4       0         n/a  n/a
 holbaek_fec global route 15     5_1 grt     -12.2     -12       -0.4       0         n/a  n/a
 make signoff 2                  signoff     -42.0     -247      -19.2 FF   n/a       0    12,953
+holbaek_fec sign-off 5          signoff     -58.2     -397      -29.6 FF   n/a       0    12,901
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -111,8 +112,8 @@ global-route parasitics in a separate session, hold at FF; the CI run of
 fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
 route 9, the variants of clock tree 7 and global routes 10 to 15 are read
 the same way. make signoff 1 stopped at the top's edge ECO; the areas of
-sign-off 4 and make signoff 2 are the top's standard cells alone, without
-its partitions and memories; make signoff 2's row is its top's sign-off. The
+sign-off 4, make signoff 2 and sign-off 5 are the top's standard cells
+alone, without its partitions and memories; make signoff 2's row is its top's sign-off. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 
