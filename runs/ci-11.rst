@@ -9,8 +9,10 @@ commit     content                                                     wall time
 =========  ==========================================================  ==========  ===========================
 f3deaf9    top: port buffers after global placement, electrical        15 min 4s   ci: 16 passed, 0 failed
            margins after global route, register tree moves
+f767b9c    records of make signoff 2 and sign-off 5, pending rows,     14 min 26s  ci: 16 passed, 0 failed
+           runs/signoff.csv renewed
 =========  ==========================================================  ==========  ===========================
 
-It ran beside the final report of the top's global route 15 and the end of
-its detailed route on 10 threads. The commits after f3deaf9 are run records,
-pending rows and the sign-off figures of ``runs/signoff.csv``.
+The first ran beside the end of the top's detailed route of global route 15
+on 10 threads, the second alone. The commit after f767b9c adds the second
+row of this table alone.
