@@ -610,6 +610,13 @@ and the top 55,222, against 14,000. Most of the top is the flit buffers and
 output FIFOs of 256-bit beats that the transmit and receive rules above
 need.
 
+The planned sizes are therefore about 46,000 cells for a partition and
+55,000 for the top. The top's cell limit of 110,000 is twice its estimate.
+A partition keeps its limit of 54,000, twice the first estimate, which the
+planned size meets. The outline fixed at RTL freeze gives the die areas
+that both levels are held to: 16,004 um2 for a partition (148.176 by
+108 um) and 131,606 um2 for the top (628.128 by 209.52 um).
+
 RTL freeze
 ----------
 

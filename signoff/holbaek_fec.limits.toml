@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000  # twice the estimate of 14,000
+cells = 110000  # twice the estimate of 55,000, which holds the 256-bit flit buffers and output FIFOs
 
 [limits]
 ir_drop_pct = 2.2  # the partitions take 0.8 of the 3% budget
@@ -59,3 +59,8 @@ max = 34
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 8
+
+# the outline fixed at RTL freeze, 628.128 by 209.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 131606
