@@ -12,13 +12,20 @@ LOGS = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
 
 # the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The partition repairs the hold of its PHY inputs, which its own rx
+# insertion delays, with the platform's delay cells (HB1xp67 to HB4xp67),
+# so every other *xp* cell is named: at its tree step they took 1,837 cells
+# and 187.6 um2 where BUFx2 took 5,917 and 431.6 um2 (fec_module hold cells 1)
+DONT_USE_fec_module := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
+	AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_holbaek_fec := $(DONT_USE)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) \
-	DONT_USE_CELLS='$(DONT_USE)' \
+	DONT_USE_CELLS='$(DONT_USE_$(1))' \
 	$(ORFS_ARGS)
 
 openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
@@ -30,7 +37,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -155,6 +162,22 @@ holbaek_fec-edge-eco:
 		EDGE_DRC=$(BUILD)/holbaek_fec/reports/asap7/holbaek_fec/$(EDGE_FROM)/5_route_drc.rpt EDGE_MARKERS=$(EDGE_MARKERS) \
 		EDGE_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
 		$(openroad_run) -log $(call LOGS,holbaek_fec)/edge_eco.log flow/holbaek_fec/edge_eco.tcl
+	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+
+# Setup, hold and electrical repair on the routed top with the parasitics of
+# its final report, then an incremental detailed route, as the variant
+# timing (flow/holbaek_fec/timing_eco.tcl): sign-off 5 of the top read hold
+# at FF 29 ps worse than the flow's repair after global route had left it;
+# the final report and stream follow, and sign-off runs with -D variant=timing
+TIMING_FROM ?= edge
+TIMING_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(TIMING_FROM)
+holbaek_fec-timing-eco: VARIANT = timing
+holbaek_fec-timing-eco:
+	mkdir -p $(call RESULTS,holbaek_fec) $(call LOGS,holbaek_fec) $(call REPORTS,holbaek_fec)
+	cp $(TIMING_FROM_RESULTS)/5_route.sdc $(TIMING_FROM_RESULTS)/6_1_fill.sdc $(call RESULTS,holbaek_fec)/
+	ECO_INPUT=$(TIMING_FROM_RESULTS)/6_1_fill.odb ECO_SPEF=$(TIMING_FROM_RESULTS)/6_final.spef \
+		ECO_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
+		$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco
 	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
 
 # the top's netlist alone, which needs no partition views

@@ -583,10 +583,14 @@ at SS for the late side and at FF for the early side. The sign-off
 configuration keeps the budgets as written from ``at_mean_arrival``, which
 there counts the PHY inputs from the ideal ``rx_clk<m>`` edge. The
 difference between the two is the partition's own insertion delay, which
-cost 115.6 ps of hold at FF (holbaek_fec sign-off 1). The partition's flow
-therefore counts the early side of its PHY inputs from the ``rx_clk`` edge
-at its pin, so that its hold repair delays them by its own insertion, while
-its sign-off keeps the budget from the mean arrival.
+cost 115.6 ps of hold at FF (holbaek_fec sign-off 1). The PHY receive
+inputs therefore count from the ``rx_clk`` edge at the pin at both levels:
+the partition's flow and its sign-off, in both modes, time the early side of
+its PHY inputs from the ``rx_clk`` edge at its pin, so that its hold repair
+delays them by its own rx insertion. That delay is the reason for a short rx
+tree, and the partition repairs it with the platform's delay cells
+(``HB1xp67`` to ``HB4xp67``), which take less area for a given delay than
+``BUFx2`` chains.
 
 The scan ports have their budgets in the ``shift`` mode (4 ns of the 10 ns
 period). In the ``func`` mode ``scan_en`` is low: a scan input selects

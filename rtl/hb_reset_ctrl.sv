@@ -29,18 +29,47 @@ module hb_reset_ctrl #(
     .rst_sync_n (apb_srst_n)
   );
 
-  // One pipeline for every destination, so every part leaves reset in the
-  // same cycle; the flow buffers its fan-out. One pipeline a destination, as
-  // written before, was merged by synthesis into one, which left the RTL's
-  // registers without a partner in the netlist (holbaek_fec sign-off 1, rtl).
-  logic [PIPE_STAGES-1:0] reset_pipe;
+  // One pipeline a destination, each a module instance of its own, so that
+  // synthesis cannot merge the equal registers (it merged them when they
+  // stood in this module, holbaek_fec sign-off 1, rtl) and the last stage of
+  // each can be placed beside its destination. Every part leaves reset in the
+  // same cycle.
+  reset_pipe #(.STAGES(PIPE_STAGES)) u_shared_pipe (
+    .clk     (core_clk),
+    .in_n    (core_sync_n),
+    .out_n   (shared_srst_n)
+  );
 
-  always_ff @(posedge core_clk) begin
-    reset_pipe <= {reset_pipe[PIPE_STAGES-2:0], core_sync_n};
+  for (genvar m = 0; m < 4; m++) begin : g_destination
+    reset_pipe #(.STAGES(PIPE_STAGES)) u_module_pipe (
+      .clk     (core_clk),
+      .in_n    (core_sync_n),
+      .out_n   (module_srst_n[m])
+    );
+
+    reset_pipe #(.STAGES(PIPE_STAGES)) u_partition_pipe (
+      .clk     (core_clk),
+      .in_n    (core_sync_n),
+      .out_n   (partition_srst_n[m])
+    );
   end
 
-  assign shared_srst_n = reset_pipe[PIPE_STAGES-1];
-  assign module_srst_n = {4{reset_pipe[PIPE_STAGES-1]}};
-  assign partition_srst_n = {4{reset_pipe[PIPE_STAGES-1]}};
+endmodule
+
+module reset_pipe #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic in_n,
+  output logic out_n
+);
+
+  logic [STAGES-1:0] stages;
+
+  always_ff @(posedge clk) begin
+    stages <= {stages[STAGES-2:0], in_n};
+  end
+
+  assign out_n = stages[STAGES-1];
 
 endmodule

@@ -157,7 +157,7 @@ reason = "acknowledge toggle, through u_apb/u_acknowledge_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset/reset_pipe*"]
+from = ["u_reset/u_shared_pipe/*"]
 reason = "the core side's reset state, through u_apb/u_core_state_sync"
 
 [[crossing]]

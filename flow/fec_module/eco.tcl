@@ -25,8 +25,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
 
 set margin 10.0
-set slow BUFx2_ASAP7_75t_R
-set fast BUFx2_ASAP7_75t_L
+# hold cells and their LVT twins
+set twins {
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
+}
 set swapped {}
 set mended 0
 # endpoints by name, since a swap invalidates the paths found before it
@@ -46,8 +52,10 @@ foreach name $ends {
     foreach pin [[[lindex [find_timing_paths -to $end -path_delay max] 0] path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
-      if {[string match hold* [get_full_name $inst]] && [[$inst liberty_cell] name] eq $slow} {
+      set master [[$inst liberty_cell] name]
+      if {[string match hold* [get_full_name $inst]] && [dict exists $twins $master]} {
         set candidate [get_full_name $inst]
+        set fast [dict get $twins $master]
         break
       }
     }
@@ -60,10 +68,10 @@ foreach name $ends {
   }
   puts [format "eco: %s %.1f -> %.1f ps" $name $start $slack]
   if {$slack < $margin} {
-    error "eco: $name stays at [format %.1f $slack] ps with no $slow left on its path"
+    error "eco: $name stays at [format %.1f $slack] ps with no RVT hold cell left on its path"
   }
   incr mended
 }
-puts "eco: $mended endpoints mended with [llength $swapped] swaps to $fast"
+puts "eco: $mended endpoints mended with [llength $swapped] swaps to LVT"
 report_worst_slack -max -digits 1
 write_db $::env(ECO_OUTPUT)

@@ -48,17 +48,14 @@ set rx [at_mean_arrival rx_clk]
 # PHY, abutted at the north edge, so its own 350 ps apply at the pin
 set phy_in [get_ports {phy_rx_data* phy_rx_valid phy_rx_start}]
 set_input_delay {*}$rx -max 350 $phy_in
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$rx -min 0 $phy_in
-} else {
-  # The top sees no register behind these pins, so its sign-off counts their
-  # hold budget from the rx_clk edge at the pin (holbaek_fec sign-off 1 missed
-  # hold there by 115.6 ps at FF). The flow counts it so too, and delays the
-  # inputs by the partition's own insertion. Without -add_delay this line
-  # dropped the late budget above, and the tree step's hold repair put up to
-  # 17 buffers on a path that then missed setup (fec_module sign-off 3).
-  set_input_delay -clock rx_clk -min 0 -add_delay $phy_in
-}
+# The early budget counts from the rx_clk edge at the pin, as the top's
+# sign-off counts it, since the top sees no register behind these pins
+# (holbaek_fec sign-off 1 missed hold there by 115.6 ps at FF). The flow's
+# hold repair then delays the inputs by the partition's own rx insertion.
+# Without -add_delay this line dropped the late budget above, and the tree
+# step's hold repair put up to 17 buffers on a path that then missed setup
+# (fec_module sign-off 3).
+set_input_delay -clock rx_clk -min 0 -add_delay $phy_in
 set phy_out [get_ports {phy_tx_data* phy_tx_valid phy_tx_start}]
 set_output_delay {*}$core -max 350 $phy_out
 set_output_delay {*}$core -min 0 $phy_out

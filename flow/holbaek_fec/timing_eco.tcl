@@ -1,0 +1,170 @@
+# Setup, hold and electrical repair on the routed top, with the parasitics
+# that the final report extracted from it, then an incremental detailed
+# route (make holbaek_fec-timing-eco, variant timing).
+#
+# The repair after global route met hold at FF to -0.4 ps with global-route
+# parasitics, but sign-off read -29.6 ps on the routed layout (holbaek_fec
+# sign-off 5), so only the extracted wires can drive the last repair.
+# Existing cells are locked while the new and resized ones are legalized,
+# and only the nets whose pins changed or moved lose their wires.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/flow/lib/design.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LEVEL_DIR)/setup.tcl
+set_propagated_clock [all_clocks]
+
+# the repair estimates the nets that it changes from placement; one
+# extraction rule set serves both corners
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc eco_report {stage} {
+  puts "timing_eco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+}
+eco_report before
+
+# pins and places before the repair
+set block [design::block]
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+remove_fillers
+
+# Hold first with a margin for what this extraction and sign-off's differ
+# by, then setup. Pin swaps would move a routed pin without a new cell, so
+# they are left out. repair_design is not run here: on this database it
+# asked the guides stored with the layout for the net of a buffer that it
+# had just inserted and stopped (RSZ-0074), also with placement estimates
+# set and outside the router's incremental mode.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
+eco_report repaired
+
+# new and resized cells are legalized around the locked rest
+global_route -start_incremental
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  incr locked
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_insts [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets whose pins changed or moved give up their wires
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]} {
+    lassign [dict get $before_insts $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+# Each touched net is taken off one pin and put back, which marks it for
+# the router's incremental pass: the router was not in that mode while the
+# repair changed it. The other nets keep the guides stored with the layout.
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "timing_eco: $added cells added, $changed resized or moved, $locked held in place;\
+  [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental
+
+# the stock route's settings
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+set violations [detailed_route_num_drvs]
+puts "timing_eco: $violations violations after detailed route"
+if {$violations > 0} {
+  error "timing_eco: detailed route left $violations violations ($::env(REPORTS_DIR)/5_route_drc.rpt)"
+}
+if {![design_is_routed -verbose]} {
+  error "timing_eco: nets without wires after detailed route"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the flow's own extraction of the patched layout
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set patched $::env(RESULTS_DIR)/timing_eco.spef
+write_spef $patched
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $patched
+}
+eco_report routed
+write_db $::env(ECO_OUTPUT)
