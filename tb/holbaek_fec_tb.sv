@@ -13,6 +13,9 @@ module holbaek_fec_tb;
   localparam int RESUME_CYCLES = 1000;
   localparam int LINK_UP_CYCLES = 4000;
   localparam int STEADY_SKIP = 16;
+  // rising core_clk edges from the fall of core_rst_n to the ports' reset, and from its rise to phy_tx_valid
+  localparam int RESET_ENTRY_EDGES = 3;
+  localparam int RESET_EXIT_EDGES = 10;
 
   // clocks and resets
 
@@ -949,9 +952,17 @@ module holbaek_fec_tb;
       fail($sformatf("module %0d: seq %0d with an uncorrectable codeword 7 was not delivered after the stall", module_index, codeword7_seq[module_index]));
   endtask
 
+  // eight depths four cycles apart within the first four flits of the stall, because from about five flits
+  // in the decode buffer is full and the flit is dropped whole before it is decoded
+  function automatic int stall_delay(int module_index, int round);
+    return 10 + 4 * ((module_index + 4 * round) % 8);
+  endfunction
+
   task automatic test_stalls();
     int pushed [2][4];
     int started [4];
+    bit [31:0] uncorrectable [4];
+    bit [31:0] value;
     power_on();
     wait_link(LINK_UP_CYCLES);
     start_traffic(1000000);
@@ -991,15 +1002,25 @@ module holbaek_fec_tb;
     end
     errors_off();
 
-    // an uncorrectable codeword 7 behind a clean header, one to about nine flits into a stall
+    // an uncorrectable codeword 7 behind a clean header, at eight depths within a stall
     for (int round = 0; round < 2; round++) begin
       cycles(200);
+      for (int m = 0; m < MODULES; m++)
+        read_counter(1, m, uncorrectable[m]);
       fork
-        codeword7_case(0, 10 + 40 * round);
-        codeword7_case(1, 25 + 40 * round);
-        codeword7_case(2, 40 + 40 * round);
-        codeword7_case(3, 55 + 40 * round);
+        codeword7_case(0, stall_delay(0, round));
+        codeword7_case(1, stall_delay(1, round));
+        codeword7_case(2, stall_delay(2, round));
+        codeword7_case(3, stall_delay(3, round));
       join
+
+      // a flit that finds no free slot is dropped whole and never counted, so the count shows the decode path was taken
+      for (int m = 0; m < MODULES; m++) begin
+        read_counter(1, m, value);
+        if (value != uncorrectable[m] + 1)
+          fail($sformatf("module %0d: the flit with an uncorrectable codeword 7, %0d cycles into the stall of round %0d, was counted %0d times as uncorrectable, expected once",
+                         m, stall_delay(m, round), round, value - uncorrectable[m]));
+      end
     end
     drain(4000);
   endtask
@@ -1644,32 +1665,44 @@ module holbaek_fec_tb;
                      taken ? "taken, before the permit handshake can have passed" : "dropped"));
   endtask
 
-  // every flit still arrives with the rx clocks at ratio times core_period, and faster ones drop flits that are then replayed
-  task automatic clock_ratio_case(real ratio);
+  // every flit still arrives with each rx clock at its own multiple of core_period. Clocks no faster than
+  // core_clk drop nothing, and one at 0.8 brings flits faster than the dispatcher takes them, so some are
+  // dropped and replayed
+  task automatic clock_ratio_case(real ratio [4]);
     int toggles [4];
     for (int m = 0; m < MODULES; m++) begin
       toggles[m] = dut_req_toggles[m];
-      rx_period[m] = core_period * ratio;
+      rx_period[m] = core_period * ratio[m];
     end
     start_traffic(1000000);
     cycles(1200);
     stop_traffic();
-    wait_owed_zero(4000, $sformatf("with rx clocks at %0.2f core periods", ratio));
+    wait_owed_zero(4000, "with the rx clocks at their own rates");
     for (int m = 0; m < MODULES; m++) begin
       rx_period[m] = 0.0;
-      $display("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio);
-      if (ratio >= 1.0 && dut_req_toggles[m] != toggles[m])
-        fail($sformatf("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio));
-      if (ratio < 1.0 && dut_req_toggles[m] == toggles[m])
-        fail($sformatf("module %0d: no flit was dropped with the rx clock at %0.2f core periods", m, ratio));
+      $display("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio[m]);
+      if (ratio[m] >= 1.0 && dut_req_toggles[m] != toggles[m])
+        fail($sformatf("module %0d: %0d replay requests with the rx clock at %0.2f core periods", m, dut_req_toggles[m] - toggles[m], ratio[m]));
+      if (ratio[m] <= 0.8 && dut_req_toggles[m] == toggles[m])
+        fail($sformatf("module %0d: no flit was dropped with the rx clock at %0.2f core periods", m, ratio[m]));
     end
     cycles(100);
   endtask
 
-  // core edges from the release of core_rst_n to the first phy_tx_valid of each module, with the far ends reset too
-  task automatic release_latency(bit scan, output int latency [4]);
-    for (int m = 0; m < MODULES; m++)
-      latency[m] = -1;
+  // rising core_clk edges from each edge of core_rst_n to the ports' response, with the far ends reset too.
+  // phy_tx_valid is reset by the partition's pipeline and adp_tx_ready by the module's, so their falls
+  // show the depth of each
+  task automatic reset_edges(bit scan, output int valid_fall [4], output int ready_fall [4], output int valid_rise [4]);
+    string mode;
+    mode = scan ? " in scan mode" : "";
+    for (int m = 0; m < MODULES; m++) begin
+      valid_fall[m] = -1;
+      ready_fall[m] = -1;
+      valid_rise[m] = -1;
+      if (!phy_tx_valid[m] || !adp_tx_ready[m])
+        fail($sformatf("module %0d: phy_tx_valid %0d and adp_tx_ready %0d before a core reset, so its timing cannot be measured",
+                       m, phy_tx_valid[m], adp_tx_ready[m]));
+    end
     @(posedge core_clk);
     settle(core_period * 0.3);
     scan_mode = scan;
@@ -1677,17 +1710,37 @@ module holbaek_fec_tb;
       core_reset_pulse(CORE_RESET_NS);
       far_reset_all(40);
       begin
-        wait (core_rst_n == 0);
+        for (int n = 1; n <= 8; n++) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          for (int m = 0; m < MODULES; m++) begin
+            if (valid_fall[m] < 0 && !phy_tx_valid[m])
+              valid_fall[m] = n;
+            if (ready_fall[m] < 0 && !adp_tx_ready[m])
+              ready_fall[m] = n;
+          end
+        end
         wait (core_rst_n == 1);
         for (int n = 1; n <= 40; n++) begin
+          @(posedge core_clk);
           @(negedge core_clk);
           for (int m = 0; m < MODULES; m++)
-            if (latency[m] < 0 && phy_tx_valid[m])
-              latency[m] = n;
+            if (valid_rise[m] < 0 && phy_tx_valid[m])
+              valid_rise[m] = n;
         end
       end
     join
     scan_mode = 0;
+    for (int m = 0; m < MODULES; m++) begin
+      $display("module %0d%s: phy_tx_valid low from edge %0d and adp_tx_ready from edge %0d after core_rst_n falls, phy_tx_valid high from edge %0d after it rises",
+               m, mode, valid_fall[m], ready_fall[m], valid_rise[m]);
+      if (valid_fall[m] != RESET_ENTRY_EDGES || ready_fall[m] != RESET_ENTRY_EDGES)
+        fail($sformatf("module %0d%s: phy_tx_valid fell at edge %0d and adp_tx_ready at edge %0d after core_rst_n fell, expected both at edge %0d",
+                       m, mode, valid_fall[m], ready_fall[m], RESET_ENTRY_EDGES));
+      if (valid_rise[m] != (scan ? RESET_EXIT_EDGES - 2 : RESET_EXIT_EDGES))
+        fail($sformatf("module %0d%s: phy_tx_valid rose at edge %0d after core_rst_n rose, expected edge %0d",
+                       m, mode, valid_rise[m], scan ? RESET_EXIT_EDGES - 2 : RESET_EXIT_EDGES));
+    end
   endtask
 
   // a flit that arrives in scan mode and is read after it reads what the decode buffer held before
@@ -1854,8 +1907,9 @@ module holbaek_fec_tb;
     int uncorrectable [4];
     int toggles [4];
     int announced [4];
-    int functional [4];
-    int scan [4];
+    int valid_fall [4];
+    int ready_fall [4];
+    int valid_rise [4];
     power_on();
     wait_link(LINK_UP_CYCLES);
     apb_wait_states();
@@ -1906,12 +1960,12 @@ module holbaek_fec_tb;
       join
     end
 
-    // rx clocks slower and faster than core_clk
-    clock_ratio_case(1.25);
-    clock_ratio_case(0.8);
+    // rx clocks slower and faster than core_clk, each module at another rate, then the rates swapped
+    clock_ratio_case('{1.25, 0.8, 1.03, 0.97});
+    clock_ratio_case('{0.8, 1.25, 0.97, 1.03});
 
     // core reset in functional mode, then 40 flits each way, so that the replay memory holds seq 0 to 39
-    release_latency(0, functional);
+    reset_edges(0, valid_fall, ready_fall, valid_rise);
     wait_link(LINK_UP_CYCLES);
     start_traffic(40);
     wait_flow(40, 2500, "after a core reset");
@@ -1921,14 +1975,10 @@ module holbaek_fec_tb;
     scan_decode_hold();
     scan_replay_hold();
 
-    // scan mode bypasses the reset synchronizers, so the release reaches every module two cycles earlier
-    release_latency(1, scan);
-    for (int m = 0; m < MODULES; m++)
-      $display("module %0d: phy_tx_valid %0d cycles after the release of core_rst_n, %0d in scan mode", m, functional[m], scan[m]);
-    for (int m = 0; m < MODULES; m++)
-      if (functional[m] < 0 || scan[m] != functional[m] - 2)
-        fail($sformatf("module %0d: phy_tx_valid rose %0d core cycles after the release of core_rst_n in scan mode and %0d in functional mode, expected two fewer in scan mode",
-                       m, scan[m], functional[m]));
+    // scan mode bypasses the reset synchronizers, so the release reaches every module two edges earlier
+    wait_link(LINK_UP_CYCLES);
+    cycles(20);
+    reset_edges(1, valid_fall, ready_fall, valid_rise);
     wait_link(LINK_UP_CYCLES);
     for (int m = 0; m < MODULES; m++)
       far_lenient[m] = 0;
