@@ -58,6 +58,12 @@ The PHY ports have no backpressure. ``phy_tx<m>_valid`` is high in every
 cycle after the end of core reset, and ``phy_tx<m>_start`` marks beat 0 of
 each nine-beat frame, or of a replay frame that cut a frame short.
 
+A core reset reaches every module and partition in the same cycle.
+``phy_tx<m>_valid`` and ``adp_tx<m>_ready`` are low from the third rising
+edge of ``core_clk`` after ``core_rst_n`` falls. After ``core_rst_n`` rises,
+``phy_tx<m>_valid`` is high from the tenth rising edge on, or from the eighth
+in scan mode, where the reset synchronizer is bypassed.
+
 Port timing
 -----------
 
