@@ -114,8 +114,17 @@ The model leaves out the following.
 
 * Beats, abandoned frames and the flit buffer depth. A frame that is cut
   short appears as a lost flit. These belong to the pipeline model.
-* A sequence wrap within one session, because three flits do not pass
-  number 3. The pipeline model wraps its numbers.
+* The sequence-number wrap. Three flits do not pass number 3 of the four
+  numbers, so no decision of the message model is ever taken across the wrap
+  from ``SEQ_SPACE - 1`` to 0. The modulo comparisons of the receiver (a
+  duplicate 1 to ``WINDOW`` numbers behind, any other number out of order)
+  and of the transmitter (an ack within the window) are therefore not checked
+  by this model at a wrap. The pipeline model wraps the transmitter's numbers
+  and its acknowledgement window, but it has no receiver. The receiver's rules
+  across the wrap are covered by the testbench alone. Its replay run (seed 3)
+  carries about 1,600 flits each way through each module, some 25 wraps of
+  the 64 numbers, with lost, cut and uncorrectable flits throughout. A message model with five or more flits from one end would
+  wrap, but the present size already takes about three minutes.
 * A replay timeout shorter than the time for a request to leave the end.
 * Resets of the same end twice, more than two resets, and ``rx_rst<m>_n``.
 * A NOP is not queued when the same NOP is the last flit in the channel,
