@@ -4,7 +4,7 @@ BUILD_DIR ?= /var/cache/holbaek/top/unit_top
 TX_BUFFER_BEATS ?= 10
 RX_FIFO_BEATS ?= 6
 SEED ?= 1
-TESTS := sustained gaps nak stress init rxreset apb
+TESTS := sustained gaps nak stress init rxreset apb counters
 
 RTL := \
   rtl/clock_gate.sv \

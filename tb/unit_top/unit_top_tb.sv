@@ -751,6 +751,36 @@ module unit_top_tb;
     return (e == 0) ? dut_a.u_registers.counter[index] : dut_b.u_registers.counter[index];
   endfunction
 
+  // a counter's register takes a value between two events, so the next count starts from it
+  task automatic load_counter(int e, int index, logic [31:0] value);
+    @(negedge core_clk);
+    case (4 * e + index)
+      4: force dut_a.u_registers.g_module[1].u_corrected.count = value;
+      5: force dut_a.u_registers.g_module[1].u_uncorrectable.count = value;
+      6: force dut_a.u_registers.g_module[1].u_requests.count = value;
+      11: force dut_b.u_registers.g_module[1].u_replays.count = value;
+      default: fail($sformatf("no preload for counter %0d of end %0d", index, e));
+    endcase
+    @(negedge core_clk);
+    case (4 * e + index)
+      4: release dut_a.u_registers.g_module[1].u_corrected.count;
+      5: release dut_a.u_registers.g_module[1].u_uncorrectable.count;
+      6: release dut_a.u_registers.g_module[1].u_requests.count;
+      11: release dut_b.u_registers.g_module[1].u_replays.count;
+      default: ;
+    endcase
+    @(negedge core_clk);
+    if (peek_counter(e, index) != value)
+      fail($sformatf("counter %0d of end %0d holds %08h after a preload of %08h", index, e, peek_counter(e, index), value));
+  endtask
+
+  // one data flit into end 0 module m with the given number of corrected symbols
+  task automatic correctable_flit(int m, int symbols);
+    damage_symbols[1][m] = symbols;
+    damage_pending[1][m] = DAMAGE_CORRECTABLE;
+    cycles(200);
+  endtask
+
   // beats that the partition offered and the top held back, and link drops
   logic held_back_now [2][4];
   logic link_active_now [2][4];
@@ -1290,6 +1320,52 @@ module unit_top_tb;
         wait_link("apb test");
         cycles(500);
         drain_and_check(0);
+      end
+
+      "counters": begin
+        // the counters are preloaded near the top, since 2^32 events take too long to simulate
+        logic [31:0] expect_count;
+        data_only = 1;
+        load_counter(0, 4, 32'h1234_56fe);
+        apb_read(0, 12'h020, 32'h1234_56fe, 0);
+        correctable_flit(1, 3);
+        apb_read(0, 12'h020, 32'h1234_5701, 0);
+        load_counter(0, 4, 32'hffff_fff6);
+        expect_count = 32'hffff_fff6;
+        for (int k = 0; k < 5; k++) begin
+          correctable_flit(1, 3);
+          expect_count = (expect_count > 32'hffff_fffc) ? 32'hffff_ffff : expect_count + 32'd3;
+          apb_read(0, 12'h020, expect_count, 0);
+        end
+        load_counter(0, 4, 32'hffff_fffe);
+        correctable_flit(1, 16);
+        apb_read(0, 12'h020, 32'hffff_ffff, 0);
+        apb_write(0, 12'h020, 32'd0, 0);
+        apb_read(0, 12'h020, 32'd0, 0);
+        correctable_flit(1, 2);
+        apb_read(0, 12'h020, 32'd2, 0);
+
+        // an uncorrectable flit into end 0 counts there as uncorrectable and as a request, and at end 1 as a replay
+        load_counter(0, 5, 32'hffff_fffe);
+        load_counter(0, 6, 32'hffff_fffe);
+        load_counter(1, 7, 32'hffff_fffe);
+        for (int k = 0; k < 3; k++) begin
+          damage_pending[1][1] = DAMAGE_UNCORRECTABLE;
+          cycles(600);
+          apb_read(0, 12'h024, 32'hffff_ffff, 0);
+          apb_read(0, 12'h028, 32'hffff_ffff, 0);
+          apb_read(1, 12'h02c, 32'hffff_ffff, 0);
+        end
+        apb_write(0, 12'h024, 32'd0, 0);
+        apb_write(0, 12'h028, 32'd0, 0);
+        apb_write(1, 12'h02c, 32'd0, 0);
+        damage_pending[1][1] = DAMAGE_UNCORRECTABLE;
+        cycles(600);
+        apb_read(0, 12'h024, 32'd1, 0);
+        apb_read(0, 12'h028, 32'd1, 0);
+        apb_read(1, 12'h02c, 32'd1, 0);
+        data_only = 0;
+        drain_and_check(1);
       end
 
       default: fail({"unknown test ", test});
