@@ -1,0 +1,113 @@
+# hand-off views of both levels from the final layouts that sign-off judged
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_THREADS ?= 2
+HANDOFF_TIMEOUT ?= 3600
+HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_PARTITION_VARIANT ?= $(PARTITION_VARIANT)
+HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
+HANDOFF_PARTITION_RESULTS ?= $(BUILD)/fec_module/results/asap7/fec_module/$(HANDOFF_PARTITION_VARIANT)
+HANDOFF_TOP_RESULTS ?= $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(HANDOFF_TOP_VARIANT)
+HANDOFF_PARTITION_RUN ?= fec_module sign-off 6
+HANDOFF_TOP_RUN ?= holbaek_fec sign-off 5
+HANDOFF_PARTITION_REPORT ?= $(SIGNOFF_OUT)/fec_module/report.json
+HANDOFF_TOP_REPORT ?= $(SIGNOFF_OUT)/holbaek_fec/report.json
+
+handoff_openroad = timeout $(HANDOFF_TIMEOUT) nice -n 10 openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+handoff_inputs = $(foreach file,6_final.odb 6_final.gds 6_final.spef,$(1)/$(file))
+
+# one session: level, results, kind, log name, then further variables
+handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef HANDOFF_KIND=$(3) \
+	HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(5) \
+	$(handoff_openroad) -log $(HANDOFF_WORK)/$(4).log flow/scripts/handoff_views.tcl > /dev/null \
+	|| (echo "handoff: $(4) failed, last lines of $(HANDOFF_WORK)/$(4).log:"; tail -n 15 $(HANDOFF_WORK)/$(4).log; false)
+
+# stream, parasitics, abstract and netlists of a level, and the check of its abstract
+define handoff_physical
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	$(call handoff_session,$(1),$(2),abstract,$(1)_abstract)
+	CHECK_LEVEL=$(1) CHECK_LEF=$(HANDOFF)/$(1)/$(1).lef CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+		CHECK_REPORT=$(HANDOFF)/$(1)/$(1)_lef.rpt PROJECT_DIR=$(CURDIR) tclsh flow/scripts/handoff_check_lef.tcl > /dev/null || true
+	tclsh flow/scripts/read_check.tcl $(HANDOFF)/$(1)/$(1)_lef.rpt
+endef
+
+# Liberty, SDC and insertion delays of a level, each mode and corner in a session of its own
+define handoff_timing
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_session,$(1),$(2),timing,$(1)_$${mode}_$${corner},HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_SDC=$(CURDIR)/flow/sdc/$(1)_$$mode.sdc HANDOFF_PARTITION_LIB=$(HANDOFF)/fec_module/fec_module_$${mode}_$${corner}.lib) || exit 1; \
+		echo "handoff: $(1) $$mode $$corner"; \
+	done; done
+endef
+
+.PHONY: handoff handoff-inputs handoff-bad
+
+handoff-inputs:
+	@for path in $(call handoff_inputs,$(HANDOFF_PARTITION_RESULTS)) $(call handoff_inputs,$(HANDOFF_TOP_RESULTS)) \
+		$(HANDOFF_PARTITION_REPORT) $(HANDOFF_TOP_REPORT) $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),flow/sdc/$(level)_$(mode).sdc)); do \
+		test -s $$path || { echo "handoff: missing $$path"; exit 1; }; done
+
+handoff: handoff-inputs
+	@echo "handoff: fec_module from $(HANDOFF_PARTITION_RESULTS), holbaek_fec from $(HANDOFF_TOP_RESULTS)"
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/fec_module $(HANDOFF)/holbaek_fec $(HANDOFF_WORK)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory handoff-levels && \
+	tclsh flow/scripts/handoff_manifest.tcl $(HANDOFF) \
+		fec_module $(HANDOFF_PARTITION_VARIANT) $(HANDOFF_PARTITION_RESULTS) "$(HANDOFF_PARTITION_RUN)" $(HANDOFF_PARTITION_REPORT) \
+		holbaek_fec $(HANDOFF_TOP_VARIANT) $(HANDOFF_TOP_RESULTS) "$(HANDOFF_TOP_RUN)" $(HANDOFF_TOP_REPORT) && \
+	echo "handoff: wall time $$(( $$(date +%s) - start )) s"
+
+# the top's models read the partition's of the same mode and corner
+.PHONY: handoff-levels
+handoff-levels:
+	$(call handoff_physical,fec_module,$(HANDOFF_PARTITION_RESULTS))
+	$(call handoff_timing,fec_module,$(HANDOFF_PARTITION_RESULTS))
+	$(call handoff_physical,holbaek_fec,$(HANDOFF_TOP_RESULTS))
+	$(call handoff_timing,holbaek_fec,$(HANDOFF_TOP_RESULTS))
+
+# skew schedule against the routed arrivals, flat across the hierarchy, one session for each mode and corner
+TABLES ?= $(BUILD)/tables
+SKEW_TABLE_MODES ?= func shift
+SKEW_TABLE_CORNERS ?= SS FF
+SKEW_TABLE_TOP_NETLIST ?= $(SIGNOFF_OUT)/holbaek_fec/layout/final.v
+SKEW_TABLE_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/fec_module/layout/final.v
+SKEW_TABLE_TOP_PARASITICS ?= $(SIGNOFF_OUT)/holbaek_fec/parasitics
+SKEW_TABLE_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/fec_module/parasitics
+SKEW_TABLE_TOP_SCHEDULE ?= $(CURDIR)/flow/holbaek_fec/skew_schedule.tcl
+SKEW_TABLE_PARTITION_SCHEDULE ?= $(CURDIR)/flow/fec_module/skew_schedule.tcl
+SKEW_TABLE_OUTPUT ?= doc/generated/skew_schedule.rst
+SKEW_TABLE_SOURCES ?= the netlists and sign-off extractions of $(HANDOFF_TOP_RUN) and $(HANDOFF_PARTITION_RUN)
+
+.PHONY: skew-table hold-table
+skew-table:
+	mkdir -p $(TABLES) $(dir $(SKEW_TABLE_OUTPUT))
+	for mode in $(SKEW_TABLE_MODES); do for corner in $(SKEW_TABLE_CORNERS); do \
+		rm -f $(TABLES)/skew_$${mode}_$$corner.txt; \
+		SKEW_TABLE_MODE=$$mode SKEW_TABLE_CORNER=$$corner SKEW_TABLE_OUTPUT=$(TABLES)/skew_$${mode}_$$corner.txt \
+		SKEW_TABLE_TOP_NETLIST=$(SKEW_TABLE_TOP_NETLIST) SKEW_TABLE_PARTITION_NETLIST=$(SKEW_TABLE_PARTITION_NETLIST) \
+		SKEW_TABLE_TOP_SPEF=$(SKEW_TABLE_TOP_PARASITICS)/$$corner.spef SKEW_TABLE_PARTITION_SPEF=$(SKEW_TABLE_PARTITION_PARASITICS)/$$corner.spef \
+		SKEW_TABLE_TOP_SCHEDULE=$(SKEW_TABLE_TOP_SCHEDULE) SKEW_TABLE_PARTITION_SCHEDULE=$(SKEW_TABLE_PARTITION_SCHEDULE) $(check_env) \
+			timeout $(HANDOFF_TIMEOUT) nice -n 10 sta -no_init -exit flow/scripts/skew_table.tcl > $(TABLES)/skew_$${mode}_$$corner.log 2>&1 \
+			|| { echo "skew table: $$mode $$corner failed, last lines of $(TABLES)/skew_$${mode}_$$corner.log:"; tail -n 15 $(TABLES)/skew_$${mode}_$$corner.log; exit 1; }; \
+		echo "skew table: $$mode $$corner"; \
+	done; done
+	tclsh flow/scripts/skew_table_rst.tcl $(SKEW_TABLE_OUTPUT) "$(SKEW_TABLE_SOURCES)" \
+		$(foreach mode,$(SKEW_TABLE_MODES),$(foreach corner,$(SKEW_TABLE_CORNERS),$(TABLES)/skew_$(mode)_$(corner).txt))
+
+# hold buffers of each level at its final layout, by where they sit
+HOLD_TABLE_OUTPUT ?= doc/generated/hold_buffers.rst
+hold-table:
+	mkdir -p $(TABLES) $(dir $(HOLD_TABLE_OUTPUT))
+	for level in fec_module holbaek_fec; do \
+		rm -f $(TABLES)/hold_$$level.txt; \
+		odb=$$(test $$level = fec_module && echo $(HANDOFF_PARTITION_RESULTS) || echo $(HANDOFF_TOP_RESULTS))/6_final.odb; \
+		HOLD_LEVEL=$$level HOLD_ODB=$$odb HOLD_OUTPUT=$(TABLES)/hold_$$level.txt PROJECT_DIR=$(CURDIR) \
+			timeout $(HANDOFF_TIMEOUT) nice -n 10 openroad -exit -no_init -no_splash -threads 1 flow/scripts/hold_table.tcl \
+			> $(TABLES)/hold_$$level.log 2>&1 \
+			|| { echo "hold table: $$level failed, last lines of $(TABLES)/hold_$$level.log:"; tail -n 15 $(TABLES)/hold_$$level.log; exit 1; }; \
+	done
+	tclsh flow/scripts/hold_table_rst.tcl $(HOLD_TABLE_OUTPUT) \
+		$(TABLES)/hold_fec_module.txt "$(HANDOFF_PARTITION_RUN)" $(TABLES)/hold_holbaek_fec.txt "$(HANDOFF_TOP_RUN)"
