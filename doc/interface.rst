@@ -54,9 +54,27 @@ header's place. They are ignored on ``adp_tx<m>_data`` and are zero on
 ``adp_rx<m>_ready``, and data and valid hold while valid is high and ready
 is low.
 
+``adp_tx<m>_ready`` is registered and does not depend on
+``adp_tx<m>_valid``. It stays low until the link is active and the peer has
+confirmed it (``STATUS``), and it is low in the cycle after a link restart
+and while the flit buffer has no room for the beats that can still arrive
+behind it. A link restart drops the beats that the buffer holds, and the
+beats accepted after the restart are dropped up to the next flit boundary.
+
 The PHY ports have no backpressure. ``phy_tx<m>_valid`` is high in every
 cycle after the end of core reset, and ``phy_tx<m>_start`` marks beat 0 of
 each nine-beat frame, or of a replay frame that cut a frame short.
+
+On ``phy_rx<m>_*`` a beat counts only in a cycle in which
+``phy_rx<m>_valid`` is high, and ``phy_rx<m>_start`` is ignored in a cycle
+in which valid is low. Valid beats after the ninth beat of a flit and
+before the next start are ignored. A flit is taken or dropped whole. It is
+dropped when it finds no free slot of the decode buffer at its first beat,
+when the previous flit's syndromes are still being handed over at its ninth
+beat, and when the receive side of its partition is not running at any of
+its beats (see Resets). A dropped flit leaves no trace at the registers.
+Its loss is seen only as a sequence gap, which the receiver answers with a
+replay request.
 
 A core reset reaches every module and partition in the same cycle.
 ``phy_tx<m>_valid`` and ``adp_tx<m>_ready`` are low from the third rising
@@ -142,6 +160,49 @@ cycle in which ``dec_valid`` is high only if ``dec_ready``, as registered by
 the partition in the previous cycle, was high, so the top must keep room for
 two beats behind a low ``dec_ready``.
 
+Resets
+------
+
+Every reset is asynchronous at its port and active low. Only the reset
+synchronizers use flops with an asynchronous reset, and the rest of the
+logic is reset synchronously, so every clock must run while its reset is
+asserted. The minimum lengths and the internal effects are given in the
+specification, section Clocks, resets and crossings.
+
+``core_rst_n`` passes a two-stage synchronizer and a two-stage pipeline to
+every part of the block. The registers take their reset values at the
+third ``core_clk`` rising edge after the fall of ``core_rst_n`` and leave
+them at the fifth rising edge after its rise. The receive resets and
+``apb_rst_n`` pass a two-stage synchronizer alone, so their registers take
+their reset values at the next rising edge of their clock after the fall
+and leave them at the third rising edge after the rise. In the ``shift``
+mode ``scan_mode`` bypasses every synchronizer, so ``core_rst_n`` passes
+the pipeline alone and the other resets reach their logic directly.
+
+=================  ===================================================  ===========================================
+reset              ports while the logic is in reset                    after the reset
+=================  ===================================================  ===========================================
+``core_rst_n``     ``adp_tx<m>_ready``, ``adp_rx<m>_valid``,            every module is in the init link state; the
+                   ``phy_tx<m>_valid`` and ``phy_tx<m>_start`` low;     received flits are discarded for 256 core
+                   every PHY receive beat dropped; an APB access        cycles, the reset value of
+                   completes with ``apb_pslverr`` and reads zero;       ``replay_timeout``; the first APB accesses
+                   the registers take their reset values                complete with ``apb_pslverr`` (see
+                                                                        Registers)
+``rx_rst<m>_n``    module m's PHY receive beats dropped; no other       module m's receive side runs once the core
+                   port changes                                         side has cleared its copies of the crossing
+                                                                        state; the link state and the registers
+                                                                        are kept
+``apb_rst_n``      an APB access completes with ``apb_pslverr`` and     a transfer whose setup phase falls in the
+                   reads zero; the core side and every other port       cycle in which ``apb_rst_n`` rises or the
+                   run on                                               next completes with ``apb_pslverr``
+=================  ===================================================  ===========================================
+
+The receive side of partition m runs only while ``rx_rst<m>_n`` is high,
+the core side is out of reset, and the core side has seen the receive
+side's reset state. A flit whose beats arrive while it does not run is
+dropped. A flit that the core side had captured before an
+``rx_rst<m>_n`` is still delivered.
+
 Registers
 ---------
 
@@ -175,10 +236,42 @@ register                 address  access  reset         function
                          +0x10m
 =======================  =======  ======  ============  ==================================================
 
+Addresses are byte addresses of 32-bit words. An access with
+``apb_paddr[1:0]`` other than zero completes with ``apb_pslverr``, and so
+does an access to 0x00C or to any address from 0x050 on. Only
+``apb_pwdata[11:0]`` is used. Bits that the table does not name read zero.
+
+=========  ==================  ======================================================
+STATUS     field               set while
+bit
+=========  ==================  ======================================================
+4m         active              module m's link state is active
+4m+1       peer confirmed      module m has received a correctable NOP or data flit
+                               in the active state, so it takes adapter data; cleared
+                               by a core reset and by a link restart
+4m+2       replay in progress  module m's transmitter is sending a replay
+4m+3       waiting             module m's receiver waits for a replay, and its headers
+                               carry nak = 1
+=========  ==================  ======================================================
+
+An access is performed in one ``core_clk`` cycle, after the request toggle
+has crossed, and ``apb_pready`` rises only after its acknowledgement has
+crossed back, so a write has taken effect when its transfer completes. A
+read returns the value that the register holds in that cycle, before any
+increment of the same cycle. Only one access is in flight at a time,
+because the APB side takes no new setup phase until the previous transfer
+has completed.
+
 The counters are 32 bits wide and saturate. They count flits seen on
 ``hdr_*``, whether delivered or not, and they count in the active link state
 only. A write of any value to a counter clears it. If the counter is
 incremented in the cycle of the write, it takes the value of that increment
 alone, so no event is lost. A write to ``ID`` or ``STATUS`` completes without
-an error and has no effect. A write of ``replay_timeout`` takes effect for
-the next timer start.
+an error and has no effect. A counter that has reached 0xFFFFFFFF stays
+there until it is cleared or reset. A write of ``replay_timeout`` takes
+effect for the next timer start, and a timer that starts in the cycle of
+the write still takes the old value. The timer repeats a replay request
+every ``replay_timeout`` core cycles while the expected flit does not
+arrive, and a value of 0 acts as 1. The flush after a core reset always
+lasts the reset value, because ``CONTROL`` is reset with the rest of the
+block and the timer starts during the reset.
