@@ -39,6 +39,7 @@ step scan-shift-bad make --no-print-directory scan-shift-bad SCAN_BAD_SOURCE=$gp
 step layout-checks-bad make --no-print-directory layout-checks-bad LEVEL=fec_module ODB=$gpl LAYOUT_CHECKS=build/ci_checks/layout
 step xcheck-top make --no-print-directory xcheck-top
 step xcheck-top-bad make --no-print-directory xcheck-top-bad
+step handoff-bad make --no-print-directory handoff-bad
 
 start=$SECONDS
 if wait $top_synth; then

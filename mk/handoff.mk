@@ -111,3 +111,40 @@ hold-table:
 	done
 	tclsh flow/scripts/hold_table_rst.tcl $(HOLD_TABLE_OUTPUT) \
 		$(TABLES)/hold_fec_module.txt "$(HANDOFF_PARTITION_RUN)" $(TABLES)/hold_holbaek_fec.txt "$(HANDOFF_TOP_RUN)"
+
+# the top's insertion delays from the clocks files of make handoff
+INSERTION_TABLE_OUTPUT ?= doc/generated/insertion.rst
+.PHONY: insertion-table
+insertion-table:
+	test -d $(HANDOFF)/holbaek_fec || { echo "insertion table: no $(HANDOFF)/holbaek_fec, run make handoff"; exit 1; }
+	tclsh flow/scripts/handoff_insertion_rst.tcl $(INSERTION_TABLE_OUTPUT) $(HANDOFF)/holbaek_fec "$(HANDOFF_TOP_RUN)"
+
+# each hand-off step must stop on a bad or missing input
+HANDOFF_BAD ?= $(BUILD)/handoff_bad
+.PHONY: handoff-bad
+handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/results $(HANDOFF_BAD)/handoff/fec_module
+	! CHECK_LEVEL=fec_module CHECK_LEF=tests/cases/handoff_bad_abstract.lef CHECK_NETLIST=tests/cases/handoff_bad_netlist.v \
+		CHECK_REPORT=$(HANDOFF_BAD)/lef.rpt PROJECT_DIR=$(CURDIR) tclsh flow/scripts/handoff_check_lef.tcl > $(HANDOFF_BAD)/lef.log
+	tclsh flow/scripts/expect_failures.tcl $(HANDOFF_BAD)/lef.rpt supply_pins signal_pins obstructions
+	test "$$(grep -c '^FAIL supply_pins' $(HANDOFF_BAD)/lef.rpt)" -eq 2
+	test "$$(grep -c '^FAIL signal_pins' $(HANDOFF_BAD)/lef.rpt)" -eq 3
+	! $(MAKE) --no-print-directory handoff-inputs HANDOFF_PARTITION_RESULTS=$(HANDOFF_BAD)/absent > $(HANDOFF_BAD)/inputs.log 2>&1
+	grep -q '^handoff: missing $(HANDOFF_BAD)/absent/6_final.odb$$' $(HANDOFF_BAD)/inputs.log
+	echo database > $(HANDOFF_BAD)/results/6_final.odb
+	echo stream > $(HANDOFF_BAD)/results/6_final.gds
+	! tclsh flow/scripts/handoff_manifest.tcl $(HANDOFF_BAD)/handoff fec_module bad $(HANDOFF_BAD)/results "no run" \
+		tests/cases/handoff_bad_report.json > $(HANDOFF_BAD)/manifest.log 2>&1
+	grep -q 'is not the file that tests/cases/handoff_bad_report.json judged' $(HANDOFF_BAD)/manifest.log
+	! tclsh flow/scripts/hold_table_rst.tcl $(HANDOFF_BAD)/hold.rst tests/cases/hold_table_bad.txt "no run" > $(HANDOFF_BAD)/hold.log 2>&1
+	grep -q 'unparsed line' $(HANDOFF_BAD)/hold.log
+	test ! -e $(HANDOFF_BAD)/hold.rst
+	! $(MAKE) --no-print-directory hold-table HANDOFF_PARTITION_RESULTS=$(HANDOFF_BAD)/absent TABLES=$(HANDOFF_BAD)/tables \
+		HOLD_TABLE_OUTPUT=$(HANDOFF_BAD)/hold_table.rst > $(HANDOFF_BAD)/hold_table.log 2>&1
+	grep -q 'hold table: missing $(HANDOFF_BAD)/absent/6_final.odb' $(HANDOFF_BAD)/tables/hold_fec_module.log
+	! $(MAKE) --no-print-directory skew-table SKEW_TABLE_TOP_NETLIST=tests/cases/handoff_bad_netlist.v \
+		SKEW_TABLE_TOP_PARASITICS=$(HANDOFF_BAD)/absent SKEW_TABLE_MODES=func SKEW_TABLE_CORNERS=SS \
+		TABLES=$(HANDOFF_BAD)/tables SKEW_TABLE_OUTPUT=$(HANDOFF_BAD)/skew.rst > $(HANDOFF_BAD)/skew_table.log 2>&1
+	grep -q 'skew table: missing $(HANDOFF_BAD)/absent/SS.spef' $(HANDOFF_BAD)/tables/skew_func_SS.log
+	@echo "handoff-bad: every bad input stopped its step"
