@@ -1806,6 +1806,65 @@ module holbaek_fec_tb;
     end
   endtask
 
+  // a flit written before scan mode and read in it leaves with what the decode buffer's read port held, not its own beats
+  task automatic scan_read_hold();
+    bit [31:0] tags [4];
+    flit_t sent;
+    flit_t got;
+    int same;
+    int waited;
+    bit done;
+    for (int m = 0; m < MODULES; m++)
+      far_hold[m] = 1;
+    cycles(80);
+    for (int m = 0; m < MODULES; m++) begin
+      tags[m] = random_tag(TO_ADAPTER, m, far_source_count[m]);
+      far_source_limit[m] = far_source_count[m] + 1;
+      far_source_on[m] = 1;
+      drv_rx_capture[m] = 1;
+      drv_rx_captured[m].delete();
+    end
+    @(posedge core_clk);
+    settle(core_period * 0.3);
+    for (int m = 0; m < MODULES; m++)
+      far_hold[m] = 0;
+    // the last beat is written about 12 cycles after the release and the first read comes after HDR_DEPTH_MIN cycles
+    cycles(17);
+    settle(core_period * 0.3);
+    scan_mode = 1;
+    cycles(45);
+    settle(core_period * 0.3);
+    scan_mode = 0;
+    waited = 0;
+    done = 0;
+    while (!done && waited < 300) begin
+      done = 1;
+      for (int m = 0; m < MODULES; m++)
+        if (drv_rx_captured[m].size() == 0)
+          done = 0;
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      far_source_on[m] = 0;
+      drv_rx_capture[m] = 0;
+      if (drv_rx_captured[m].size() == 0) begin
+        fail($sformatf("module %0d: the flit read in scan mode was not delivered", m));
+        continue;
+      end
+      got = drv_rx_captured[m].pop_front();
+      sent = make_flit(tags[m]);
+      same = 0;
+      for (int word = 0; word < 32; word++)
+        if (word == 0 ? got[63:16] == sent[63:16] : got[64 * word +: 64] == sent[64 * word +: 64])
+          same++;
+      if (same > 0)
+        fail($sformatf("module %0d: %0d of the 32 words of a flit read in scan mode came out of the decode buffer, whose read port scan mode holds", m, same));
+      sb_deliver(TO_ADAPTER, m, tags[m], $realtime);
+      drv_rx_captured[m].delete();
+    end
+  endtask
+
   // a flit first sent in scan mode is not stored, so its replay reads the flit 32 numbers before
   task automatic scan_replay_hold();
     int starts [4];
@@ -1973,6 +2032,7 @@ module holbaek_fec_tb;
 
     // scan mode holds the macros' enables
     scan_decode_hold();
+    scan_read_hold();
     scan_replay_hold();
 
     // scan mode bypasses the reset synchronizers, so the release reaches every module two edges earlier
