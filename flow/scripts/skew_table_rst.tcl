@@ -137,6 +137,35 @@ foreach clock [lsort -dictionary [dict keys $clocks]] {
 table $out [list clock {*}$sessions] $rows
 puts $out ""
 
+# the latest sink and the spread against the limits, worst over the sessions
+set insertion_limits {core_clk 600 rx_clk* 350 apb_clk {}}
+set rows {}
+foreach clock [lsort -dictionary [dict keys $clocks]] {
+  set latest 0.0
+  set spread 0.0
+  foreach session [dict keys [dict get $clocks $clock]] {
+    set fields [dict get $clocks $clock $session]
+    set latest [expr {max($latest, [dict get $fields latest])}]
+    set spread [expr {max($spread, [dict get $fields latest] - [dict get $fields earliest])}]
+  }
+  set insertion ""
+  foreach {pattern value} $insertion_limits {
+    if {[string match $pattern $clock]} {
+      set insertion $value
+      break
+    }
+  }
+  set skew [limit_of $clock]
+  lappend rows [list "``$clock``" [format %.1f $latest] [expr {$insertion eq "" ? "none" : $insertion}] \
+    [expr {$insertion eq "" ? "" : ($latest <= $insertion ? "met" : "missed")}] \
+    [format %.1f $spread] [expr {$skew eq "" ? "none" : $skew}] [expr {$skew eq "" ? "" : ($spread <= $skew ? "met" : "missed")}]]
+}
+puts $out "The latest sink and the spread between the earliest and the latest, the"
+puts $out "worst of the sessions, against the limits of the requirements:"
+puts $out ""
+table $out {clock latest limit "" spread limit ""} $rows
+puts $out ""
+
 # macro clock pins
 puts $out "The macro clock pins, with each pin's distance from its clock's mean in the first session:"
 puts $out ""
