@@ -37,7 +37,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco trunk-table fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -179,6 +179,13 @@ holbaek_fec-timing-eco:
 		ECO_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
 		$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco
 	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+
+# the core_clk trunk's stages on the final top, for the specification's clock section
+TRUNK_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(TOP_VARIANT)
+trunk-table:
+	mkdir -p doc/generated
+	TRUNK_ODB=$(TRUNK_RESULTS)/6_final.odb TRUNK_SPEF=$(TRUNK_RESULTS)/6_final.spef TRUNK_TABLE=$(CURDIR)/doc/generated/trunk_stages.rst \
+		$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_stages.tcl RUN_LOG_NAME_STEM=trunk_stages
 
 # the top's netlist alone, which needs no partition views
 holbaek_fec-netlist:

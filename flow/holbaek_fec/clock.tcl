@@ -2,26 +2,18 @@
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock.tcl
 source /opt/signoff/sdc.tcl
-# the register tree's last nodes move amid their leaves; registers
+# each column's last register nodes move amid their leaves; registers
 # clustered far from their leaf buffer move to a nearer leaf;
 # leaves that the tree builder hung on the far half move to their nearest
 # node, so that the memories' clock buffers find them there
-clock::centre_nodes core_clk_regs
+for {set index 0} {$index < 4} {incr index} {
+  clock::centre_nodes column_registers${index}_net
+}
 clock::reparent_far_sinks
 clock::reparent_leaves
 clock::attach_macros $::env(MACRO_CLOCK_LEVELS)
 
-# the strip's root: the tree builder's buffer on the core_clk port
-set port_net [[[design::block] findBTerm core_clk] getNet]
-set strip_roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
-if {[llength $strip_roots] != 1} {
-  error "core_clk drives [llength $strip_roots] instances, expected the tree builder's root alone"
-}
-set strip_root [[lindex $strip_roots 0] getName]
-puts "clock: strip root $strip_root"
-
-# the partitions' pins on the trunk, then the earlier side delayed
-clock::build_trunk core_clk BUFx24_ASAP7_75t_L 120.0
+# each column against its partition, with the partition's inner arrival
 foreach corner {slow fast} {
   set arrivals [apply {{file} { source $file; array get partition_arrival }} \
     $::env(PARTITION_VIEWS)/fec_module_$corner.arrival.tcl]
@@ -31,7 +23,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-clock::balance_trunk core_clk $strip_root BUFx4_ASAP7_75t_L 10.0 24
+clock::balance_columns core_clk BUFx4_ASAP7_75t_L 10.0 12
 
 # the gated registers' groups against the ungated ones, for the run record
 foreach corner {slow fast} {

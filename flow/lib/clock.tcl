@@ -393,17 +393,15 @@ proc clock::pin_location {iterm} {
 }
 
 # ---------------------------------------------------------------------------
-# A trunk of the top's own for the partitions' clock pins. The tree builder
-# balances a partition's pin, with its insertion delay, against the strip's
-# clock gates, not against the registers behind them: the first top tree
-# clocked the strip's registers 130 ps after the partitions' and up to 950 ps
-# from the port. The pins are taken off before the tree builder runs, which
-# then clocks the strip alone, and are hung afterwards on an H-tree of their
-# own from the port: a trunk along the west edge and the channel between the
-# strip and the partitions to the middle of the die, and branches of equal
-# length to the four pins. The side that is clocked earlier, the strip's
-# registers or the partitions' (their pins plus the mean arrival inside them
-# that the partition's views give), then gets delay at its root.
+# The top's clock: one trunk from the core_clk port to four taps in the
+# channel, one under each partition's clock pin, in few long stages on the
+# upper layers. Each tap drives its partition's pin and the two roots of its
+# strip column: one for the column's clock gates, one for its ungated
+# registers. The tree builder then builds only the column trees below those
+# roots (and the trees behind the gates), so the strip and the partitions
+# share every buffer down to the taps. The earlier side at each tap, the
+# column or its partition (pin plus the mean arrival inside it from the
+# partition's views), is delayed afterwards.
 
 proc clock::detach_blocks {master pin} {
   set ::clock_blocks {}
@@ -432,7 +430,7 @@ proc clock::new_buffer {master name x y input} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [design::dbu $x] [design::dbu $y]
   $buffer setPlacementStatus PLACED
-  incr ::clock_trunk_count
+  lappend ::clock_trunk_nets $net
   return $net
 }
 
@@ -449,19 +447,18 @@ proc clock::segment {master stem input x0 y0 x1 y1 spacing} {
   return $net
 }
 
-proc clock::build_trunk {port master spacing} {
+# the trunk and its four taps; the taps' nets, west to east
+proc clock::build_taps {port master spacing} {
   set block [design::block]
-  set ::clock_trunk_count 0
+  set ::clock_trunk_nets {}
   set bterm [$block findBTerm $port]
   set root [$bterm getNet]
-  set pin [lindex [$bterm getBPins] 0]
-  set box [lindex [$pin getBoxes] 0]
-  set port_x [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set port_y [design::um [expr {([$box yMin] + [$box yMax]) / 2}]]
   lassign [design::core] core_x0 core_y0 core_x1 core_y1
   set master [[ord::get_db] findMaster $master]
 
-  # the pins, west to east, and the channel below the partitions
+  # the partitions' pins, west to east, and the channel below them
   set pins {}
   set bottom {}
   foreach entry $::clock_blocks {
@@ -476,45 +473,109 @@ proc clock::build_trunk {port master spacing} {
     error "the trunk serves four partitions, found [llength $pins]"
   }
   set channel_y [expr {[tcl::mathfunc::min {*}$bottom] - $::env(PARTITION_CHANNEL) / 2.0}]
-  set leaf_y [expr {[tcl::mathfunc::min {*}$bottom] - 2.6}]
   set xs [lmap entry $pins {lindex $entry 0}]
   set middle [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
   set west [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
   set east [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]
 
-  # trunk: beside the port, up the west edge to the channel, along it to the middle
+  # the root beside the port, which drives it alone once the strip's sinks
+  # move to the columns
   set edge_x [expr {$core_x0 + 3.0}]
   set net [clock::new_buffer $master trunk_root $edge_x $port_y $root]
-  set ::clock_trunk_root [$block findInst trunk_root]
-  # The port's other loads (the tree builder's root of the strip) go on a
-  # buffer of their own beside the trunk's root, so that the port drives two
-  # inputs beside it. Before, it drove the trunk's root and, 135 um away, the
-  # strip's root, and reached the trunk's root 90 ps after the edge at SS
-  # (holbaek_fec global route 9).
-  set tap_net [clock::new_buffer $master trunk_tap $edge_x [expr {$port_y - 0.27}] $root]
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getName] in {trunk_root trunk_tap}} continue
-    $iterm disconnect
-    $iterm connect $tap_net
-    puts "clock: [$inst getName]/[[$iterm getMTerm] getName] moved from $port to trunk_tap"
-  }
-  set net [clock::segment $master trunk_up $net $edge_x $port_y $edge_x $channel_y $spacing]
-  set net [clock::segment $master trunk_east $net $edge_x $channel_y $middle $channel_y $spacing]
-  # branches of equal length: middle to each half's middle, then to each pin
-  set halves [list [list $west 0 1] [list $east 2 3]]
-  foreach half $halves side {w e} {
+
+  # up the west edge into the channel, along it to the middle, then branches
+  # of equal length to each half's middle and on to each pin's tap
+  set net [clock::segment $master trunk_middle $net $edge_x $port_y $middle $channel_y $spacing]
+  set taps {}
+  foreach half [list [list $west 0 1] [list $east 2 3]] side {west east} {
     lassign $half half_x first second
     set half_net [clock::segment $master trunk_$side $net $middle $channel_y $half_x $channel_y $spacing]
     foreach index [list $first $second] {
       lassign [lindex $pins $index] x y name pin_name
-      set leg [clock::segment $master trunk_p$index $half_net $half_x $channel_y $x $channel_y $spacing]
-      set leaf [clock::new_buffer $master trunk_leaf$index $x $leaf_y $leg]
-      [[$block findInst $name] findITerm $pin_name] connect $leaf
-      puts "clock: $name/$pin_name on trunk_leaf$index at [format %.1f $x] [format %.1f $leaf_y]"
+      set tap [clock::segment $master trunk_tap$index $half_net $half_x $channel_y $x $channel_y $spacing]
+      [[$block findInst $name] findITerm $pin_name] connect $tap
+      lappend taps $tap
+      puts "clock: $name/$pin_name on tap $index at [format %.1f $x] [format %.1f $channel_y]"
     }
   }
-  puts "clock: trunk of $::clock_trunk_count buffers from $port ([format %.1f $port_x] [format %.1f $port_y]) through the channel at [format %.1f $channel_y]"
+  set ::clock_taps $taps
+  set ::clock_tap_x $xs
+  puts "clock: trunk of [llength $::clock_trunk_nets] buffers from $port to four taps in the channel at [format %.1f $channel_y] um"
+  return $taps
+}
+
+# The strip's core_clk sinks go to the tap nearest them along x, on the
+# column's gate root (clock gates) or register root (everything else). The
+# nets that the tree builder must build, the column roots' and every gate's,
+# are returned.
+proc clock::split_columns {port master} {
+  set block [design::block]
+  set root [[$block findBTerm $port] getNet]
+  set master [[ord::get_db] findMaster $master]
+  set ::clock_columns {}
+  for {set index 0} {$index < 4} {incr index} {
+    set tap_net [lindex $::clock_taps $index]
+    set tap [clock::net_driver $tap_net]
+    lassign [$tap getLocation] x y
+    set tap_x [design::um $x]
+    set tap_y [design::um $y]
+    set gates [clock::new_buffer $master column_gates$index [expr {$tap_x - 2.0}] [expr {$tap_y - 3.0}] $tap_net]
+    set registers [clock::new_buffer $master column_registers$index [expr {$tap_x + 2.0}] [expr {$tap_y - 3.0}] $tap_net]
+    lappend ::clock_columns [list $gates $registers]
+  }
+  # the trunk's nets end at the taps: the column roots' nets are the tree builder's
+  set ::clock_trunk_nets [lrange $::clock_trunk_nets 0 end-8]
+
+  set moved [dict create]
+  set sinks [lmap iterm [$root getITerms] {set iterm}]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "trunk_root"} continue
+    lassign [clock::pin_location $iterm] x y
+    set x [design::um $x]
+    set best 0
+    for {set index 1} {$index < 4} {incr index} {
+      if {abs($x - [lindex $::clock_tap_x $index]) < abs($x - [lindex $::clock_tap_x $best])} {
+        set best $index
+      }
+    }
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? 0 : 1}]
+    set net [lindex $::clock_columns $best $kind]
+    $iterm disconnect
+    $iterm connect $net
+    dict incr moved "$best,$kind"
+  }
+  if {[llength [$root getITerms]] != 1} {
+    error "$port drives [llength [$root getITerms]] pins after the split, expected the trunk's root alone"
+  }
+  for {set index 0} {$index < 4} {incr index} {
+    puts [format "clock: column %d: %d clock gates, %d other sinks" $index \
+      [expr {[dict exists $moved $index,0] ? [dict get $moved $index,0] : 0}] \
+      [expr {[dict exists $moved $index,1] ? [dict get $moved $index,1] : 0}]]
+  }
+
+  # the trees to build: column roots, every gate's output, and the other clock ports
+  set nets {}
+  foreach column $::clock_columns {
+    lappend nets {*}[lmap net $column {$net getName}]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+      lappend nets [$gclk getName]
+    }
+  }
+  return $nets
+}
+
+# wider wires and spacing on the trunk's nets, up to the taps
+proc clock::trunk_rule {} {
+  create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M5 0.048 M6 0.072 M7 0.072}
+  foreach net $::clock_trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "clock: rule clock_trunk on [llength $::clock_trunk_nets] trunk nets"
 }
 
 # the mean arrival at a corner, in ps, of a rising clock edge at a pin
@@ -526,59 +587,161 @@ proc clock::pin_arrival {pin clock corner} {
   return [sta::time_sta_ui [dict get $found $clock $corner]]
 }
 
-# one more delay buffer ahead of a root instance's clock input
-proc clock::delay_root {inst master index} {
+# one more delay buffer ahead of an instance's clock input
+proc clock::delay_input {iterm master name} {
   set block [design::block]
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  set buffer [odb::dbInst_create $block $master "clkdelay_$index"]
-  set new [odb::dbNet_create $block "clkdelay_${index}_net"]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [clock::pin_location $iterm] x y
+  set buffer [odb::dbInst_create $block $master $name]
+  set new [odb::dbNet_create $block "${name}_net"]
   $new setSigType CLOCK
-  $input disconnect
+  $iterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new
-  $input connect $new
-  $buffer setLocation [expr {$x + [design::dbu 1.0]}] $y
+  $iterm connect $new
+  $buffer setLocation [expr {$x + [design::dbu 1.0]}] [expr {$y - [design::dbu 1.0]}]
   $buffer setPlacementStatus PLACED
+  return [list $iterm $buffer]
 }
 
-# delay the earlier side until the partitions' registers and the strip's meet
-# at the slow corner within tolerance ps, or until the side that is earlier
-# changes (one buffer is then the step), at most limit buffers
-proc clock::balance_trunk {clock strip_root master tolerance limit} {
-  set block [design::block]
-  set master [[ord::get_db] findMaster $master]
-  set previous ""
-  for {set round 0} {$round <= $limit} {incr round} {
-    estimate_parasitics -placement
-    set strip [mean_clock_arrival $clock slow]
-    set partitions {}
-    foreach entry $::clock_blocks {
-      lassign $entry name pin_name
-      set arrival [clock::pin_arrival $name/$pin_name $clock slow]
-      lappend partitions [expr {$arrival + $::partition_inner(slow,$pin_name)}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
-    set gap [expr {$mean - $strip}]
-    puts [format "clock: balance %d: strip registers %.1f ps, partition registers %s ps, gap %.1f ps" \
-      $round $strip [join [lmap value $partitions {format %.1f $value}] " "] $gap]
+# take a delay buffer of delay_input out again
+proc clock::undo_delay {delay} {
+  lassign $delay iterm buffer
+  set net [[$buffer findITerm A] getNet]
+  set inner [[$buffer findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
+  $iterm connect $net
+}
+
+# Delay buffers ahead of the earlier of two sides until they meet within
+# tolerance ps at the slow corner. measure returns the later side's lead
+# (positive when the first side is later), delay_first and delay_second add
+# a buffer ahead of either side and return what undo_delay takes. When a
+# buffer makes the other side the earlier one, it stays only if it brought
+# the two closer.
+proc clock::balance_sides {label measure delay_first delay_second tolerance limit} {
+  set gap [{*}$measure]
+  for {set round 0} {$round < $limit} {incr round} {
+    puts [format "clock: %s %d: gap %+.1f ps" $label $round $gap]
     if {abs($gap) <= $tolerance} {
-      return
+      return $gap
     }
-    if {$previous ne "" && ($gap > 0) != ($previous > 0)} {
-      puts "clock: the earlier side changed, which ends the balance"
-      return
+    set delays [expr {$gap > 0 ? [{*}$delay_second $round] : [{*}$delay_first $round]}]
+    set next [{*}$measure]
+    if {($next > 0) != ($gap > 0)} {
+      if {abs($next) >= abs($gap)} {
+        foreach delay $delays {
+          clock::undo_delay $delay
+        }
+        puts [format "clock: %s: the last delay would leave %+.1f ps, taken out again" $label $next]
+        return $gap
+      }
+      puts [format "clock: %s %d: gap %+.1f ps, the earlier side changed" $label [expr {$round + 1}] $next]
+      return $next
     }
-    set previous $gap
-    if {$round == $limit} break
-    if {$gap > 0} {
-      clock::delay_root [$block findInst $strip_root] $master strip_$round
-    } else {
-      clock::delay_root $::clock_trunk_root $master trunk_$round
+    set gap $next
+  }
+  puts [format "clock: %s: still %+.1f ps apart after %d delay buffers" $label $gap $limit]
+  return $gap
+}
+
+# Registers of a column root's tree, by clock gate: the ungated column
+# registers and every gate's registers. The mean of each side is taken over
+# its registers, so that the gate root serves the gated ones.
+proc clock::column_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[design::is_flop $inst]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
     }
   }
-  puts "clock: the strip and the partitions are still [format %.1f $gap] ps apart after $limit delay buffers"
+  return $found
+}
+
+# Each column's gated and ungated registers are brought within tolerance ps
+# of each other at the slow corner, then the column within tolerance of its
+# partition's registers, each step by delay buffers ahead of the earlier
+# side, at most limit buffers a step.
+proc clock::balance_columns {clock master tolerance limit} {
+  set ::clock_balance_master [[ord::get_db] findMaster $master]
+  set ::clock_balance_clock $clock
+  foreach column $::clock_columns index {0 1 2 3} {
+    lassign $column gates registers
+    set gate_root [clock::net_driver $gates]
+    set register_root [clock::net_driver $registers]
+    # the partition on the same tap
+    set pin ""
+    foreach iterm [[[$gate_root findITerm A] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "column $index: no partition on its tap"
+    }
+    set ::clock_balance_column [list $index $gate_root $register_root $pin \
+      [clock::column_registers $gates] [clock::column_registers $registers]]
+    clock::balance_sides "column $index, gated against ungated" clock::gated_gap \
+      clock::delay_gated clock::delay_ungated $tolerance $limit
+    clock::balance_sides "column $index against [[$pin getInst] getName]" clock::column_gap \
+      clock::delay_column clock::delay_partition $tolerance $limit
+  }
+}
+
+proc clock::gated_gap {} {
+  lassign $::clock_balance_column index gate_root register_root pin gated ungated
+  estimate_parasitics -placement
+  return [expr {[clock::group_arrival $gated $::clock_balance_clock slow] - [clock::group_arrival $ungated $::clock_balance_clock slow]}]
+}
+
+proc clock::delay_gated {round} {
+  lassign $::clock_balance_column index gate_root
+  return [list [clock::delay_input [$gate_root findITerm A] $::clock_balance_master column${index}_gated_delay$round]]
+}
+
+proc clock::delay_ungated {round} {
+  lassign $::clock_balance_column index gate_root register_root
+  return [list [clock::delay_input [$register_root findITerm A] $::clock_balance_master column${index}_ungated_delay$round]]
+}
+
+# the column's registers against its partition's (pin plus inner mean)
+proc clock::column_gap {} {
+  lassign $::clock_balance_column index gate_root register_root pin gated ungated
+  estimate_parasitics -placement
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  # the registers first, which brings the arrivals up to date for the pin
+  set strip [clock::group_arrival [concat $gated $ungated] $::clock_balance_clock slow]
+  set partition [expr {[clock::pin_arrival $name $::clock_balance_clock slow] + $::partition_inner(slow,[[$pin getMTerm] getName])}]
+  return [expr {$strip - $partition}]
+}
+
+proc clock::delay_column {round} {
+  lassign $::clock_balance_column index gate_root register_root
+  return [list \
+    [clock::delay_input [$gate_root findITerm A] $::clock_balance_master column${index}_delay${round}_gated] \
+    [clock::delay_input [$register_root findITerm A] $::clock_balance_master column${index}_delay${round}_ungated]]
+}
+
+proc clock::delay_partition {round} {
+  lassign $::clock_balance_column index gate_root register_root pin
+  return [list [clock::delay_input $pin $::clock_balance_master column${index}_pin_delay$round]]
 }
 
 # ---------------------------------------------------------------------------
