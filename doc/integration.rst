@@ -7,15 +7,15 @@ contains its four module partitions (``fec_module``, ``u_module0`` to
 retimer places two of them, one for each long-reach x64 link. Each block
 faces the four PHY modules of its link on its north edge and the die
 adapter on its south edge, and takes its core clock, resets, APB and scan
-at the west end of the south half.
+at the southwest corner, on the west edge.
 
 The figures below come from the final layouts that sign-off judged: the top
 of holbaek_fec sign-off 5 (variant ``edge``) and the partition of
 fec_module sign-off 6 (variant ``eco``). The partition is signed off. The
 top is not: holbaek_fec sign-off 5 ended ``SIGNOFF FAIL`` with slack, size
 and electrical rules open, and setup misses by up to 58.2 ps at SS and hold
-by up to 29.6 ps at FF. Figures that this document measured itself name the
-make target that produced them and the layout that it read. Figures that
+by up to 29.6 ps at FF. Figures measured for these notes name the make
+target that produced them and the layout that it read. Figures that
 rest on the typical-only models of the memory macros are marked as
 estimates.
 
@@ -85,16 +85,16 @@ level            rail  drop   share  worst point, run
 ``fec_module``   VSS   0.59%  0.8%   the same buffer, fec_module sign-off 6
 ===============  ====  =====  =====  ====================================================
 
-The worst rail of the two levels adds to 2.57% (VSS 1.89% and VDD 0.68%,
-taken at their own worst points), within the limit of 3%. Sign-off's power
+Taken at each level's own worst point, the drops add to 2.50% on VDD and
+2.48% on VSS, within the limit of 3%. Sign-off's power
 run, on the testbench's sustained workload at TT and 0.7 V, gives 266.8 mW
 for the block (holbaek_fec sign-off 5), or 381 mA of supply current, of
 which each partition draws 47.62 mW, or 68 mA (fec_module sign-off 6). The
 memory macros account for 234.0 mW of the total, from their Liberty models
 and the 2 mW for each ``fakeregfile_64x64`` and 8 mW for each
 ``fakeram7_256x256`` that the limits assign them, so the power and IR drop
-are estimates. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+are estimates. The activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 Clocks
 ------
