@@ -66,7 +66,7 @@ proc source_of {inst} {
   return "none"
 }
 
-# the loads below a chain of hold buffers: ports, and pins with their masters
+# the loads below a chain of buffers under a hold buffer: ports, and pins with their masters
 proc loads_of {inst} {
   set found {}
   set front [list $inst]
@@ -82,7 +82,7 @@ proc loads_of {inst} {
         foreach term [$net getITerms] {
           if {![$term isInputSignal]} continue
           set below [$term getInst]
-          if {[is_hold $below]} {
+          if {[regexp {^(BUF|HB)} [[$below getMaster] getName]]} {
             lappend next $below
           } else {
             lappend found "pin [$below getName]/[[$term getMTerm] getName] [[$below getMaster] getName]"
