@@ -148,3 +148,12 @@ handoff-bad:
 		TABLES=$(HANDOFF_BAD)/tables SKEW_TABLE_OUTPUT=$(HANDOFF_BAD)/skew.rst > $(HANDOFF_BAD)/skew_table.log 2>&1
 	grep -q 'skew table: missing $(HANDOFF_BAD)/absent/SS.spef' $(HANDOFF_BAD)/tables/skew_func_SS.log
 	@echo "handoff-bad: every bad input stopped its step"
+
+# the table with a schedule that the layout does not meet, at SS in func only (about 10 min)
+SKEW_TABLE_CASE ?= $(TABLES)/schedule_case
+.PHONY: skew-table-case
+skew-table-case:
+	$(MAKE) --no-print-directory skew-table SKEW_TABLE_PARTITION_SCHEDULE=$(CURDIR)/tests/cases/skew_table_schedule.tcl \
+		SKEW_TABLE_MODES=func SKEW_TABLE_CORNERS=SS TABLES=$(SKEW_TABLE_CASE) SKEW_TABLE_OUTPUT=$(SKEW_TABLE_CASE)/skew.rst
+	grep -q '^``u_module\*/u_decode_buffer/g_bank\[0\].u_regfile/rclk``  *cases  *-60  .*(missed)$$' $(SKEW_TABLE_CASE)/skew.rst
+	grep -q '^``u_module\*/u_solver_absent/\*``  .*unmatched$$' $(SKEW_TABLE_CASE)/skew.rst
