@@ -212,7 +212,8 @@ Views
 each level in a folder of its own, with a ``README.txt`` that lists every
 file with its source, its sha256 and the sign-off report that judged the
 database. It stops when a database or stream is not the one that sign-off
-judged. On the layouts of holbaek_fec sign-off 5 and fec_module sign-off 6
+judged, unless ``HANDOFF_UNJUDGED=1`` is given, and then marks the file so
+in ``README.txt``. On the layouts of holbaek_fec sign-off 5 and fec_module sign-off 6
 it took 38 min 49 s of wall time, one session after another on two threads.
 
 =========================  =====================================  ==============================================
