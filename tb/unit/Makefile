@@ -38,7 +38,7 @@ lint:
 $(BUILD)/solvers%/sim: $(SOURCES) fec_module_tb.sv lint.vlt
 	mkdir -p $(BUILD)/solvers$*
 	$(VERILATOR_BUILD) --Mdir $(BUILD)/solvers$* -o sim lint.vlt $(SOURCES) fec_module_tb.sv \
-	  --top-module fec_module_tb -GNUM_SOLVERS=$* > $(BUILD)/solvers$*/build.log 2>&1
+	  --top-module fec_module_tb -GNUM_SOLVERS=$* -DUNIT_SOLVERS > $(BUILD)/solvers$*/build.log 2>&1
 
 # favourable and unfavourable crossing phase, and rx_clk a little fast and slow
 test: $(BUILD)/solvers4/sim $(BUILD)/solvers8/sim

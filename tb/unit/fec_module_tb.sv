@@ -38,9 +38,15 @@ module fec_module_tb;
   logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
 
-  fec_module #(
+  // the unit builds pass the size on, and a build without UNIT_SOLVERS takes the default, as the
+  // sign-off's flattened netlists, which have no parameters, need
+  fec_module
+`ifdef UNIT_SOLVERS
+  #(
     .NUM_SOLVERS (NUM_SOLVERS)
-  ) dut (
+  )
+`endif
+  dut (
     .core_clk     (core_clk),
     .core_srst_n  (core_srst_n),
     .rx_clk       (rx_clk),
@@ -655,15 +661,18 @@ module fec_module_tb;
              depth_min, depth_max, latency_min, latency_max);
     if (errors == 0) begin
       $display("fec_module: 1 passed, 0 failed");
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("fec_module: 0 passed, 1 failed (%0d errors)", errors);
+      $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "unit test failed");
     end
   end
 
   initial begin
     #(200000.0);
+    $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog expired");
   end
 
