@@ -118,8 +118,9 @@ views-present:
 # buffers (flow/fec_module/eco.tcl), as the variant eco, with its final
 # report and stream; the views and sign-off of the partition come from it
 PARTITION_VARIANT := eco
-# the top's sign-off and views come from its edge ECO (holbaek_fec-edge-eco below)
-TOP_VARIANT := edge
+# the top's sign-off and views come from its timing ECO after the edge ECO
+# (holbaek_fec-edge-eco and holbaek_fec-timing-eco below)
+TOP_VARIANT := timing
 PARTITION_BASE = $(BUILD)/fec_module/results/asap7/fec_module/base
 fec_module-eco: VARIANT = eco
 fec_module-eco:
@@ -268,7 +269,7 @@ model:
 	$(MAKE) -C model model
 # every level from its sources to GDS, the whole sign-off of each, then the project's own checks
 # Detailed route repeats exactly only at the same thread count: the signed-off
-# partition was routed on 8 threads and the top on 10
+# partition was routed on 8 threads, the top and its timing ECO on 10
 signoff:
 	$(MAKE) --no-print-directory fec_module-final NUM_CORES=8
 	$(MAKE) --no-print-directory fec_module-eco NUM_CORES=8
@@ -279,6 +280,7 @@ signoff:
 	signoff run signoff/fec_module.toml -D variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory holbaek_fec-final NUM_CORES=10 || exit 1; \
 	$(MAKE) --no-print-directory holbaek_fec-edge-eco || exit 1; \
+	$(MAKE) --no-print-directory holbaek_fec-timing-eco NUM_CORES=10 || exit 1; \
 	signoff run signoff/holbaek_fec.toml -D variant=$(TOP_VARIANT) -D partition_variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
 	bash flow/scripts/own_checks.sh || status=1; \
 	exit $$status

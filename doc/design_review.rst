@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run (``+test=NAME``) or flow run that
-covers it. Rows DR-1 to DR-14 come from the first review of the plan, and
-DR-15 to DR-20 from a second review of the plan against the requirements.
+covers it. Rows DR-1 to DR-14 come from the first review of the plan,
+DR-15 to DR-20 from a second review of the plan against the requirements,
+and DR-21 to DR-24 from a review of the revised clock plan against the
+figures of the first complete layouts.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +162,45 @@ DR-15 to DR-20 from a second review of the plan against the requirements.
      - No planned offset at port registers. Offsets are allowed only at
        SRAM clock pins and solver loop registers.
      - sign-off port skew check, clock skew script
+   * - DR-21
+     - The trunk of seven stages of at most 120 um reached the partition
+       pins after 402 ps. Wider wires save about 7 ps a stage, so it stays
+       near 350 ps against its budget.
+     - serious
+     - A trunk of few long stages (130 to 180 um, ``BUFx24``, slew checked
+       at SS) to four taps in the channel, at most 300 ps to every tap.
+     - trunk stage table (``make trunk-table``) on the final top; flat
+       clock check after the tree and after routing
+   * - DR-22
+     - The partition budget had no derivation. The signed-off partition
+       reaches its latest sink at 347 ps, so trunk and partition sum to
+       more than the 600 ps limit.
+     - serious
+     - The partition budget (at most 280 ps) derived bottom-up from its
+       registers, clock gates and pin-to-corner distance, with the split
+       against the trunk free while the latest sink stays at or under
+       580 ps.
+     - fec_module clock tree 6 to 9 (latest-sink path); flat clock check
+   * - DR-23
+     - The partition's own 81.3 ps of register skew leaves about 19 ps of
+       the hierarchy's 100 ps for the trunk, the column trees and the tap
+       loads, and the columns were balanced at SS only.
+     - serious
+     - At most 50 ps of register skew inside a partition, and each column
+       tree inside its partition's arrival window at SS and at FF.
+     - flat clock check at SS and FF in both modes, each partition
+       against its column
+   * - DR-24
+     - A short rx tree alone saves only about half of the PHY input hold
+       padding, and the plan gave the PHY inputs two references.
+     - moderate
+     - The PHY receive inputs count from the ``rx_clk`` edge at the pin at
+       both levels, and hold is repaired with the platform's delay cells.
+     - partition utilization and hold-buffer checks on its final layout
+
+A fifth finding of that review, DR-25, was rejected. It read the top's cell limit
+of 110,000, twice the planned 55,000, as a relaxed target. The requirements
+give cell counts as estimates, and the top's count rests on the flit
+buffers and output FIFOs that the transmit and receive rules need, with
+``NUM_SOLVERS`` at its smallest value. The planned size was corrected in the
+specification's size section instead, and the limit stays at twice it.

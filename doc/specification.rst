@@ -482,67 +482,68 @@ sign-off 1).
 Clock trees
 -----------
 
-``core_clk`` runs from its pin at the south-west corner on a buffered trunk
-up the west edge and along the channel between the strip and the partitions
-to the middle of the die, and from there on branches of equal length to the
-middles of the two halves and on to the four partition pins. The plan drew
-this trunk on M6 and M7 with double-width wires at about 280 ps; as built
-(``clock::build_trunk`` in the flow) it is 17 ``BUFx24`` at most 120 um
-apart, estimated on M7 but routed where the global router puts it (M2 to
-M5 in holbaek_fec global route 6), and reaches the partition pins after
-473 to 488 ps at SS with global-route parasitics, 92 ps of it to the
-trunk's root. Putting every clock net above the leaves on M6 and M7 (the
-clock layer range of the global router) left overflow that did not clear
-(holbaek_fec global route 5). The strip's own sinks
-get their tree from the tree builder, from the same pin. The partition pins
-are kept off that tree, and after it is built the side that is clocked
-earlier, the strip's registers or the partitions' (their pin plus the mean
-arrival inside the partition, which the partition's views give), gets
-buffer delay at its root until both meet at SS. The partition tree was
-planned at about 220 ps from its pin and the trunk at about 280 ps, for a
-latest sink at 520 ps at SS with the late derate, against the limit of
-600 ps; as built, the registers of both levels are clocked about 640 ps
-from the pin at the tree (holbaek_fec clock tree 4 in the run records),
-and on the final layouts the sinks reach from 503.6 ps (clock gate pins)
-to 826.4 ps with 239.8 ps of skew (holbaek_fec sign-off 1), and up to
-812.7 ps with 232.4 ps of skew (holbaek_fec sign-off 3, measured from a
-replay memory's clock pin), which misses both limits. On that layout the
-trunk takes 455 ps to the farthest partition pin at SS with global-route
-parasitics (holbaek_fec clock tree 5), about 50 ps for each of its nine
-stages. An estimate of the clock wires on M5, where they are routed, left
-the hold repair after the tree stuck at -147 ps (holbaek_fec clock tree
-6), so the flow keeps M7. The tree builder takes the strip's clock gates for macros and
-delays the register tree with 34 delay buffers to match them. Planned offsets inside the partitions are therefore early ones.
+``core_clk`` enters at the west edge (71 um from the south-west corner) and
+runs on one trunk of ``BUFx24`` to four taps in the channel between the
+strip and the partitions, one under each partition's clock pin. The trunk
+goes from a root beside the pin to the middle of the die, then on branches
+of equal length to the middles of the two halves and on to the taps, in
+stages of at most 170 um (five buffers from the pin to every tap). Its nets
+carry a non-default rule of wider spacing (0.048 um on M5, 0.072 um on M6
+and M7) and are routed by the router on the clock layers M5 to M7, not by
+script. The plan's wider wires are left out: with the next width of the M6
+and M7 width tables (0.16 um) the global router stopped at once on an edge
+usage underflow (``GRT-0228``, holbaek_fec clock tree 8), and the plan's
+review puts their gain at about 7 ps a stage. Each tap drives its partition's pin and the two
+roots of its strip column, one for the column's clock gates and one for its
+ungated registers. The strip's sinks belong to the tap nearest them along
+x, so the shared registers (``u_registers``, ``u_apb``, ``u_reset``) join
+the columns beside them. The tree builder builds only the column roots'
+trees and the trees behind the clock gates. After the tree, each column's
+ungated registers are delayed until they meet its gated ones at SS, and
+then the column or its partition pin, whichever is earlier, is delayed
+until the column's registers meet the partition's (its pin plus the mean
+arrival inside it, which the partition's views give).
 
-Since holbaek_fec clock tree 7 the pin drives two buffers beside it, the
-trunk's root and the root of the strip's tree, in place of the trunk's root
-and, 135 um away, the strip's root; the clock nets route on M5 to M7, which
-left no overflow where M6 and M7 alone had; and leaves that the tree builder
-hung on a node of the far half (three of the strip's west leaves on an east
-node, through 200 um of wire) move to the nearest node of their tree and
-level. With global-route parasitics the partition pins are then reached
-after 402 to 403 ps at SS, 50 ps of it to the trunk's root, and the strip's
-registers between 614 and 751 ps (holbaek_fec global route 10), against 456
-to 462 ps and a strip mean of 724 ps before (global route 9). That is still
-over the plan: with the partition's own 347 ps to its latest sink, the top
-reaches about 750 ps.
+The latest sink across the hierarchy must stay within 600 ps at SS with the
+late derate, and the plan keeps 20 ps of that in reserve. The partition's
+share is derived from its own tree. A partition has 5,534 core_clk sinks,
+659 of them ungated registers and 4,786 behind 89 clock gates, and its
+farthest corner lies 182 um from its pin. At SS a ``BUFx24`` stage with a
+short wire and 15 to 25 fF of load takes 30 to 36 ps, a leaf with 20 to 26
+registers about 42 ps, and a clock gate (``ICGx1``) about 37 ps. The gated
+registers, which set the latency, need two levels to reach the gates, the
+gate, and two levels below it, about 22 + 2 x 35 + 37 + 2 x 40 = 209 ps, and
+the wire to the farthest corner adds about 40 ps. That gives a partition
+budget of 250 ps, rounded up to 280 ps with at most 50 ps of register skew,
+and leaves 300 ps for the trunk to every tap. The ungated registers need
+three levels and a leaf (about 170 ps) and are delayed to meet the gated
+ones.
 
-The partition's tree and the strip's are built by the tree builder, in its
-own H-tree topology. Macro clock pins are taken off the clock nets before the
-tree is built, because the tree builder would otherwise give them a tree of
-their own and delay the register tree to match it. After the tree each macro
-clock pin gets a clock buffer of its own, driven from the net above the leaf
-buffer of the nearest ungated register, so that it is clocked at the leaf
-level. The buffer stands on the nearest M5 VDD strap to the left of the pin,
+As built, the partition's tree reaches its latest sink at 347.3 ps with
+81.3 ps of skew (fec_module sign-off 6), over that budget. The tree builder
+reaches the gates through four levels, one of them a delay buffer, clusters
+them in fours, builds the large gated groups (256 registers) three levels
+deep, and delays the ungated registers by five buffers to match; no option
+of the tree builder shortened the gated path (fec_module clock tree 6 to 9
+in the run records), so meeting the budget needs a gate tree built by
+script. ``rx_clk`` shows the same pattern with three gates (latest sink
+273.2 ps against a plan of about 150 ps). The trunk's stages on the final
+top are listed below (``make trunk-table``).
+
+.. include:: generated/trunk_stages.rst
+
+Macro clock pins are taken off the clock nets before the tree is built,
+because the tree builder would otherwise give them a tree of their own and
+delay the register tree to match it. After the tree each macro clock pin
+gets a clock buffer of its own, driven from the net above the leaf buffer
+of the nearest ungated register, so that it is clocked at the leaf level.
+The buffer stands on the nearest M5 VDD strap to the left of the pin,
 because beside the macro's halo, where the core straps are cut, a pair of
 ``BUFx24`` drew its current along 3 um of rail and read 1.08% of drop
-(fec_module sign-off 2); a replay memory, whose pin stands far from the registers,
-is driven from one level higher. The partition tree reaches its registers
-and macro pins in 146 to 350 ps on ``core_clk`` and 118 to 292 ps on
-``rx_clk`` (fec_module clock tree 5 in the run records); on the frozen
-outline the latest sinks are at 347.3 ps and 273.2 ps, with skews of 81.3
-and 26.5 ps (fec_module sign-off 5, with its netlist and parasitics). Clock gate clock pins stand above their own
-subtrees, so skew is measured at registers and macro pins only.
+(fec_module sign-off 2). A replay memory, whose pin stands far from the
+registers, is driven from one level higher. Clock gate clock pins stand
+above their own subtrees, so skew is measured at registers and macro pins
+only.
 
 A planned offset is allowed only at an SRAM clock pin or a solver loop
 register group, never at a port register, and is at most 120 ps. Port

@@ -569,9 +569,13 @@ proc clock::split_columns {port master} {
   return $nets
 }
 
-# wider wires and spacing on the trunk's nets, up to the taps
+# Wider spacing on the trunk's nets, up to the taps. With the next width of
+# the M6 and M7 width tables (0.16 um) as well, global route stopped at
+# once with GRT-0228 (an edge usage of 65,444 against 3,300, an underflow,
+# beside tap 1); with the spacing alone it left no overflow (holbaek_fec
+# clock tree 8).
 proc clock::trunk_rule {} {
-  create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M5 0.048 M6 0.072 M7 0.072}
+  create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.072 M7 0.072}
   foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

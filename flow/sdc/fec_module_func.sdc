@@ -50,12 +50,16 @@ set phy_in [get_ports {phy_rx_data* phy_rx_valid phy_rx_start}]
 set_input_delay {*}$rx -max 350 $phy_in
 # The early budget counts from the rx_clk edge at the pin, as the top's
 # sign-off counts it, since the top sees no register behind these pins
-# (holbaek_fec sign-off 1 missed hold there by 115.6 ps at FF). The flow's
-# hold repair then delays the inputs by the partition's own rx insertion.
-# Without -add_delay this line dropped the late budget above, and the tree
-# step's hold repair put up to 17 buffers on a path that then missed setup
-# (fec_module sign-off 3).
-set_input_delay -clock rx_clk -min 0 -add_delay $phy_in
+# (holbaek_fec sign-off 1 missed hold there by 115.6 ps at FF). It is set
+# from the same reference as the late budget, minus the mean arrival, since
+# OpenSTA keeps one reference for a port and clock edge: written from the
+# pin with -add_delay, the early budget took the late one off the mean
+# arrival too, and sign-off read [-0.251, 0.099] ns against [0, 0.35]. In
+# sign-off one corner is loaded, and the flow takes FF, where hold binds.
+# The flow's hold repair then delays the inputs by the partition's own rx
+# insertion.
+set rx_early [expr {[info exists ::env(SIGNOFF_MODE)] ? [mean_clock_arrival rx_clk] : [mean_clock_arrival rx_clk fast]}]
+set_input_delay {*}$rx -min [expr {-$rx_early}] $phy_in
 set phy_out [get_ports {phy_tx_data* phy_tx_valid phy_tx_start}]
 set_output_delay {*}$core -max 350 $phy_out
 set_output_delay {*}$core -min 0 $phy_out

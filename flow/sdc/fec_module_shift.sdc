@@ -58,7 +58,8 @@ set_input_delay {*}$rx -min 0 [get_ports rx_rst_n]
 set phy_in [get_ports {phy_rx_data* phy_rx_valid phy_rx_start}]
 set_input_delay {*}$rx -max 350 $phy_in
 # the early budget counts from the rx_clk edge at the pin, as in the func mode
-set_input_delay -clock rx_clk -min 0 -add_delay $phy_in
+set rx_early [expr {[info exists ::env(SIGNOFF_MODE)] ? [mean_clock_arrival rx_clk] : [mean_clock_arrival rx_clk fast]}]
+set_input_delay {*}$rx -min [expr {-$rx_early}] $phy_in
 set phy_out [get_ports {phy_tx_data* phy_tx_valid phy_tx_start}]
 set_output_delay {*}$core -max 350 $phy_out
 set_output_delay {*}$core -min 0 $phy_out
