@@ -63,10 +63,52 @@ remove_fillers
 # they are left out. repair_design is not run here: on this database it
 # asked the guides stored with the layout for the net of a buffer that it
 # had just inserted and stopped (RSZ-0074), also with placement estimates
-# set and outside the router's incremental mode.
+# set and outside the router's incremental mode (holbaek_fec timing ECO 1).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
+
+# Each pin over the slew limit gets its driver one size up, within its
+# cell's family, in place of repair_design
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 1000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+# larger sizes outside the flow's dont-use list (*xp*, *x1p*)
+set sizes {x1 x2 x3 x4 x5 x6 x8 x10 x12 x16 x24}
+set upsized 0
+foreach name [slew_violators] {
+  set inst [[sta::get_port_pin_error pin $name] instance]
+  set cell [[$inst liberty_cell] name]
+  if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $cell -> base size flag tail]} {
+    puts "timing_eco: $name: no size in $cell"
+    continue
+  }
+  set bigger ""
+  set larger [lmap candidate $sizes {expr {[scan [string map {xp 0. x "" p .} $candidate] %f] > [scan [string map {xp 0. x "" p .} $size] %f] ? $candidate : [continue]}}]
+  foreach candidate $larger {
+    if {[llength [get_lib_cells -quiet */$base$candidate$flag$tail]]} {
+      set bigger $base$candidate$flag$tail
+      break
+    }
+  }
+  if {$bigger eq ""} {
+    puts "timing_eco: $name: $cell has no larger size"
+    continue
+  }
+  replace_cell [get_full_name $inst] $bigger
+  incr upsized
+  puts "timing_eco: $name over the slew limit, [get_full_name $inst] from $cell to $bigger"
+}
+puts "timing_eco: $upsized drivers upsized for slew, [llength [slew_violators]] pins left over the limit"
 eco_report repaired
 
 # new and resized cells are legalized around the locked rest
