@@ -204,3 +204,82 @@ give cell counts as estimates, and the top's count rests on the flit
 buffers and output FIFOs that the transmit and receive rules need, with
 ``NUM_SOLVERS`` at its smallest value. The planned size was corrected in the
 specification's size section instead, and the limit stays at twice it.
+
+The clock structure as built departs from that plan in four ways: the
+trunk is routed by the router with a wider-spacing rule only, the columns
+are balanced at SS by delay buffers, the partition keeps the tree
+builder's stock tree, and the skew schedules are empty. A review of these
+departures against the requirements, on the tree step of holbaek_fec clock
+tree 8, gave the findings below. Each names what the flow does about it
+now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - id
+     - finding
+     - severity
+     - state
+   * - CR-1
+     - The decode buffers' read clocks come 50 ps after the partition's
+       registers and are the latest sinks across the hierarchy (651.2 ps
+       after the tree).
+     - serious
+     - The partition now drives its macro clock pins from two levels above
+       the nearest register's leaf; not yet measured on a final layout.
+   * - CR-2
+     - The partition tree misses its 280 ps budget, and option trials of
+       the tree builder are one approach, not three.
+     - serious
+     - Open. A gate tree built by script (gates in two levels, large gated
+       groups in two) is the next attempt.
+   * - CR-3
+     - The replay memory pins of the top are clocked 57 to 114 ps before
+       the mean (holbaek_fec sign-off 5) with no planned offset.
+     - serious
+     - Open. They are to be listed in the top's schedule with one designed
+       offset and built to it.
+   * - CR-4
+     - No routed figure of the trunk exists, and its 295 ps after the tree
+       leaves 5 ps to the 300 ps budget; the wider wire would gain about
+       15 to 20 ps a stage, more than the plan assumed.
+     - moderate
+     - Open. The stage table (``make trunk-table``) is to be taken on the
+       first routed layout of the trunk.
+   * - CR-5
+     - The middle node drives both branches (317 um), the root was
+       legalized 19.5 um from its spot inside a replay memory's outline,
+       and the column roots stand 23 to 82 um from their taps.
+     - moderate
+     - Open.
+   * - CR-6
+     - The columns are balanced at SS only, and no check compares each
+       partition with its column at FF.
+     - moderate
+     - Open.
+   * - CR-7
+     - A delay buffer ahead of a partition pin moves the gap by about
+       55 ps and adds to the latest sink.
+     - moderate
+     - Open; columns 0 and 1 ended 15 and 22 ps after their partitions.
+   * - CR-8
+     - Four delay buffers on every column's ungated root are not common to
+       its gated registers (about 10 ps of derate at SS).
+     - moderate
+     - Open.
+   * - CR-9
+     - The reset pipelines of partitions 2 and 3 were placed on tap 1,
+       far from their pins.
+     - moderate
+     - Each partition's last reset stage is now placed beside its pin after
+       global placement.
+   * - CR-10
+     - The partition's utilization rests on its PHY input padding.
+     - moderate
+     - The partition repairs hold with the platform's delay cells; its
+       final layout is measured by the own layout check.
+   * - CR-11
+     - Port register skew has not been reported on the new tree.
+     - moderate
+     - Open until a sign-off of a layout with the new tree.

@@ -151,3 +151,12 @@ reason = "scan mode bypasses the reset synchronizer, and the tester holds the re
 module = "fec_chien_forney"
 text = ["default: count_ok = 1'b0;"]
 reason = "degree_q is loaded only with 0, 1 or 2 by the degree logic, so the fourth code of the case never occurs"
+
+# the partition's unit bench, which reaches dec_status: the top never passes
+# it to its ports, so a frozen status (mutant of fec_correct's head load)
+# shows only here
+[[extra_bench]]
+top = "fec_module_tb"
+files = ["tb/unit/fec_module_tb.sv"]
+plusargs = ["+rx_phase=0.9", "+rx_phase=0.1", "+rx_phase=0.5 +rx_period=0.998", "+rx_phase=0.5 +rx_period=1.003"]
+timescale = "1ns/1ps"
