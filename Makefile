@@ -12,12 +12,11 @@ LOGS = $(BUILD)/$(1)/logs/asap7/$(1)/$(VARIANT)
 
 # the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-# The partition repairs the hold of its PHY inputs, which its own rx
-# insertion delays, with the platform's delay cells (HB1xp67 to HB4xp67),
-# so every other *xp* cell is named: at its tree step they took 1,837 cells
-# and 187.6 um2 where BUFx2 took 5,917 and 431.6 um2 (fec_module hold cells 1)
-DONT_USE_fec_module := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
-	AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's delay cells (HB1xp67 to HB4xp67) stay barred with the other
+# *xp* cells at both levels: with them the partition's hold repair could not
+# meet hold at its PHY inputs (-35 ps at FF, 337 endpoints) within the setup
+# window that the budgets leave (fec_module hold cells 2)
+DONT_USE_fec_module := $(DONT_USE)
 DONT_USE_holbaek_fec := $(DONT_USE)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -589,9 +589,13 @@ inputs therefore count from the ``rx_clk`` edge at the pin at both levels:
 the partition's flow and its sign-off, in both modes, time the early side of
 its PHY inputs from the ``rx_clk`` edge at its pin, so that its hold repair
 delays them by its own rx insertion. That delay is the reason for a short rx
-tree, and the partition repairs it with the platform's delay cells
-(``HB1xp67`` to ``HB4xp67``), which take less area for a given delay than
-``BUFx2`` chains.
+tree. The window is narrow: the late budget of 350 ps counts from the mean
+arrival (about 250 ps at SS), the early one from the pin, where the
+capturing registers are clocked about 157 ps later at FF. The platform's
+delay cells (``HB1xp67`` to ``HB4xp67``) would pad it in less area than
+``BUFx2`` chains, but they slow more from FF to SS, and with them the
+partition's hold repair stopped 35 ps short at FF within that window
+(fec_module hold cells 2), so the partition repairs with ``BUFx2``.
 
 The scan ports have their budgets in the ``shift`` mode (4 ns of the 10 ns
 period). In the ``func`` mode ``scan_en`` is low: a scan input selects

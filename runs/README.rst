@@ -88,6 +88,10 @@ holbaek_fec global route 14     5_1 grt     +0.2      0         -0.4       0    
 holbaek_fec global route 15     5_1 grt     -12.2     -12       -0.4       0         n/a  n/a
 make signoff 2                  signoff     -42.0     -247      -19.2 FF   n/a       0    12,953
 holbaek_fec sign-off 5          signoff     -58.2     -397      -29.6 FF   n/a       0    12,901
+fec_module clock trees 6 to 9   4 cts       n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec clock tree 8        4 cts       n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec clock tree 8, nd1   5_1 grt     -9.2      n/a       -0.5 FF    0         n/a  n/a
+holbaek_fec timing ECO 1        eco         +0.6      0         -2.4 FF    n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -116,6 +120,11 @@ sign-off 4, make signoff 2 and sign-off 5 are the top's standard cells
 alone, without its partitions and memories; make signoff 2's row is its top's sign-off. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
+The clock tree runs of the partition (6 to 9) and of the top (8) are judged
+by their clock figures, given in their records. The WNS of clock tree 8's
+global route is core_clk's, without the PHY input paths that the
+partition's views of that build failed; the timing ECO's figures are its
+own, with the final report's extraction, before its detailed route.
 
 Overflow is the global placer's estimate of routing congestion at the end of
 its routability passes for placement runs, where 1.0 is full, and the global

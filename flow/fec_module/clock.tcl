@@ -1,11 +1,7 @@
-# The macros' clock pins go back on the register tree, driven from two
-# levels above the nearest register's leaf: from one level, with a buffer
-# of their own and its wire, the decode buffers' read clocks came 50 ps
-# after the registers and were the latest sinks across the hierarchy
-# (fec_module clock tree 6 to 9, holbaek_fec clock tree 8).
+# the macros' clock pins go back on the register tree
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 source $::env(PROJECT_DIR)/flow/lib/clock.tcl
-clock::attach_macros 2
+clock::attach_macros
 
 # the port budgets follow the built tree, so the SDC is read again before repair
 set ::clock_tree_built 1
