@@ -226,8 +226,9 @@ now.
        registers and are the latest sinks across the hierarchy (651.2 ps
        after the tree).
      - serious
-     - The partition now drives its macro clock pins from two levels above
-       the nearest register's leaf; not yet measured on a final layout.
+     - Open. A build with the macro clock pins two levels above the
+       nearest register's leaf stopped in global route on ``GRT-0183``
+       (fec_module hold cells 2).
    * - CR-2
      - The partition tree misses its 280 ps budget, and option trials of
        the tree builder are one approach, not three.
@@ -277,8 +278,9 @@ now.
    * - CR-10
      - The partition's utilization rests on its PHY input padding.
      - moderate
-     - The partition repairs hold with the platform's delay cells; its
-       final layout is measured by the own layout check.
+     - Open. With the platform's delay cells the hold repair stopped 35 ps
+       short at FF within the PHY inputs' setup window (fec_module hold
+       cells 2), so the partition keeps ``BUFx2`` and 56.56%.
    * - CR-11
      - Port register skew has not been reported on the new tree.
      - moderate
