@@ -46,6 +46,7 @@
     "top": "holbaek_fec_tb",
     "files": [
       "rtl/macros/fakeram7_256x256.sv",
+      "rtl/hb_reset_pipe.sv",
       "rtl/hb_reset_ctrl.sv",
       "rtl/hb_apb.sv",
       "rtl/hb_counter.sv",

@@ -34,42 +34,24 @@ module hb_reset_ctrl #(
   // stood in this module, holbaek_fec sign-off 1, rtl) and the last stage of
   // each can be placed beside its destination. Every part leaves reset in the
   // same cycle.
-  reset_pipe #(.STAGES(PIPE_STAGES)) u_shared_pipe (
+  hb_reset_pipe #(.STAGES(PIPE_STAGES)) u_shared_pipe (
     .clk     (core_clk),
     .in_n    (core_sync_n),
     .out_n   (shared_srst_n)
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_destination
-    reset_pipe #(.STAGES(PIPE_STAGES)) u_module_pipe (
+    hb_reset_pipe #(.STAGES(PIPE_STAGES)) u_module_pipe (
       .clk     (core_clk),
       .in_n    (core_sync_n),
       .out_n   (module_srst_n[m])
     );
 
-    reset_pipe #(.STAGES(PIPE_STAGES)) u_partition_pipe (
+    hb_reset_pipe #(.STAGES(PIPE_STAGES)) u_partition_pipe (
       .clk     (core_clk),
       .in_n    (core_sync_n),
       .out_n   (partition_srst_n[m])
     );
   end
-
-endmodule
-
-module reset_pipe #(
-  parameter int STAGES = 2
-) (
-  input  logic clk,
-  input  logic in_n,
-  output logic out_n
-);
-
-  logic [STAGES-1:0] stages;
-
-  always_ff @(posedge clk) begin
-    stages <= {stages[STAGES-2:0], in_n};
-  end
-
-  assign out_n = stages[STAGES-1];
 
 endmodule

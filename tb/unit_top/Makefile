@@ -23,6 +23,7 @@ RTL := \
   rtl/fec_header.sv \
   rtl/fec_correct.sv \
   rtl/fec_module.sv \
+  rtl/hb_reset_pipe.sv \
   rtl/hb_reset_ctrl.sv \
   rtl/hb_apb.sv \
   rtl/hb_counter.sv \

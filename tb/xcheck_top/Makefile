@@ -21,6 +21,7 @@ SOURCES := \
   $(RTL)/fec_header.sv \
   $(RTL)/fec_correct.sv \
   $(RTL)/fec_module.sv \
+  $(RTL)/hb_reset_pipe.sv \
   $(RTL)/hb_reset_ctrl.sv \
   $(RTL)/hb_apb.sv \
   $(RTL)/hb_counter.sv \
