@@ -648,3 +648,9 @@ Changes since the freeze, each with the report that called for it:
   ``u_tx_frame.issue_address[6]`` and others), which synthesis had merged
   with equal registers, and 17,140 of 19,872 registers whose next state
   differed from the RTL's.
+- The reset pipelines are one instance a destination again
+  (``hb_reset_pipe``, nine of them), each kept apart by its own module
+  instance, and each partition's last stage is placed beside its
+  ``core_srst_n`` pin: holbaek_fec sign-off 5 and global route 15 found the
+  one shared register driving all four partitions and the strip through a
+  240 um wire, which missed setup by 12 to 14 ps at global route.
