@@ -89,5 +89,21 @@ the partition's views, not from the top: the partition's early PHY input
 budget, written from the pin with ``-add_delay``, had taken its late budget
 off the mean arrival too, and its hold repair then delayed the inputs past
 their setup (its sign-off read -174.2 ps at SS with the budgets as written).
-The partition is rebuilt with both budgets on one reference, and the top
-follows it. Neither layout of this tree has been routed in detail.
+The partition's budgets now share one reference (fec_module hold cells 2),
+and the layout of fec_module sign-off 6 meets them, so the top was built
+again on that partition's views (variant ``tr``, from synthesis, with the
+partitions' last reset stages placed beside their pins):
+
+=====================  ==================  ==================
+                       global route 15     clock tree 8, tr
+=====================  ==================  ==================
+overflow               0                   0
+setup WNS (SS)         -12.2 ps            +0.8 ps
+hold WNS (FF)          -0.4 ps             0.0 ps
+hold buffers (tree)    n/a                 8,272 (+275 after global route)
+=====================  ==================  ==================
+
+After its tree step the flat clock check read the same as ``rt``: core_clk
+from 423.4 to 651.1 ps (mean 594.9 ps) with 114.9 ps of skew, the latest
+sink a decode buffer's read clock in ``u_module1``. Its detailed route is
+recorded with its sign-off.

@@ -27,6 +27,10 @@ run  what happened                                               change that fol
 4    repair done, detailed route killed for memory at 70% of     not run beside another
      its first pass (26 GB, 755 markers so far), while the       large job
      partition's detailed route (17 GB) ran beside it            
+5    the slew pins' drivers upsized in the script (4, none       stopped by hand to give
+     left), 8 wires removed; the detailed route's first pass     the machine to the route
+     took 23 min and left 971 markers, its second ran more       of clock tree 8
+     than 25 min                                                 
 ===  ==========================================================  ==========================
 
 The flow's view of the layout of sign-off 5 before and after the repair in
@@ -46,7 +50,10 @@ slew pins over 320 ps    4            4
 Sign-off itself read -35.4 ps of setup and -29.6 ps of hold at FF on that
 layout, so the flow's extraction agrees with it on setup and reads hold
 about 4 ps better, which the 5 ps margin covers. The repair added 451
-cells and resized 11 (5 up, 6 to LVT). The four slew pins in column 3's
-``u_tx_frame`` are left to the flow's electrical repair after global route.
-The stage's detailed route has not yet completed on any layout, and no
-sign-off has judged a layout of this stage.
+cells and resized 11 (5 up, 6 to LVT). In run 5 the drivers of the four
+slew pins in column 3's ``u_tx_frame`` went one size up (for example
+``_2019_`` from ``INVx1`` to ``INVx2``), which left no pin over the limit in
+the flow's view. The router's first pass over the whole die, 23 minutes
+with 26 GB on 8 threads, is most of the stage's time, and a stage run
+takes longer than planned. Its detailed route has not yet completed on any
+layout, and no sign-off has judged a layout of this stage.
