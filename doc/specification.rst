@@ -528,7 +528,13 @@ of the tree builder shortened the gated path (fec_module clock tree 6 to 9
 in the run records), so meeting the budget needs a gate tree built by
 script. ``rx_clk`` shows the same pattern with three gates (latest sink
 273.2 ps against a plan of about 150 ps). The trunk's stages on the final
-top are listed below (``make trunk-table``).
+top are listed below (``make trunk-table``), from the routed layout of
+holbaek_fec clock tree 8 (variant ``tr``) with its own extraction: the taps
+are reached in 294.8 to 307.1 ps at SS (206.8 to 219.3 ps at FF), so two of
+them miss the 300 ps budget by 1.3 and 7.1 ps. The middle node drives both
+branches (317 um of pins' span) and is the slowest stage. Stage delays are
+from a buffer's input to the latest input that it drives, and the span is
+that of the net's pins.
 
 .. include:: generated/trunk_stages.rst
 

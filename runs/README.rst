@@ -95,6 +95,7 @@ holbaek_fec timing ECO 1        eco         +0.6      0         -2.4 FF    n/a  
 holbaek_fec clock tree 8, tr    5_1 grt     +0.8      0         0.0 FF     0         n/a  n/a
 fec_module hold cells 2         5_1 grt     n/a       n/a       -35.4 FF   n/a       n/a  n/a
 fec_module sign-off 7           signoff     +15.5     0         +0.9       n/a       0    8,670
+holbaek_fec clock tree 8, tr    5 route     n/a       n/a       n/a        n/a       0    n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all

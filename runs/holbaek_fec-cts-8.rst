@@ -105,5 +105,37 @@ hold buffers (tree)    n/a                 8,272 (+275 after global route)
 
 After its tree step the flat clock check read the same as ``rt``: core_clk
 from 423.4 to 651.1 ps (mean 594.9 ps) with 114.9 ps of skew, the latest
-sink a decode buffer's read clock in ``u_module1``. Its detailed route is
-recorded with its sign-off.
+sink a decode buffer's read clock in ``u_module1``.
+
+The detailed route of ``tr`` on 10 threads took 71 min and ended with 0
+violations (25,485 after the first pass, 3,137 after the second). On its
+final report's extraction, with the partition's netlist and parasitics
+from fec_module sign-off 7, the flat clock check (``make clock-skew
+STAGE=final``) read:
+
+::
+
+   core_clk: 42300 sinks, latency 410.3 to 631.1 ps (mean 579.8), skew after offsets 104.5 ps
+   FAIL insertion: core_clk latest sink 631.1 ps (u_module0/u_decode_buffer/g_bank[0].u_regfile/rclk), limit 600 ps
+   FAIL skew: core_clk 104.5 ps after offsets, from g_column[2].u_logic/u_tx_frame/u_ram/u_macro/clk
+        to u_module0/u_decode_buffer/g_bank[0].u_regfile/rclk, limit 100 ps
+   rx_clk0: 836 sinks, latency 139.3 to 307.3 ps (mean 291.0), skew after offsets 26.5 ps
+
+=======================  ======================  ======================
+core_clk, SS             make signoff 2 (final)  clock tree 8, tr routed
+=======================  ======================  ======================
+latest sink              764.3 ps                631.1 ps
+skew after offsets       166.7 ps                104.5 ps
+=======================  ======================  ======================
+
+The same extraction in the flow's timing (both corners, the flow's SDC)
+read setup +8.6 ps at SS and hold -1.8 ps at FF at one endpoint
+(``g_column[0].u_logic/u_tx_buffer/in_valid``), with 3 pins over the slew
+limit (worst ``g_column[0].u_logic/u_tx_frame/_1835_/Y``, 349.2 ps), the
+classes that the timing ECO repairs.
+
+Both ends of the skew are macro clock pins: a replay memory, clocked from
+two levels above its registers without a planned offset, and a decode
+buffer's read clock, 50 ps after its partition's registers. The layout has
+had neither the edge ECO, the timing ECO nor a sign-off; the sign-off's own
+extraction can move these figures.
