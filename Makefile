@@ -170,14 +170,25 @@ holbaek_fec-edge-eco:
 # at FF 29 ps worse than the flow's repair after global route had left it;
 # the final report and stream follow, and sign-off runs with -D variant=timing
 TIMING_FROM ?= edge
+# 1: the whole top is routed again from its guides after the repair (see timing_eco.tcl)
+ECO_ROUTE_ALL ?= 1
 TIMING_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(TIMING_FROM)
 holbaek_fec-timing-eco: VARIANT = timing
 holbaek_fec-timing-eco:
 	mkdir -p $(call RESULTS,holbaek_fec) $(call LOGS,holbaek_fec) $(call REPORTS,holbaek_fec)
 	cp $(TIMING_FROM_RESULTS)/5_route.sdc $(TIMING_FROM_RESULTS)/6_1_fill.sdc $(call RESULTS,holbaek_fec)/
-	ECO_INPUT=$(TIMING_FROM_RESULTS)/6_1_fill.odb ECO_SPEF=$(TIMING_FROM_RESULTS)/6_final.spef \
-		ECO_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
-		$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco
+	rm -f $(call RESULTS,holbaek_fec)/timing_eco_pins.txt
+	set -f; for try in 1 2 3 4 5; do \
+		ECO_INPUT=$(TIMING_FROM_RESULTS)/6_1_fill.odb ECO_SPEF=$(TIMING_FROM_RESULTS)/6_final.spef \
+			ECO_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb ECO_REROUTE_PINS=$(call RESULTS,holbaek_fec)/timing_eco_pins.txt ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
+			$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco && break; \
+		pins="$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(call LOGS,holbaek_fec)/timing_eco.log | tr -d '\\')"; \
+		test -n "$$pins" || exit 1; \
+		cp $(call LOGS,holbaek_fec)/timing_eco.log $(call LOGS,holbaek_fec)/timing_eco_try$$try.log; \
+		echo "timing ECO try $$try: the router found pins without an access point:" $$pins; \
+		printf '%s\n' $$pins >> $(call RESULTS,holbaek_fec)/timing_eco_pins.txt; \
+		test $$try -lt 5 || exit 1; \
+	done
 	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
 
 # the core_clk trunk's stages on the final top, for the specification's clock section
@@ -266,21 +277,34 @@ bench:
 	signoff run signoff/holbaek_fec.toml --only design,bench --out $(BUILD)/signoff/bench_holbaek_fec
 model:
 	$(MAKE) -C model model
-# every level from its sources to GDS, the whole sign-off of each, then the project's own checks
-# Detailed route repeats exactly only at the same thread count: the signed-off
-# partition was routed on 8 threads, the top and its timing ECO on 10
+# every level from its sources to GDS, the whole sign-off of each, then the project's own checks.
+# Detailed route repeats exactly only at the same thread count, so each step's
+# count is pinned to the run that runs/signoff.csv was recorded from: the
+# partition on 8 threads, the top on 4 through global route (clock tree 8, tr)
+# and on 10 from detailed route on, with its edge and timing ECOs.
+# The partition's sign-off runs beside the top's steps through global route,
+# which need little memory, and the top's detailed route waits for it: a top
+# route (25 GB) and a partition sign-off do not fit together in 47 GB.
+PARTITION_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
 	$(MAKE) --no-print-directory fec_module-final NUM_CORES=8
 	$(MAKE) --no-print-directory fec_module-eco NUM_CORES=8
-	$(MAKE) --no-print-directory fec_module-views \
+	$(MAKE) --no-print-directory fec_module-views NUM_CORES=8 \
 		VIEW_ODB=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.odb \
 		VIEW_SPEF=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.spef
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/fec_module.toml -D variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/fec_module.toml -D variant=$(PARTITION_VARIANT) -j $(PARTITION_SIGNOFF_JOBS) \
+		> $(SIGNOFF_LOGS)/fec_module.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory holbaek_fec-grt NUM_CORES=4 || { wait $$partition; exit 1; }; \
+	wait $$partition || status=1; \
+	tail -n 40 $(SIGNOFF_LOGS)/fec_module.log; \
 	$(MAKE) --no-print-directory holbaek_fec-final NUM_CORES=10 || exit 1; \
-	$(MAKE) --no-print-directory holbaek_fec-edge-eco || exit 1; \
+	$(MAKE) --no-print-directory holbaek_fec-edge-eco NUM_CORES=10 || exit 1; \
 	$(MAKE) --no-print-directory holbaek_fec-timing-eco NUM_CORES=10 || exit 1; \
-	signoff run signoff/holbaek_fec.toml -D variant=$(TOP_VARIANT) -D partition_variant=$(PARTITION_VARIANT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/holbaek_fec.toml -D variant=$(TOP_VARIANT) -D partition_variant=$(PARTITION_VARIANT) -j $(TOP_SIGNOFF_JOBS) || status=1; \
 	bash flow/scripts/own_checks.sh || status=1; \
 	exit $$status
 

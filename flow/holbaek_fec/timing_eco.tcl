@@ -13,6 +13,9 @@ source $::env(PROJECT_DIR)/flow/lib/design.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# the flow's cell bars, which each stock step sets for itself: without
+# them the hold repair took HB4xp67 (holbaek_fec timing ECO 2)
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LEVEL_DIR)/setup.tcl
 set_propagated_clock [all_clocks]
@@ -69,7 +72,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_sw
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 
 # Each pin over the slew limit gets its driver one size up, within its
-# cell's family, in place of repair_design
+# cell's family, in place of repair_design; a driver that is already the
+# largest of its family gets a buffer beside it that takes the net's loads
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -max_count 1000 -no_line_splits
@@ -85,6 +89,8 @@ proc slew_violators {} {
 # larger sizes outside the flow's dont-use list (*xp*, *x1p*)
 set sizes {x1 x2 x3 x4 x5 x6 x8 x10 x12 x16 x24}
 set upsized 0
+set buffered 0
+set slew_buffer BUFx4_ASAP7_75t_R
 foreach name [slew_violators] {
   set inst [[sta::get_port_pin_error pin $name] instance]
   set cell [[$inst liberty_cell] name]
@@ -101,14 +107,20 @@ foreach name [slew_violators] {
     }
   }
   if {$bigger eq ""} {
-    puts "timing_eco: $name: $cell has no larger size"
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    set net [get_full_name [get_nets -of_objects [sta::get_port_pin_error pin $name]]]
+    insert_buffer -buffer_cell $slew_buffer -net $net \
+      -location [lmap value $location {ord::dbu_to_microns $value}] \
+      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+    incr buffered
+    puts "timing_eco: $name over the slew limit, $cell the largest of its family: a $slew_buffer beside it drives $net"
     continue
   }
   replace_cell [get_full_name $inst] $bigger
   incr upsized
   puts "timing_eco: $name over the slew limit, [get_full_name $inst] from $cell to $bigger"
 }
-puts "timing_eco: $upsized drivers upsized for slew, [llength [slew_violators]] pins left over the limit"
+puts "timing_eco: $upsized drivers upsized and $buffered buffered for slew, [llength [slew_violators]] pins left over the limit"
 eco_report repaired
 
 # new and resized cells are legalized around the locked rest
@@ -159,6 +171,26 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# Pins that the router found without an access point in an earlier try of
+# this ECO (DRT-1231), on nets that the repair did not touch: their nets
+# give up their wires too. The first try of timing ECO 2 stopped so at an
+# SE and a D pin of column 1's u_rx_deliver registers, 6 um and more from
+# any new cell, whose stored access points the layout had kept.
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+  set channel [open $::env(ECO_REROUTE_PINS)]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [sta::get_port_pin_error pin $name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      error "timing_eco: $name has no net"
+    }
+    dict set touched [$net getName] 1
+    puts "timing_eco: [$net getName] of $name rerouted, since the router found $name without an access point"
+  }
+  close $channel
+}
 # Each touched net is taken off one pin and put back, which marks it for
 # the router's incremental pass: the router was not in that mode while the
 # repair changed it. The other nets keep the guides stored with the layout.
@@ -180,6 +212,25 @@ foreach name [dict keys $touched] {
 puts "timing_eco: $added cells added, $changed resized or moved, $locked held in place;\
   [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental
+
+# With ECO_ROUTE_ALL (the make stage's default), every signal net gives up
+# its wires and the router routes the whole top again from its guides, as
+# the top's stock route did. The incremental route of timing ECO 2, with
+# the other wires kept, stopped twice on pins without an access point
+# (DRT-1231) on nets that the repair had not touched, and then kept 530
+# markers (M1 and M2 spacing) through three passes of 20 minutes each.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "timing_eco: every signal net routed again from its guides ($cleared wires removed)"
+}
 
 # the stock route's settings
 set_propagated_clock [all_clocks]
