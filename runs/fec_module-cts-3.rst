@@ -1,0 +1,86 @@
+fec_module clock tree 10 to 17 (gate level by script)
+=====================================================
+
+The partition's stock tree reaches its latest core_clk register at 355.9 ps
+at SS after the tree step (347.3 ps on the routed layout of fec_module
+sign-off 6), against the specification's budget of 280 ps. fec_module clock
+tree 6 to 9 showed that the tree builder's own options do not shorten it:
+it reaches the 89 clock gates through four levels at about 171 ps, and each
+gate's registers take two or three levels more. These trials build the
+levels above the gates by script instead, and leave to the tree builder
+only the trees below each gate and below one root for the ungated
+registers.
+
+Each trial is the tree step alone, from the placed database of fec_module
+sign-off 6 on 3 threads, with the flow's cell list, and no timing repair
+after the tree, judged with ``make clock-skew STAGE=cts`` (placement
+parasitics, M5 clock wires). The scripts were trial copies outside the
+flow; clock tree 10 is the stock tree step run the same way, as the
+reference.
+
+The structure (``clock::gate_level``):
+
+- Two buffers (BUFx24) beside the clock pin: a gate root and a register
+  root. The port drives these two only.
+- The clock gates are grouped by the position of their clock pins (k-means
+  in eight groups at core_clk, one at rx_clk). A BUFx24 at each group's
+  centre, driven by the gate root, drives the gates of its group directly.
+- The register root drives the ungated registers; the macros' clock pins
+  go back on its tree after the tree step, as in the flow.
+- The tree builder gets ``-clk_nets`` with the register root's net and
+  each gate's output net, so that it builds nothing above the gates.
+- After the tree, the gated registers' mean and the ungated registers'
+  mean are brought within 10 ps at SS by BUFx4 delay buffers ahead of the
+  earlier root (``clock::balance_roots``).
+
+=======================================  ==========  =========  =======  ==========  =========  =======
+trial                                    core_clk    core_clk   core     rx_clk      rx_clk     rx
+                                         latest      mean       skew     latest      mean       skew
+=======================================  ==========  =========  =======  ==========  =========  =======
+tree 10: stock tree step (reference)     355.9       309.0      74.0     293.0       273.6      28.4
+tree 11: gate groups, 8 at core_clk      319.4       273.0      76.9     299.4       282.6      69.1
+tree 12: as 11, clusters of 30 at 50 um  317.3       273.7      73.3     292.0       278.1      62.1
+tree 14: gates of 100 registers or more  328.6       286.2      76.4     263.3       249.4      29.7
+on the gate root itself
+tree 15: those gates on a root of their  366.2       275.4      141.2    254.1       238.0      31.1
+own beside the pin
+tree 16: core_clk as 11, rx_clk as 15    319.4       273.0      76.9     254.1       238.0      31.1
+tree 17: as 16, each gate of 200         313.3       269.1      80.7     243.0       228.3      24.3
+registers or more split in two
+=======================================  ==========  =========  =======  ==========  =========  =======
+
+Figures in ps at SS with the late derate; skew after offsets (none are
+planned) at registers and macro pins. Tree 13, which delayed every early
+gate by a buffer ahead of its clock pin until its group met the latest, was
+stopped after six rounds: each buffer's input loaded the group buffers, so
+the latest group moved from 289.2 to 341.4 ps while the earliest followed.
+
+What the gate-level table of tree 11 showed (mean arrival at each gate's
+clock pin and at its registers, by the size of its group):
+
+==================  =================  ======================
+registers behind    gate clock pin     gate pin to registers
+the gate            (ps)               (ps)
+==================  =================  ======================
+16 to 30            124.8 to 142.0     91 to 107
+44 to 64            132.5 to 142.6     97 to 108
+117                 132.1 to 142.9     115 to 120
+144                 142.9              137
+256                 126.7 to 142.1     137 to 151
+==================  =================  ======================
+
+So the gates are reached within 18 ps of each other, and the spread of the
+registers comes from the depth of each gate's own tree: a gate of 256
+registers takes 40 to 50 ps longer than one of 30. Driving the large gates
+from the gate root itself (tree 14) loaded that root and made the grouped
+gates 20 to 40 ps later; a root of their own (tree 15) reached the far
+ones, the encoder's at x = 130 um, 72 ps late over one long wire. rx_clk's
+two large gates sit together beside its register root, so there a root of
+their own serves. Splitting each gate of 256 registers into two gates of
+128 with the same clock and enables (tree 17) took the latest core_clk
+register to 313.3 ps and rx_clk's to 243.0 ps, 42.6 and 50.0 ps below the
+stock tree.
+
+Tree 17 is the best of these at the tree step. It has not yet been routed,
+repaired or signed off; the split gates are new instances that the
+equivalence check has not seen, and the flow keeps the stock tree.
