@@ -70,8 +70,16 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
+# stock: the tree builder's own tree; gate: the scripted gate level of
+# fec_module clock tree 17 (flow/fec_module/gate_tree.tcl), not yet signed off
+PARTITION_TREE ?= stock
+ifeq ($(PARTITION_TREE),gate)
+export PRE_CTS_TCL = $(LEVEL_DIR)/gate_tree.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/gate_clock.tcl
+else
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+endif
 
 # scan, chains 0-2 on core_clk and 3 on rx_clk
 export SCAN_CHAINS = core_clk core_clk core_clk rx_clk

@@ -830,3 +830,218 @@ proc clock::report_groups {port clock corner} {
     puts [format "clock:   %+.1f ps  %s (%d registers)" $gap $gate $count]
   }
 }
+
+# ---------------------------------------------------------------------------
+# The partition's scripted gate level (PARTITION_TREE = gate in
+# flow/fec_module/config.mk; fec_module clock tree 10 to 17). The stock tree
+# reached the partition's 89 clock gates through four levels and its latest
+# register at 355.9 ps at SS after the tree step; these procedures build the
+# levels above the gates themselves and leave the tree builder only the
+# trees below each gate and below one root for the ungated registers.
+
+# groups of points {x y item} by k-means in the Manhattan metric, seeded
+# evenly along x so that the result repeats; {centres members}
+proc clock::kmeans {points count rounds} {
+  set sorted [lsort -real -index 0 $points]
+  set n [llength $sorted]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set p [lindex $sorted [expr {int(($k + 0.5) * $n / $count)}]]
+    lappend centres [lrange $p 0 1]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set members [lrepeat $count {}]
+    foreach p $points {
+      lassign $p x y
+      set best 0
+      set best_d Inf
+      set k 0
+      foreach c $centres {
+        lassign $c cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_d} { set best_d $d; set best $k }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] [list $p]]
+    }
+    set next {}
+    foreach group $members c $centres {
+      if {![llength $group]} { lappend next $c; continue }
+      set sx 0.0; set sy 0.0
+      foreach p $group { set sx [expr {$sx + [lindex $p 0]}]; set sy [expr {$sy + [lindex $p 1]}] }
+      lappend next [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    set centres $next
+  }
+  return [list $centres $members]
+}
+
+# A gate root and a register root beside the clock pin; the gate root
+# drives one buffer at the centre of each group of clock gates (k-means on
+# their clock pins), which drives the gates of its group directly. Gates of
+# direct_size registers or more get a root of their own beside the pin
+# instead. The nets that the tree builder must build are returned: the
+# register root's and every gate's output.
+proc clock::gate_level {port master groups {direct_size 1000000}} {
+  set ::clock_direct_gate $direct_size
+  set block [design::block]
+  set ::clock_trunk_nets {}
+  set db_master [[ord::get_db] findMaster $master]
+  set bterm [$block findBTerm $port]
+  set root_net [$bterm getNet]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set px [design::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set py [design::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [design::core] cx0 cy0 cx1 cy1
+  set rx [expr {min(max($px, $cx0 + 3.0), $cx1 - 6.0)}]
+  set ry [expr {min(max($py, $cy0 + 2.0), $cy1 - 3.0)}]
+  set gates {}
+  set others {}
+  set direct {}
+  set all_gates {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign [clock::pin_location $iterm] x y
+      set registers 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr registers [$load isInputSignal]
+      }
+      if {$registers >= $::clock_direct_gate} {
+        lappend direct $iterm
+      } else {
+        lappend gates [list [design::um $x] [design::um $y] $iterm]
+      }
+      lappend all_gates $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set gate_root [clock::new_buffer $db_master ${port}_gate_root [expr {$rx - 2.0}] $ry $root_net]
+  set register_root [clock::new_buffer $db_master ${port}_register_root [expr {$rx + 2.0}] $ry $root_net]
+  set count [expr {min($groups, [llength $gates])}]
+  lassign [clock::kmeans $gates $count 30] centres members
+  set index 0
+  foreach centre $centres group $members {
+    if {![llength $group]} continue
+    lassign $centre x y
+    set net [clock::new_buffer $db_master ${port}_gates_$index $x $y $gate_root]
+    foreach p $group {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock: %s gate group %d: %d gates around %.1f %.1f" $port $index [llength $group] $x $y]
+    incr index
+  }
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $register_root
+  }
+  set gate_nets [list $gate_root]
+  if {[llength $direct]} {
+    set big_root [clock::new_buffer $db_master ${port}_big_gate_root $rx [expr {$ry + 1.0}] $root_net]
+    foreach iterm $direct {
+      $iterm disconnect
+      $iterm connect $big_root
+    }
+    lappend gate_nets $big_root
+  }
+  puts "clock: $port: [llength $direct] gates of $::clock_direct_gate registers or more on a root of their own"
+  puts "clock: $port: [llength $gates] gates in $index groups, [llength $others] other sinks on the register root"
+  set nets [list [$register_root getName]]
+  foreach iterm $all_gates {
+    set gclk [[$iterm getInst] findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net ne "NULL"} { lappend nets [$net getName] }
+  }
+  set ::clock_roots($port) [list $gate_nets $register_root]
+  return $nets
+}
+
+# gated against ungated registers of a port, by delay buffers ahead of the earlier root
+proc clock::balance_roots {port clock master tolerance limit} {
+  set ::clock_balance_master [[ord::get_db] findMaster $master]
+  set ::clock_balance_clock $clock
+  lassign $::clock_roots($port) gate_nets register_net
+  set gated {}
+  foreach net $gate_nets {
+    lappend gated {*}[clock::column_registers $net]
+  }
+  set ::clock_balance_roots [list $port [lmap net $gate_nets {clock::net_driver $net}] [clock::net_driver $register_net] \
+    $gated [clock::column_registers $register_net]]
+  clock::balance_sides "$port, gated against ungated" clock::root_gap \
+    clock::delay_gate_root clock::delay_register_root $tolerance $limit
+}
+proc clock::root_gap {} {
+  lassign $::clock_balance_roots port gate_root register_root gated ungated
+  estimate_parasitics -placement
+  return [expr {[clock::group_arrival $gated $::clock_balance_clock slow] - [clock::group_arrival $ungated $::clock_balance_clock slow]}]
+}
+proc clock::delay_gate_root {round} {
+  lassign $::clock_balance_roots port gate_roots
+  set delays {}
+  set index 0
+  foreach root $gate_roots {
+    lappend delays [clock::delay_input [$root findITerm A] $::clock_balance_master ${port}_gated_delay${round}_$index]
+    incr index
+  }
+  return $delays
+}
+proc clock::delay_register_root {round} {
+  lassign $::clock_balance_roots port gate_root register_root
+  return [list [clock::delay_input [$register_root findITerm A] $::clock_balance_master ${port}_ungated_delay$round]]
+}
+
+# Each clock gate of a port with min_registers registers or more gets a copy
+# with the same clock and enables, which takes the half of its registers on
+# the far side of the gate's longer spread: the tree below a gate of 256
+# registers took 140 to 150 ps, one of 117 about 115 ps (fec_module clock
+# tree 11).
+proc clock::split_gates {port min_registers} {
+  set block [design::block]
+  set root [[$block findBTerm $port] getNet]
+  set split 0
+  foreach iterm [$root getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gclk getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [clock::pin_location $load] x y
+      lappend loads [list [design::um $x] [design::um $y] $load]
+    }
+    if {[llength $loads] < $min_registers} continue
+    set xs [lmap l $loads {lindex $l 0}]
+    set ys [lmap l $loads {lindex $l 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set far [lrange $sorted $half end]
+    set name "[$gate getName]_split"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sx 0.0; set sy 0.0
+    foreach l $far {
+      set load [lindex $l 2]
+      $load disconnect
+      $load connect $net
+      set sx [expr {$sx + [lindex $l 0]}]; set sy [expr {$sy + [lindex $l 1]}]
+    }
+    $copy setLocation [design::dbu [expr {$sx / [llength $far]}]] [design::dbu [expr {$sy / [llength $far]}]]
+    $copy setPlacementStatus PLACED
+    incr split
+    puts "clock: [$gate getName] split, [llength $far] of [llength $loads] registers on $name"
+  }
+  puts "clock: $port: $split gates split"
+}
