@@ -70,10 +70,12 @@ clock-skew-bad:
 	for pin in $$pins; do \
 		grep '^FAIL insertion: ' $(SKEW_BAD)/run/clock_skew.rpt | grep -F "$$pin" || exit 1; done
 
-# flat timing of the top with the partition inside, one session for each mode and corner
+# flat timing of the top with the partition inside, one session for each mode
+# and corner, FLAT_JOBS of them at a time
 FLAT_OUT ?= $(CHECKS)/flat_timing
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
+FLAT_JOBS ?= 3
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/holbaek_fec/layout/final.v
 FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/fec_module/layout/final.v
 # folders with CORNER.spef, or none for ideal wires
@@ -81,16 +83,20 @@ FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/holbaek_fec/parasitics
 FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/fec_module/parasitics
 flat_spef = $(if $(filter none,$(1)),none,$(1)/$(2).spef)
 
+# one session: mode and corner as $$1 and $$2 of a shell
+flat_session = FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_REPORT=$(FLAT_OUT)/$$1_$$2/flat_timing.rpt \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$$2) \
+	FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_PARASITICS),$$2) $(check_env) \
+	$(check_sta) flow/scripts/flat_timing.tcl > $(FLAT_OUT)/$$1_$$2.log 2>&1
+
 flat-timing:
 	rm -rf $(FLAT_OUT)
 	mkdir -p $(FLAT_OUT)
 	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo $$mode $$corner; done; done | \
+		xargs -P $(FLAT_JOBS) -n 2 sh -c '$(flat_session)' flat || status=1; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner/flat_timing.rpt \
-		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-		FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_PARASITICS),$$corner) \
-		FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_PARASITICS),$$corner) $(check_env) \
-			$(check_sta) flow/scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
 		grep '^PASS\|^FAIL\|^Error' $(FLAT_OUT)/$${mode}_$$corner.log; \
 		tclsh flow/scripts/read_check.tcl $(FLAT_OUT)/$${mode}_$$corner/flat_timing.rpt || status=1; \
 	done; done; \

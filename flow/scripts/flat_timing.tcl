@@ -100,7 +100,7 @@ read_parasitics $spefs
 # constraints as sign-off reads them, on the built tree
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/sdc/holbaek_fec_$mode.sdc
 set_propagated_clock [all_clocks]
