@@ -233,14 +233,24 @@ now.
      - The partition tree misses its 280 ps budget, and option trials of
        the tree builder are one approach, not three.
      - serious
-     - Open. A gate tree built by script (gates in two levels, large gated
-       groups in two) is the next attempt.
+     - Open. A gate level built by script (fec_module clock tree 10 to 17:
+       gates in eight groups, each reached by a buffer at its centre, the
+       tree builder below the gates only, gates of 256 registers split in
+       two) took the latest core_clk register from 355.9 to 313.3 ps and
+       rx_clk's from 293.0 to 243.0 ps at the tree step, with 80.7 ps of
+       core_clk skew. The spread comes from the depth of each gate's own
+       tree. It is not yet routed or signed off, and the flow keeps the
+       stock tree.
    * - CR-3
      - The replay memory pins of the top are clocked 57 to 114 ps before
        the mean (holbaek_fec sign-off 5) with no planned offset.
      - serious
-     - Open. They are to be listed in the top's schedule with one designed
-       offset and built to it.
+     - With the replay memories' clock buffers driven two levels above
+       their nearest register's leaf, the routed layout of clock tree 8
+       (variant ``tr``) clocks the earliest memory at 526.6 ps at SS,
+       beside the strip's earliest register at 530.6 ps. No offset is
+       planned at either level, and both schedules say so with the
+       reason; what remains between them counts as skew.
    * - CR-4
      - No routed figure of the trunk exists, and its 295 ps after the tree
        leaves 5 ps to the 300 ps budget; the wider wire would gain about

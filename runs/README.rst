@@ -96,6 +96,9 @@ holbaek_fec clock tree 8, tr    5_1 grt     +0.8      0         0.0 FF     0    
 fec_module hold cells 2         5_1 grt     n/a       n/a       -35.4 FF   n/a       n/a  n/a
 fec_module sign-off 7           signoff     +15.5     0         +0.9       n/a       0    8,670
 holbaek_fec clock tree 8, tr    5 route     n/a       n/a       n/a        n/a       0    n/a
+fec_module clock trees 10-17    4 cts       n/a       n/a       n/a        n/a       n/a  n/a
+fec_module clock tree 17, gt    5_1 grt     +28.8     0         +7.6 FF    0         n/a  8,770
+holbaek_fec timing ECO 2        eco         +8.6      0         +5.1 FF    n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -124,8 +127,11 @@ sign-off 4, make signoff 2 and sign-off 5 are the top's standard cells
 alone, without its partitions and memories; make signoff 2's row is its top's sign-off. The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
-The clock tree runs of the partition (6 to 9) and of the top (8) are judged
-by their clock figures, given in their records. The WNS of clock tree 8's
+The clock tree runs of the partition (6 to 17) and of the top (8) are judged
+by their clock figures, given in their records; clock tree 17's global
+route (variant ``gt``, ``PARTITION_TREE=gate``) is read from global-route
+parasitics in a separate session, its area with the macros. Timing ECO 2's
+figures are its own after the repair, before its detailed route. The WNS of clock tree 8's
 global route is core_clk's, without the PHY input paths that the
 partition's views of that build failed; the timing ECO's figures are its
 own, with the final report's extraction, before its detailed route.
