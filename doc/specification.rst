@@ -527,11 +527,23 @@ deep, and delays the ungated registers by five buffers to match; no option
 of the tree builder shortened the gated path (fec_module clock tree 6 to 9
 in the run records), so meeting the budget needs a gate tree built by
 script. ``rx_clk`` shows the same pattern with three gates (latest sink
-273.2 ps against a plan of about 150 ps). The trunk's stages on the final
-top are listed below (``make trunk-table``), from the routed layout of
-holbaek_fec clock tree 8 (variant ``tr``) with its own extraction: the taps
-are reached in 294.8 to 307.1 ps at SS (206.8 to 219.3 ps at FF), so two of
-them miss the 300 ps budget by 1.3 and 7.1 ps. The middle node drives both
+273.2 ps against a plan of about 150 ps). Such a gate level is in the flow
+as an option (``PARTITION_TREE = gate``): the gates are grouped by
+position, eight groups at core_clk, each reached by a buffer at its centre
+from a gate root beside the pin; a gate of 200 registers or more is split
+in two with the same clock and enables; and the tree builder builds only
+below the gates and below a register root for the ungated registers. At
+the tree step it reaches the latest core_clk register at 313.3 ps and
+rx_clk's at 243.0 ps, against 355.9 and 293.0 ps for the stock tree on the
+same placement (fec_module clock tree 10 to 17). The rest of the spread
+comes from each gate's own tree, which is about 45 ps deeper for 256
+registers than for 30. The option is not yet signed off, and the partition
+is built with the stock tree. The trunk's stages on the final
+top are listed below (``make trunk-table``), from the layout of holbaek_fec
+timing ECO 2 (variant ``timing``, clock tree 8 routed again after the
+repair) with its own extraction: the taps are reached in 295.2 to 307.2 ps
+at SS (207.1 to 219.3 ps at FF), so three of them miss the 300 ps budget,
+by 1.2, 1.5 and 7.2 ps. The middle node drives both
 branches (317 um of pins' span) and is the slowest stage. Stage delays are
 from a buffer's input to the latest input that it drives, and the span is
 that of the net's pins.
@@ -558,7 +570,12 @@ budgets count from the mean clock arrival at the port registers
 to this block's. With no offset at port registers, that mean equals the
 tree's own latency, which is what the neighbours match, and the port skew
 check holds every port register to it. The skew schedule lists each planned
-offset with the path that it serves.
+offset with the path that it serves. Neither level plans one: the replay
+memories are driven from two levels higher so that they arrive with the
+strip's registers (526.6 against 530.6 ps at SS on the routed layout of
+clock tree 8), and the decode buffers' clock pins stand at the leaf level,
+so each schedule is empty with its reason, and any difference counts as
+skew.
 
 Partition port budgets
 ----------------------
