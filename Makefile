@@ -32,6 +32,16 @@ openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
 # checks of the project's own, a file each
 include $(sort $(wildcard mk/*.mk))
 
+# The final report of an ECO variant, then its stream. KLayout's DEF reader
+# ends a wire at a point with an extension of 0 a few nm from the point
+# before it, where the database's metal reaches further (21 pieces of M2
+# that sign-off found missing from the stream of timing ECO 2), so those
+# extensions are written as the database has them first
+# (flow/scripts/def_wire_ends.py).
+report_and_stream = $(call orfs,$(1)) do-6_final.sdc do-6_report && \
+	python3 flow/scripts/def_wire_ends.py $(call RESULTS,$(1))/6_final.def && \
+	$(call orfs,$(1)) do-gds
+
 # the partition's views from its final layout: make fec_module-views VIEW_ODB=... VIEW_SPEF=...
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
@@ -128,7 +138,7 @@ fec_module-eco:
 	ECO_INPUT=$(PARTITION_BASE)/6_1_fill.odb ECO_SPEF=$(PARTITION_BASE)/6_final.spef \
 		ECO_OUTPUT=$(call RESULTS,fec_module)/6_1_fill.odb \
 		$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/fec_module/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(call orfs,fec_module) do-6_final.sdc do-6_report do-gds
+	$(call report_and_stream,fec_module)
 
 # The grid of pdn.tcl on a top routed with an earlier grid, as the variant
 # grid: only supply shapes change (flow/holbaek_fec/grid_eco.tcl), and the
@@ -142,7 +152,7 @@ holbaek_fec-grid-eco:
 	PROJECT_DIR=$(CURDIR) PDN_TCL=$(CURDIR)/flow/holbaek_fec/pdn.tcl \
 		GRID_INPUT=$(GRID_FROM_RESULTS)/6_1_fill.odb GRID_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
 		$(openroad_run) -log $(call LOGS,holbaek_fec)/grid_eco.log flow/holbaek_fec/grid_eco.tcl
-	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+	$(call report_and_stream,holbaek_fec)
 
 # Supply straps cut back at the router's markers along the north edge of a
 # routed top, as the variant edge (flow/holbaek_fec/edge_eco.tcl): detailed
@@ -162,7 +172,7 @@ holbaek_fec-edge-eco:
 		EDGE_DRC=$(BUILD)/holbaek_fec/reports/asap7/holbaek_fec/$(EDGE_FROM)/5_route_drc.rpt EDGE_MARKERS=$(EDGE_MARKERS) \
 		EDGE_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
 		$(openroad_run) -log $(call LOGS,holbaek_fec)/edge_eco.log flow/holbaek_fec/edge_eco.tcl
-	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+	$(call report_and_stream,holbaek_fec)
 
 # Setup, hold and electrical repair on the routed top with the parasitics of
 # its final report, then an incremental detailed route, as the variant
@@ -189,7 +199,7 @@ holbaek_fec-timing-eco:
 		printf '%s\n' $$pins >> $(call RESULTS,holbaek_fec)/timing_eco_pins.txt; \
 		test $$try -lt 5 || exit 1; \
 	done
-	$(call orfs,holbaek_fec) do-6_final.sdc do-6_report do-gds
+	$(call report_and_stream,holbaek_fec)
 
 # the core_clk trunk's stages on the final top, for the specification's clock section
 TRUNK_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(TOP_VARIANT)

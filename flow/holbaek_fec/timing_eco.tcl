@@ -251,6 +251,10 @@ if {![design_is_routed -verbose]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# written before the extraction below, which drops the router's patches:
+# holbaek_fec sign-off 6, on a layout written after it, found 6,300 corner
+# spacing and end-of-line markers that the router had patched
+write_db $::env(ECO_OUTPUT)
 
 # the flow's own extraction of the patched layout
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -260,4 +264,3 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $patched
 }
 eco_report routed
-write_db $::env(ECO_OUTPUT)
