@@ -1,7 +1,11 @@
 # layout targets that sign-off does not measure: partition utilization and
 # channels, slvt share and hold buffer area, on a level's final database
 LAYOUT_CHECKS = $(BUILD)/checks/layout/$(LEVEL)
-LAYOUT_ODB = $(if $(ODB),$(ODB),$(call RESULTS,$(LEVEL))/6_final.odb)
+# by default the variant that each level's sign-off judges (PARTITION_VARIANT,
+# TOP_VARIANT in the Makefile): make signoff 2 read the top's base variant,
+# before its ECOs
+SIGNED_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter fec_module,$(1)),$(PARTITION_VARIANT),$(TOP_VARIANT))
+LAYOUT_ODB = $(if $(ODB),$(ODB),$(call SIGNED_RESULTS,$(LEVEL))/6_final.odb)
 LAYOUT_SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 layout_openroad = openroad -exit -no_init -no_splash -threads 1
 

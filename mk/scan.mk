@@ -1,6 +1,6 @@
 # scan shift simulation of a level's final netlist, the top's with the partition's inside
-SCAN_ODB ?= $(call RESULTS,$(LEVEL))/6_final.odb
-SCAN_PARTITION_ODB ?= $(call RESULTS,fec_module)/6_final.odb
+SCAN_ODB ?= $(call SIGNED_RESULTS,$(LEVEL))/6_final.odb
+SCAN_PARTITION_ODB ?= $(call SIGNED_RESULTS,fec_module)/6_final.odb
 SCAN_OUT ?= $(BUILD)/$(LEVEL)/scan_shift
 SCAN_JOBS ?= 2
 scan_shift = python3 flow/scripts/scan_shift.py --jobs $(SCAN_JOBS)

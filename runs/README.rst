@@ -99,6 +99,8 @@ holbaek_fec clock tree 8, tr    5 route     n/a       n/a       n/a        n/a  
 fec_module clock trees 10-17    4 cts       n/a       n/a       n/a        n/a       n/a  n/a
 fec_module clock tree 17, gt    5_1 grt     +28.8     0         +7.6 FF    0         n/a  8,770
 holbaek_fec timing ECO 2        eco         +8.6      0         +5.1 FF    n/a       n/a  n/a
+fec_module clock tree 17, gt    6 final     +44.1     0         +3.4 FF    0         0    8,770
+holbaek_fec sign-off 6          signoff     -54.5     -55       -2.0 FF    n/a       n/a  12,638
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -131,7 +133,10 @@ The clock tree runs of the partition (6 to 17) and of the top (8) are judged
 by their clock figures, given in their records; clock tree 17's global
 route (variant ``gt``, ``PARTITION_TREE=gate``) is read from global-route
 parasitics in a separate session, its area with the macros. Timing ECO 2's
-figures are its own after the repair, before its detailed route. The WNS of clock tree 8's
+figures are its own after the repair, before its detailed route. The DRC
+column of sign-off 6 is left open here: it found 45,735 markers beyond a
+stock block's, all where the router's patches had been dropped (its
+record). The WNS of clock tree 8's
 global route is core_clk's, without the PHY input paths that the
 partition's views of that build failed; the timing ECO's figures are its
 own, with the final report's extraction, before its detailed route.

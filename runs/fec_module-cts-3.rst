@@ -81,6 +81,37 @@ their own serves. Splitting each gate of 256 registers into two gates of
 register to 313.3 ps and rx_clk's to 243.0 ps, 42.6 and 50.0 ps below the
 stock tree.
 
-Tree 17 is the best of these at the tree step. It has not yet been routed,
-repaired or signed off; the split gates are new instances that the
-equivalence check has not seen, and the flow keeps the stock tree.
+Tree 17 is the best of these at the tree step. It went into the flow as
+an option (``PARTITION_TREE = gate``: ``flow/fec_module/gate_tree.tcl`` and
+``gate_clock.tcl``, the procedures in ``flow/lib/clock.tcl``), and the
+partition was built with it from synthesis to its final report (variant
+``gt``: ``make fec_module-final VARIANT=gt ORFS_ARGS=PARTITION_TREE=gate``,
+4 threads to global route, 6 after; 71 min for the route and final
+report), beside the fec_module sign-off 6 layout built with the stock tree:
+
+=====================================  ======================  ======================
+figure (flow's final extraction)       stock tree (``eco``)    gate level (``gt``)
+=====================================  ======================  ======================
+core_clk latest sink (SS)              347.3 ps                300.8 ps
+core_clk mean arrival                  294.1 ps                254.6 ps
+core_clk skew                          81.3 ps                 78.9 ps
+rx_clk latest sink                     273.2 ps                254.9 ps
+rx_clk mean arrival                    257.0 ps                229.3 ps
+rx_clk skew                            26.5 ps                 40.1 ps
+setup WNS (SS)                         +71.0 ps                +44.1 ps
+hold WNS (FF)                          +0.2 ps                 +3.4 ps
+hold buffers at global route           6,048 (441.1 um2)       5,428 (395.8 um2)
+clock buffers at global route          987 (386.2 um2)         1,101 (435.2 um2)
+cells and macros                       8,741 um2               8,770 um2
+global route overflow                  0                       0
+=====================================  ======================  ======================
+
+The figures of the stock column are those of the layout that fec_module
+sign-off 6 and 7 signed off, with the flow's own extraction. The latest
+core_clk register of ``gt`` is ``u_dispatch/raw_header[2]``, 46.5 ps
+earlier than the stock tree's latest sink; the decode buffers' read clocks
+are no longer the latest. The area is 29 um2 more: the scripted levels and
+balance buffers cost 49 um2 of clock buffers, and the earlier rx tree saved
+45 um2 of hold buffers. Neither its sign-off, its views nor a top built on
+it have run, and the split gates are new instances that the equivalence
+check has not yet seen; the flow keeps the stock tree as its default.
