@@ -256,8 +256,10 @@ now.
        leaves 5 ps to the 300 ps budget; the wider wire would gain about
        15 to 20 ps a stage, more than the plan assumed.
      - moderate
-     - Open. The stage table (``make trunk-table``) is to be taken on the
-       first routed layout of the trunk.
+     - Measured. On the routed layout of timing ECO 2 the taps are reached
+       in 295.2 to 307.2 ps at SS (the stage table in the specification),
+       so three taps miss the 300 ps budget by 1.2 to 7.2 ps. The wider
+       wire stays out (``GRT-0228``).
    * - CR-5
      - The middle node drives both branches (317 um), the root was
        legalized 19.5 um from its spot inside a replay memory's outline,
@@ -294,4 +296,5 @@ now.
    * - CR-11
      - Port register skew has not been reported on the new tree.
      - moderate
-     - Open until a sign-off of a layout with the new tree.
+     - Met: holbaek_fec sign-off 6, on the new tree, reads 40.7 ps of port
+       register skew at SS against 50 ps, and 46.5 ps of clock slew.
