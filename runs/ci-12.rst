@@ -11,7 +11,11 @@ commit     content                                                     wall time
            signoff's pinned thread counts, the partition's gate
            level as an option, skew schedule reasons, flat timing
            at TT
+086496e    sign-off 6 records, the ECO's database written before its   23 min 54s  ci: 17 passed, 0 failed
+           extraction, wire ends for the stream, own checks on the
+           signed variants
 =========  ==========================================================  ==========  ===========================
 
-It ran beside the first pass of timing ECO 2's whole detailed route of
-the top on 10 threads.
+The first ran beside the first pass of timing ECO 2's whole detailed route of
+the top on 10 threads, the second beside its second run's route and the
+own checks.
