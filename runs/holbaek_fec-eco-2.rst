@@ -62,3 +62,15 @@ both corners (``timing_eco: routed`` in the stage's log): setup +7.6 ps at
 SS, hold +1.4 ps at FF, and no pin over the slew or capacitance limit. The
 stage took about 85 minutes with its final report and stream. Sign-off's
 view of it is holbaek_fec sign-off 6.
+
+Sign-off 6 of try 5's layout failed routing, DRC and LVS, because the
+stage had written its database after its own extraction, which drops the
+router's patches (``runs/holbaek_fec-signoff-6.rst``). Try 6 ran the same
+stage with the database written before the extraction (``make
+holbaek_fec-timing-eco TIMING_FROM=edge NUM_CORES=10``, into a variant of
+its own, then renamed ``timing``), in 103 min with the final report and
+stream. It repeated try 5 exactly: the same 42 cells and 2 resizes, the
+same markers after each pass of the router (25,566, 3,071, ..., 0), and
+the same figures in the flow's view (setup +7.6 ps, hold +1.4 ps). Its DEF
+has no wire end of the kind that the stream of try 5 lost
+(``def_wire_ends: 0``), and KLayout's reader gave no "short-edged" warning.
