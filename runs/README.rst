@@ -101,6 +101,7 @@ fec_module clock tree 17, gt    5_1 grt     +28.8     0         +7.6 FF    0    
 holbaek_fec timing ECO 2        eco         +8.6      0         +5.1 FF    n/a       n/a  n/a
 fec_module clock tree 17, gt    6 final     +44.1     0         +3.4 FF    0         0    8,770
 holbaek_fec sign-off 6          signoff     -54.5     -55       -2.0 FF    n/a       n/a  12,638
+holbaek_fec sign-off 7          signoff     -54.5     -55       -2.0 FF    n/a       0    12,638
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
