@@ -17,8 +17,10 @@ and electrical rules open, and setup misses by up to 58.2 ps at SS and hold
 by up to 29.6 ps at FF. A later sign-off, holbaek_fec sign-off 6, judged
 the top with the clock trunk to four taps after its timing ECO (setup
 -54.5 ps at one scan output, hold -2.0 ps at one endpoint; routing, DRC and
-LVS failed on patches that the ECO had dropped, since mended); these notes
-and the hand-off views have not been rebuilt from it. Figures measured for these notes name the make
+LVS failed on patches that the ECO had dropped), and holbaek_fec sign-off
+7, on the same repair with the patches kept, ended ``SIGNOFF OPEN`` with
+only those two slack endpoints open; these notes and the hand-off views
+have not been rebuilt from them. Figures measured for these notes name the make
 target that produced them and the layout that it read. Figures that
 rest on the typical-only models of the memory macros are marked as
 estimates.
