@@ -14,8 +14,10 @@ commit     content                                                     wall time
 086496e    sign-off 6 records, the ECO's database written before its   23 min 54s  ci: 17 passed, 0 failed
            extraction, wire ends for the stream, own checks on the
            signed variants
+c9ac394    pending rows with sign-off 6's and flat timing's figures    22 min 33s  ci: 17 passed, 0 failed
 =========  ==========================================================  ==========  ===========================
 
-The first ran beside the first pass of timing ECO 2's whole detailed route of
+The commits after c9ac394 are run records, the README, the integration
+notes and the hand-off's run name. The first ran beside the first pass of timing ECO 2's whole detailed route of
 the top on 10 threads, the second beside its second run's route and the
 own checks.
