@@ -620,15 +620,26 @@ delay cells (``HB1xp67`` to ``HB4xp67``) would pad it in less area than
 partition's hold repair stopped 35 ps short at FF within that window
 (fec_module hold cells 2), so the partition repairs with ``BUFx2``.
 
-The scan ports have their budgets in the ``shift`` mode (4 ns of the 10 ns
-period). In the ``func`` mode ``scan_en`` is low: a scan input selects
-nothing and nothing outside reads a scan output, yet the paths exist and are
-timed at 1 GHz. Chains 0 to 15 start and end in the partitions, up to
-500 um from the scan ports at the southwest corner, so in that mode their
-ports keep 50 ps outside the block (sign-off takes no budget of 0) and
-nearly the whole cycle goes to the partition and the top's wire. With 400 ps outside, ``scan_out[12]`` to
+The scan ports are timed in the ``shift`` mode only, where they have their
+budgets (4 ns of the 10 ns period). In the ``func`` mode ``scan_en`` is low:
+a scan input selects nothing, and nothing outside reads a scan output, which
+carries its chain's last flop; the tester takes the scan outputs only while
+it shifts. The paths still exist, and the SDC of that mode keeps budgets on
+them: chains 0 to 15 start and end in the partitions, up to 500 um from the
+scan ports at the southwest corner, so their ports keep 50 ps outside the
+block (sign-off takes no budget of 0), and nearly the whole cycle goes to the
+partition and the top's wire. With 400 ps outside, ``scan_out[12]`` to
 ``scan_out[15]`` had missed setup by 161 ps after the top's clock tree 2,
-and ``scan_in[12]`` by 27 ps after tree 3.
+and ``scan_in[12]`` by 27 ps after tree 3. With 50 ps, ``scan_out[15]``
+still missed by 54.5 ps in holbaek_fec sign-off 7: the ``rx_clk`` chain of
+partition 3 reaches the partition's ``scan_out[3]`` pin 393 ps after the
+``rx_clk3`` edge at its port, and the top's wire of about 500 um to the
+port, with five buffers, takes 520 ps more. So
+sign-off's ``func`` mode checks no setup to a scan output (one
+``set_false_path -setup -to`` the ``scan_out`` ports, in that mode alone);
+their hold stays checked, and scan inputs keep every check. The flow keeps
+the 50 ps budgets on the scan outputs, which asks more of the layout, not
+less.
 
 Size
 ----

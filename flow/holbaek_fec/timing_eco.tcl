@@ -67,7 +67,10 @@ remove_fillers
 # asked the guides stored with the layout for the net of a buffer that it
 # had just inserted and stopped (RSZ-0074), also with placement estimates
 # set and outside the router's incremental mode (holbaek_fec timing ECO 1).
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# The margin is 10 ps: with 5, this stage's own extraction read +1.4 ps
+# after the route at adp_tx0_valid, and sign-off read -2.0 ps there at FF
+# (holbaek_fec sign-off 7).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 
