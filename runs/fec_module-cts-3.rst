@@ -115,3 +115,39 @@ balance buffers cost 49 um2 of clock buffers, and the earlier rx tree saved
 45 um2 of hold buffers. Neither its sign-off, its views nor a top built on
 it have run, and the split gates are new instances that the equivalence
 check has not yet seen; the flow keeps the stock tree as its default.
+
+Partial sign-off of ``gt``
+--------------------------
+
+Two runs of the sign-off command on the variant ``gt``, each with its own
+``--out``, while the top's timing ECO 3 ran:
+
+::
+
+   signoff run signoff/fec_module.toml --only equiv,rtl -D variant=gt \
+       -D synthesized=build/fec_module/results/asap7/fec_module/gt -j 2 --out build/so-gt-equiv
+   signoff run signoff/fec_module.toml --only slack,clocks,electrical -D variant=gt \
+       -D synthesized=build/fec_module/results/asap7/fec_module/gt -j 2 --out build/so-gt-timing
+
+Both ended ``SIGNOFF PARTIAL`` with every group that they ran passing:
+``equiv`` (6 of 6 items; the split gates are proved equal to the
+synthesized netlist with scan held off) and ``rtl`` (7 of 7; 348 of 19,996
+compare points rest on random cycles, as for the stock tree) in 4 min 26 s;
+``slack`` (48 of 48), ``clocks`` (16 of 16) and ``electrical`` (13 of 13)
+in 12 min 5 s. Beside fec_module sign-off 7 on the stock tree:
+
+==============================  =====================  =====================
+figure (sign-off's extraction)  stock tree, sign-off 7  gate level, ``gt``
+==============================  =====================  =====================
+setup slack (SS)                +15.5 ps               +50.2 ps
+hold slack (FF)                 +0.9 ps                +3.4 ps
+core_clk mean arrival (SS)      272.8 ps               235.2 ps
+clock skew                      75.0 ps                73.6 ps
+port register skew              46.2 ps                32.3 ps
+clock slew (TT, limit 60 ps)    37.9 ps                58.3 ps
+==============================  =====================  =====================
+
+The remaining groups (bench, coverage, mutants, gatesim, routing, DRC,
+LVS, IR and the rest) have not run on ``gt``, its views have not been
+written, and no top has been built on it. Its clock slew stands 1.7 ps
+under the limit.
