@@ -582,7 +582,21 @@ Partition port budgets
 
 The PHY ports of a partition face the PHY at the north edge, 2.16 um and
 one port buffer away, so the block's own 350 ps budgets apply at the
-partition's pins. The other ports
+partition's pins. Flat timing across the hierarchy shows what that leaves
+out. On the layouts of holbaek_fec sign-off 6 and fec_module sign-off 7,
+``phy_rx0_data[52]`` reaches ``u_rx_syndrome/beat_data[52]`` through the
+top's port buffer (34.7 ps at SS, a ``BUFx2``) before the partition's pin,
+and the top's ``rx_clk0`` port buffer, which the budget's reference and the
+capturing register share, takes 53.5 ps late and 47.0 ps early. The
+partition's own sign-off gives that path +15.5 ps of setup at SS; flat, it
+misses by 20.9 ps. Behind the pins, 19 hold buffers delay that input by
+218 ps at FF, where the path keeps 34.2 ps of hold; over the 258 PHY
+receive inputs the median hold slack at FF is 18.5 ps against the flow's
+margin of 8 ps, and the median setup slack at SS 67.7 ps. So the
+partition's late PHY receive budget needs the top's port buffer and clock
+derate, about 40 ps, on top of the 350 ps, and its hold repair a closer
+fit; neither is in the layouts signed off so far (fec_module PHY inputs 1
+in the run records). The other ports
 face the top's strip across the channel. A top register that faces a
 partition pin sits in its module's column, at most 90 um (strip) and 10 um
 (channel) below the pin and 60 um to its side. Its 160 um of M4 and M5

@@ -12,13 +12,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 # the flow's cell bars, which each stock step sets for itself: without
 # them the hold repair took HB4xp67 (holbaek_fec timing ECO 2)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LEVEL_DIR)/setup.tcl
-set_propagated_clock [all_clocks]
 
 # the repair estimates the nets that it changes from placement; one
 # extraction rule set serves both corners
@@ -26,6 +24,14 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The SDC is read after the parasitics, as sign-off reads it, since its
+# port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which is chosen from the arrivals as the SDC is read.
+# Read before them, it chose a register about 12 ps later at FF: this
+# stage saw +11.3 ps of hold at adp_tx0_valid where sign-off read -0.8 ps
+# (holbaek_fec sign-off 8, on the layout of timing ECO 3).
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc eco_report {stage} {
   puts "timing_eco: $stage"
@@ -67,9 +73,11 @@ remove_fillers
 # asked the guides stored with the layout for the net of a buffer that it
 # had just inserted and stopped (RSZ-0074), also with placement estimates
 # set and outside the router's incremental mode (holbaek_fec timing ECO 1).
-# The margin is 10 ps: with 5, this stage's own extraction read +1.4 ps
-# after the route at adp_tx0_valid, and sign-off read -2.0 ps there at FF
-# (holbaek_fec sign-off 7).
+# The margin is 10 ps: with 5, this stage read +1.4 ps after the route at
+# adp_tx0_valid, and sign-off read -2.0 ps there at FF (holbaek_fec
+# sign-off 7). Most of that gap was the reference register of the port
+# budgets, which this stage chose before it had read the parasitics
+# (above); the rest is between the two extractions.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_pin_swap -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
