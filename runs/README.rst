@@ -102,6 +102,9 @@ holbaek_fec timing ECO 2        eco         +8.6      0         +5.1 FF    n/a  
 fec_module clock tree 17, gt    6 final     +44.1     0         +3.4 FF    0         0    8,770
 holbaek_fec sign-off 6          signoff     -54.5     -55       -2.0 FF    n/a       n/a  12,638
 holbaek_fec sign-off 7          signoff     -54.5     -55       -2.0 FF    n/a       0    12,638
+fec_module gt, part. sign-off   signoff     +50.2     0         +3.4 FF    n/a       n/a  n/a
+holbaek_fec timing ECO 3        eco         +8.6      0         +10.0 FF   n/a       0    n/a
+holbaek_fec sign-off 8          signoff     +5.5      0         -0.8 FF    n/a       0    12,680
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all

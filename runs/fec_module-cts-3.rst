@@ -136,16 +136,16 @@ compare points rest on random cycles, as for the stock tree) in 4 min 26 s;
 ``slack`` (48 of 48), ``clocks`` (16 of 16) and ``electrical`` (13 of 13)
 in 12 min 5 s. Beside fec_module sign-off 7 on the stock tree:
 
-==============================  =====================  =====================
+==============================  ======================  ==================
 figure (sign-off's extraction)  stock tree, sign-off 7  gate level, ``gt``
-==============================  =====================  =====================
-setup slack (SS)                +15.5 ps               +50.2 ps
-hold slack (FF)                 +0.9 ps                +3.4 ps
-core_clk mean arrival (SS)      272.8 ps               235.2 ps
-clock skew                      75.0 ps                73.6 ps
-port register skew              46.2 ps                32.3 ps
-clock slew (TT, limit 60 ps)    37.9 ps                58.3 ps
-==============================  =====================  =====================
+==============================  ======================  ==================
+setup slack (SS)                +15.5 ps                +50.2 ps
+hold slack (FF)                 +0.9 ps                 +3.4 ps
+core_clk mean arrival (SS)      272.8 ps                235.2 ps
+clock skew                      75.0 ps                 73.6 ps
+port register skew              46.2 ps                 32.3 ps
+clock slew (TT, limit 60 ps)    37.9 ps                 58.3 ps
+==============================  ======================  ==================
 
 The remaining groups (bench, coverage, mutants, gatesim, routing, DRC,
 LVS, IR and the rest) have not run on ``gt``, its views have not been

@@ -40,12 +40,12 @@ gave, for ``beat_data[52]``, +15.5 ps of setup at SS and +34.2 ps of hold
 at FF, where its 19 hold buffers take 218 ps (562 ps at SS). Over the 258
 PHY receive inputs:
 
-========================  ========  ========  ========  ================
-slack                     worst     median    best      over 20 ps
-========================  ========  ========  ========  ================
-hold at FF                +5.2 ps   +18.5 ps  +43.4 ps  108 of 258
-setup at SS               +15.5 ps  +67.7 ps  +100.4 ps 248 of 258
-========================  ========  ========  ========  ================
+===========  ========  ========  ====================  ==========
+slack        worst     median    best                  over 20 ps
+===========  ========  ========  ====================  ==========
+hold at FF   +5.2 ps   +18.5 ps  +43.4 ps              108 of 258
+setup at SS  +15.5 ps  +67.7 ps  +100.4 ps 248 of 258
+===========  ========  ========  ====================  ==========
 
 The difference between the two views of ``beat_data[52]`` (36.4 ps) is the
 top's port buffer on the data (34.7 ps at SS) and the late derate on the

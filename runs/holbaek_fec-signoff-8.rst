@@ -40,14 +40,14 @@ or more there and added no buffer. Two ``openroad`` sessions on this
 layout, with the ECO's libraries and both corners, each reading the SDC
 once (scripts in the machine's scratch folder, not kept):
 
-==========================================  ===========================================  =========
-order in the session                        reference register of core_clk's budgets   hold
-==========================================  ===========================================  =========
-SDC, then SPEF (the ECO as it stood)        ``g_column[1].u_logic/u_rx_deliver/           +11.3 ps
-                                            adp_rx_data[202]``
-SPEF, then SDC (as sign-off reads them)     ``g_column[3].u_logic/u_rx_deliver/           -1.0 ps
-                                            g_entry[1].entry[168]``
-==========================================  ===========================================  =========
+=======================================  ========================================  ========
+order in the session                     reference register of core_clk's budgets  hold
+=======================================  ========================================  ========
+SDC, then SPEF (the ECO as it stood)     ``g_column[1].u_logic/u_rx_deliver/       +11.3 ps
+                                         adp_rx_data[202]``
+SPEF, then SDC (as sign-off reads them)  ``g_column[3].u_logic/u_rx_deliver/       -1.0 ps
+                                         g_entry[1].entry[168]``
+=======================================  ========================================  ========
 
 ``at_mean_arrival`` picks the register nearest the mean arrival from the
 arrivals that the session has when the SDC is read; before the SPEF, they
