@@ -239,8 +239,13 @@ now.
        two) took the latest core_clk register from 355.9 to 313.3 ps and
        rx_clk's from 293.0 to 243.0 ps at the tree step, with 80.7 ps of
        core_clk skew. The spread comes from the depth of each gate's own
-       tree. It is not yet routed or signed off, and the flow keeps the
-       stock tree.
+       tree. Routed (variant ``gt``, ``PARTITION_TREE=gate``), its latest
+       core_clk register is at 300.8 ps, 46.5 ps earlier than the stock
+       tree's latest sink, and sign-off's equivalence, RTL, slack, clocks
+       and electrical groups pass on it (setup +50.2 ps, hold +3.4 ps,
+       clock slew 58.3 ps against 60; fec_module clock tree 17). Its
+       whole sign-off, its views and a top built on it have not run, and
+       the flow keeps the stock tree.
    * - CR-3
      - The replay memory pins of the top are clocked 57 to 114 ps before
        the mean (holbaek_fec sign-off 5) with no planned offset.
@@ -292,7 +297,12 @@ now.
      - moderate
      - Open. With the platform's delay cells the hold repair stopped 35 ps
        short at FF within the PHY inputs' setup window (fec_module hold
-       cells 2), so the partition keeps ``BUFx2`` and 56.56%.
+       cells 2), so the partition keeps ``BUFx2`` and 56.56%. The
+       padding is also looser than it needs: over the 258 PHY receive
+       inputs the median hold slack at FF is 18.5 ps against the flow's
+       margin of 8 ps, and the late budget at the pins leaves out the
+       top's port buffer, so flat timing misses setup there (fec_module
+       PHY inputs 1).
    * - CR-11
      - Port register skew has not been reported on the new tree.
      - moderate

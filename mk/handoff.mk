@@ -10,7 +10,7 @@ HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 HANDOFF_PARTITION_RESULTS ?= $(BUILD)/fec_module/results/asap7/fec_module/$(HANDOFF_PARTITION_VARIANT)
 HANDOFF_TOP_RESULTS ?= $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(HANDOFF_TOP_VARIANT)
 HANDOFF_PARTITION_RUN ?= fec_module sign-off 7
-HANDOFF_TOP_RUN ?= holbaek_fec sign-off 7
+HANDOFF_TOP_RUN ?= holbaek_fec sign-off 10
 HANDOFF_PARTITION_REPORT ?= $(SIGNOFF_OUT)/fec_module/report.json
 HANDOFF_TOP_REPORT ?= $(SIGNOFF_OUT)/holbaek_fec/report.json
 
