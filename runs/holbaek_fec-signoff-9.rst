@@ -18,7 +18,7 @@ only on the pending list:
            fail pending/*: nothing fails under the pending row holbaek_fec:slack: remove the row
 
 So no setup, hold, recovery, removal, gating or pulse-width check misses
-on this layout. The run was stopped 11 min in, after 16 groups had passed
+on this layout. The run was stopped 11 min in, after 15 groups had passed
 and none other had failed (lock, design, placement, size, structure,
 grid, equiv, bench, rtl, coverage, parasitics, electrical, corners,
 macros, crossings), and before it had written its report or
