@@ -261,9 +261,10 @@ now.
        leaves 5 ps to the 300 ps budget; the wider wire would gain about
        15 to 20 ps a stage, more than the plan assumed.
      - moderate
-     - Measured. On the routed layout of timing ECO 2 the taps are reached
-       in 295.2 to 307.2 ps at SS (the stage table in the specification),
-       so three taps miss the 300 ps budget by 1.2 to 7.2 ps. The wider
+     - Measured. On the routed layout of timing ECO 4 (holbaek_fec
+       sign-off 10) the taps are reached in 294.5 to 306.4 ps at SS (the
+       stage table in the specification), so two taps miss the 300 ps
+       budget, by 0.6 and 6.4 ps. The wider
        wire stays out (``GRT-0228``).
    * - CR-5
      - The middle node drives both branches (317 um), the root was

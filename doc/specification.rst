@@ -540,10 +540,10 @@ comes from each gate's own tree, which is about 45 ps deeper for 256
 registers than for 30. The option is not yet signed off, and the partition
 is built with the stock tree. The trunk's stages on the final
 top are listed below (``make trunk-table``), from the layout of holbaek_fec
-timing ECO 2 (variant ``timing``, clock tree 8 routed again after the
-repair) with its own extraction: the taps are reached in 295.2 to 307.2 ps
-at SS (207.1 to 219.3 ps at FF), so three of them miss the 300 ps budget,
-by 1.2, 1.5 and 7.2 ps. The middle node drives both
+timing ECO 4 (variant ``timing``, clock tree 8 routed again after the
+repair; holbaek_fec sign-off 10) with its own extraction: the taps are
+reached in 294.5 to 306.4 ps at SS (206.6 to 218.6 ps at FF), so two of
+them miss the 300 ps budget, by 0.6 and 6.4 ps. The middle node drives both
 branches (317 um of pins' span) and is the slowest stage. Stage delays are
 from a buffer's input to the latest input that it drives, and the span is
 that of the net's pins.
