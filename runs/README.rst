@@ -105,6 +105,9 @@ holbaek_fec sign-off 7          signoff     -54.5     -55       -2.0 FF    n/a  
 fec_module gt, part. sign-off   signoff     +50.2     0         +3.4 FF    n/a       n/a  n/a
 holbaek_fec timing ECO 3        eco         +8.6      0         +10.0 FF   n/a       0    n/a
 holbaek_fec sign-off 8          signoff     +5.5      0         -0.8 FF    n/a       0    12,680
+holbaek_fec timing ECO 4        eco         +8.6      0         +10.0 FF   n/a       0    n/a
+holbaek_fec sign-off 9          stopped     n/a       n/a       n/a        n/a       n/a  n/a
+holbaek_fec sign-off 10         signoff     +12.2     0         +3.3 FF    n/a       0    12,694
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all

@@ -20,16 +20,16 @@ holbaek_fec,bench_cycles,3710
 holbaek_fec,bench_cycles_per_flit,9
 holbaek_fec,bench_decode_latency_cycles,27
 holbaek_fec,bench_replay_latency_cycles,6
-holbaek_fec,cell_area_um2,12680.1
+holbaek_fec,cell_area_um2,12694.2
 holbaek_fec,core_area_um2,130477
 holbaek_fec,die_area_um2,131605
 holbaek_fec,excepted_endpoints,2476
 holbaek_fec,exceptions,23
-holbaek_fec,hold_slack_ns,-0.000766
+holbaek_fec,hold_slack_ns,0.00327
 holbaek_fec,max_delays_ns,11
 holbaek_fec,period_ns,1
-holbaek_fec,power_mw,266.102
-holbaek_fec,setup_slack_ns,0.005484
+holbaek_fec,power_mw,266.131
+holbaek_fec,setup_slack_ns,0.012206
 holbaek_fec,synth_cells,55095
 holbaek_fec,timed_endpoints,91358
-holbaek_fec,wire_length_um,744559
+holbaek_fec,wire_length_um,745087
