@@ -10,20 +10,16 @@ adapter on its south edge, and takes its core clock, resets, APB and scan
 at the southwest corner, on the west edge.
 
 The figures below come from the final layouts that sign-off judged: the top
-of holbaek_fec sign-off 5 (variant ``edge``) and the partition of
-fec_module sign-off 6 (variant ``eco``). The partition is signed off. The
-top is not: holbaek_fec sign-off 5 ended ``SIGNOFF FAIL`` with slack, size
-and electrical rules open, and setup misses by up to 58.2 ps at SS and hold
-by up to 29.6 ps at FF. A later sign-off, holbaek_fec sign-off 6, judged
-the top with the clock trunk to four taps after its timing ECO (setup
--54.5 ps at one scan output, hold -2.0 ps at one endpoint; routing, DRC and
-LVS failed on patches that the ECO had dropped), and holbaek_fec sign-off
-7, on the same repair with the patches kept, ended ``SIGNOFF OPEN`` with
-only those two slack endpoints open; these notes and the hand-off views
-have not been rebuilt from them. Figures measured for these notes name the make
-target that produced them and the layout that it read. Figures that
-rest on the typical-only models of the memory macros are marked as
-estimates.
+of holbaek_fec sign-off 10 (variant ``timing``, after the edge ECO and
+timing ECO 4) and the partition of fec_module sign-off 7 (variant ``eco``,
+the layout of fec_module sign-off 6). Both end ``SIGNOFF PASS``, each in a
+run of its own. The block is not yet released: flat timing across the
+hierarchy misses setup at the partitions' PHY receive inputs, the flat
+core_clk insertion and skew miss their targets, and no ``make signoff``
+from a clean checkout has repeated these layouts (see What was not
+checked). Figures measured for these notes name the make target that
+produced them and the layout that it read. Figures that rest on the
+typical-only models of the memory macros are marked as estimates.
 
 Outline and pins
 ----------------
@@ -53,8 +49,8 @@ The PHY pins of module m stand directly above the PHY pins of partition m,
 and the adapter pins of module m stand under its column of the top's strip,
 off the span of its replay memory. The exact shapes are in the LEF
 abstract. ``make handoff`` checks the abstract against the netlist: every
-one of the 4,263 port bits has exactly one pin, 2,598 on M3, 131 on M4 and
-1,534 on M5.
+one of the 4,263 port bits has exactly one pin, 2,619 on M3, 131 on M4 and
+1,513 on M5 (the hand-off of holbaek_fec sign-off 10).
 
 Layers
 ------
@@ -85,16 +81,16 @@ a partition, and the drops of the two levels add.
 ===============  ====  =====  =====  ====================================================
 level            rail  drop   share  worst point, run
 ===============  ====  =====  =====  ====================================================
-``holbaek_fec``  VDD   1.82%  2.2%   ``u_module1`` (234.8, 152.6), holbaek_fec sign-off 5
-``holbaek_fec``  VSS   1.89%  2.2%   ``u_module0`` (76.2, 152.3), holbaek_fec sign-off 5
+``holbaek_fec``  VDD   1.82%  2.2%   ``u_module1`` (234.8, 152.6), holbaek_fec sign-off 10
+``holbaek_fec``  VSS   1.88%  2.2%   ``u_module0`` (76.2, 152.3), holbaek_fec sign-off 10
 ``fec_module``   VDD   0.68%  0.8%   an ``rx_clk`` buffer (74.9, 88.8), fec_module sign-off 6
 ``fec_module``   VSS   0.59%  0.8%   the same buffer, fec_module sign-off 6
 ===============  ====  =====  =====  ====================================================
 
 Taken at each level's own worst point, the drops add to 2.50% on VDD and
-2.48% on VSS, within the limit of 3%. Sign-off's power
-run, on the testbench's sustained workload at TT and 0.7 V, gives 266.8 mW
-for the block (holbaek_fec sign-off 5), or 381 mA of supply current, of
+2.47% on VSS, within the limit of 3%. Sign-off's power
+run, on the testbench's sustained workload at TT and 0.7 V, gives 266.1 mW
+for the block (holbaek_fec sign-off 10), or 380 mA of supply current, of
 which each partition draws 47.62 mW, or 68 mA (fec_module sign-off 6). The
 memory macros account for 234.0 mW of the total, from their Liberty models
 and the 2 mW for each ``fakeregfile_64x64`` and 8 mW for each
@@ -119,7 +115,7 @@ clocks are asynchronous to each other. The PHY's and the adapter's trees
 must match this block's insertion delays, because the port budgets count
 from the mean clock arrival at the registers (below). The insertion delays
 at the top's own registers, from ``make handoff`` on the final layout of
-holbaek_fec sign-off 5, midway between early and late with the 5% derates,
+holbaek_fec sign-off 10, midway between early and late with the 5% derates,
 are:
 
 .. include:: generated/insertion.rst
@@ -200,16 +196,20 @@ chains   clock           flops       inverting    level
 4m+1     ``core_clk``    1,814       no           partition m
 4m+2     ``core_clk``    1,813       yes          partition m
 4m+3     ``rx_clk<m>``   827         yes          partition m
-16-18    ``core_clk``    6,684 each  no           top
+16-18    ``core_clk``    6,690,      no           top
+                         6,690,
+                         6,688
 19       ``apb_clk``     91          yes          top
 =======  ==============  ==========  ===========  ==========
 
 Each chain holds the flops of one clock domain, so no lockup latch is
 needed. The ASAP7 scan flop has only an inverted output, so a chain inverts
 once for each flop on it, and a chain of an odd length returns its input
-inverted. The lengths are those of the specification, section Scan, and of
-the scan shift simulation of make signoff 2, which shifted a pattern through
-all 20 chains of the top.
+inverted. The lengths are those of the scan shift simulation (``make
+scan-shift``, one of the project's own checks) on the final layouts of
+holbaek_fec sign-off 10 and fec_module sign-off 7, which shifted a pattern
+through all 20 chains of the top and got every bit out as sent; the
+specification's section Scan gives the top's lengths of its placement runs.
 
 Views
 -----
@@ -219,8 +219,11 @@ each level in a folder of its own, with a ``README.txt`` that lists every
 file with its source, its sha256 and the sign-off report that judged the
 database. It stops when a database or stream is not the one that sign-off
 judged, unless ``HANDOFF_UNJUDGED=1`` is given, and then marks the file so
-in ``README.txt``. On the layouts of holbaek_fec sign-off 5 and fec_module sign-off 6
-it took 38 min 49 s of wall time, one session after another on two threads.
+in ``README.txt``. On the layouts of holbaek_fec sign-off 10 and fec_module
+sign-off 7 its views took 34 min 18 s of wall time, one session after another
+on two threads (``make handoff-levels``, run while sign-off 10 ran), and the
+list of files (``README.txt``, the last step of ``make handoff``) was written
+once sign-off 10 had passed; it marks both databases and streams as judged.
 
 =========================  =====================================  ==============================================
 file                       contents                               rests on
@@ -271,8 +274,13 @@ What was not checked
 
 - The timing models were not compared with the flat timing of the layout
   they come from, and no design was timed with them in place of the block.
-- The top's timing is not closed: the models carry its setup and hold
-  misses of holbaek_fec sign-off 5.
+- Flat timing across the hierarchy (``make flat-timing``) is not closed:
+  see ``signoff/pending`` for its figures on these layouts. The models of
+  the top carry the partition's own views, in which the PHY receive inputs
+  meet their budgets at the partition's pins.
+- No ``make signoff`` from a clean checkout has rebuilt these layouts;
+  they come from the steps of the flow run one by one in one build folder,
+  at the thread counts that ``make signoff`` pins.
 - The hand-off SDC was read back only by ``make handoff`` itself, which
   checks that no clock port keeps a driving cell in the model's session.
 - The IR drop was analysed with sign-off's bump map and the workload of the
