@@ -127,10 +127,11 @@ transmit ports' included, counts from the reference register in the table
 above, and the PHY receive inputs count from the ``rx_clk<m>`` edge at the
 pin. Flat across the hierarchy, with the registers inside the partitions,
 the mean arrival of ``core_clk`` over every register and macro clock pin is
-662.4 ps at SS, and that of ``rx_clk<m>`` is 291.5 ps (make skew-table, on
-the netlists and sign-off extractions of holbaek_fec sign-off 5 and
-fec_module sign-off 6). The latest ``core_clk`` sink misses the insertion
-limit of 600 ps (see Skew schedule).
+580.5 ps at SS, and that of ``rx_clk<m>`` is 291.5 ps (make skew-table, on
+the netlists and sign-off extractions of holbaek_fec sign-off 10 and
+fec_module sign-off 7). The latest ``core_clk`` sink, a decode buffer's
+read clock at 630.8 ps, misses the insertion limit of 600 ps (see Skew
+schedule).
 
 Port budgets
 ------------

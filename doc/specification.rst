@@ -389,13 +389,14 @@ level          chains                 longest chain
 =============  =====================  ================
 fec_module     1,814 / 1,814 / 1,813  1,814 flops
                / 827
-holbaek_fec    6,684 / 6,684 / 6,684  6,684 flops
+holbaek_fec    6,690 / 6,690 / 6,688  6,690 flops
                / 91 (own chains)
 =============  =====================  ================
 
-The partition's lengths are those of its final layout on the frozen outline
-(fec_module route 2, traced by ``make scan-shift``), the top's those of its
-placement runs in the run records. The top's chains 0-15 are the
+The lengths are those of the final layouts of fec_module sign-off 7 and
+holbaek_fec sign-off 10, traced and shifted by ``make scan-shift``; the
+top's earlier placement runs in the run records had 6,684 flops on each of
+its own core_clk chains. The top's chains 0-15 are the
 partitions' chains, passed through.
 
 Memories
