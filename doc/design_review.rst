@@ -244,8 +244,9 @@ now.
        tree's latest sink, and sign-off's equivalence, RTL, slack, clocks
        and electrical groups pass on it (setup +50.2 ps, hold +3.4 ps,
        clock slew 58.3 ps against 60; fec_module clock tree 17). Its
-       whole sign-off, its views and a top built on it have not run, and
-       the flow keeps the stock tree.
+       whole sign-off fails only the IR drop (VDD 0.802% against 0.8%, at
+       a clock buffer by the east edge) and the record of the stock tree's
+       figures; no top is built on it, and the flow keeps the stock tree.
    * - CR-3
      - The replay memory pins of the top are clocked 57 to 114 ps before
        the mean (holbaek_fec sign-off 5) with no planned offset.

@@ -151,3 +151,30 @@ The remaining groups (bench, coverage, mutants, gatesim, routing, DRC,
 LVS, IR and the rest) have not run on ``gt``, its views have not been
 written, and no top has been built on it. Its clock slew stands 1.7 ps
 under the limit.
+
+Whole sign-off of ``gt``
+------------------------
+
+::
+
+   signoff run signoff/fec_module.toml -D variant=gt \
+       -D synthesized=build/fec_module/results/asap7/fec_module/gt -j 8 --out build/so-gt-full
+
+ended ``SIGNOFF FAIL fec_module (not signed off): 27 passed; failed: ir,
+record`` in 15 min 29 s, beside CI. Every timing, logic, layout and
+function group passes, DRC and LVS among them. The two failures:
+
+::
+
+   fail drop/VDD: 0.80171 % (at most 0.8), 5.61 mV at clkbuf_4_11_0_u_tx_encoder/output_clk (145.098, 81.81)
+   fail power_mw: 48.654, recorded as 47.619 (within 0.952)
+   fail setup_slack_ns: 0.050199, recorded as 0.015484 (within 0.02)
+
+``record`` compares with the stock tree's figures in ``runs/signoff.csv``
+and is expected to fail for another tree. The IR drop is not: the gate
+level's clock buffers draw 1.0 mW more (48.65 against 47.62 mW at the
+workload), and the worst VDD point, a ``u_tx_encoder`` clock buffer 3 um
+from the partition's east edge, drops 0.80171% against the limit of 0.8%
+(stock tree: 0.68%). So the gate level cannot replace the stock tree
+until that drop is mended (the buffer's place, or the grid near the east
+edge); it stays an option, and the partition is built with the stock tree.
