@@ -10,9 +10,9 @@ commit     content                                                     wall time
 36a47ab    func mode without setup to the scan outputs, timing ECO     17 min 26s  ci: 17 passed, 0 failed
            hold margin and SDC read after the parasitics, the PHY
            input record
-a24193b    sign-off 8 to 10 records, pending rows, README, integration  14 min 39s  ci: 17 passed, 0 failed
-           notes, generated tables and the layout picture from
-           sign-off 10
+a24193b    sign-off 8 to 10 records, pending rows, README,             14 min 39s  ci: 17 passed, 0 failed
+           integration notes, generated tables and the layout
+           picture from sign-off 10
 =========  ==========================================================  ==========  ===========================
 
 The first ran beside the detailed route of timing ECO 4, the second beside
