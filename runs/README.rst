@@ -108,7 +108,7 @@ holbaek_fec sign-off 8          signoff     +5.5      0         -0.8 FF    n/a  
 holbaek_fec timing ECO 4        eco         +8.6      0         +10.0 FF   n/a       0    n/a
 holbaek_fec sign-off 9          stopped     n/a       n/a       n/a        n/a       n/a  n/a
 holbaek_fec sign-off 10         signoff     +12.2     0         +3.3 FF    n/a       0    12,694
-CI of 36a47ab and a24193b       ci          n/a       n/a       n/a        n/a       n/a  n/a
+CI of 36a47ab to 840a483        ci          n/a       n/a       n/a        n/a       n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
