@@ -538,8 +538,10 @@ the tree step it reaches the latest core_clk register at 313.3 ps and
 rx_clk's at 243.0 ps, against 355.9 and 293.0 ps for the stock tree on the
 same placement (fec_module clock tree 10 to 17). The rest of the spread
 comes from each gate's own tree, which is about 45 ps deeper for 256
-registers than for 30. The option is not yet signed off, and the partition
-is built with the stock tree. The trunk's stages on the final
+registers than for 30. Its whole sign-off passes 27 groups but fails the
+partition's IR drop (VDD 0.802% against 0.8%, at a clock buffer by the east
+edge, its clock buffers drawing 1 mW more; fec_module clock tree 17 in the
+run records), so the partition is built with the stock tree. The trunk's stages on the final
 top are listed below (``make trunk-table``), from the layout of holbaek_fec
 timing ECO 4 (variant ``timing``, clock tree 8 routed again after the
 repair; holbaek_fec sign-off 10) with its own extraction: the taps are
