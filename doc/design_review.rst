@@ -263,9 +263,10 @@ now.
        15 to 20 ps a stage, more than the plan assumed.
      - moderate
      - Measured. On the routed layout of timing ECO 4 (holbaek_fec
-       sign-off 10) the taps are reached in 294.5 to 306.4 ps at SS (the
-       stage table in the specification), so two taps miss the 300 ps
-       budget, by 0.6 and 6.4 ps. The wider
+       sign-off 10) the taps are reached in 294.5 to 306.4 ps at SS, so
+       two taps miss the 300 ps budget, by 0.6 and 6.4 ps; on that of
+       make signoff 3 (the stage table in the specification) in 302.9 to
+       317.9 ps, so all four miss it, by 2.9 to 17.9 ps. The wider
        wire stays out (``GRT-0228``).
    * - CR-5
      - The middle node drives both branches (317 um), the root was
@@ -299,7 +300,8 @@ now.
      - moderate
      - Open. With the platform's delay cells the hold repair stopped 35 ps
        short at FF within the PHY inputs' setup window (fec_module hold
-       cells 2), so the partition keeps ``BUFx2`` and 56.56%. The
+       cells 2), so the partition keeps ``BUFx2`` and 56.56% (56.64% in make signoff
+       3). The
        padding is also looser than it needs: over the 258 PHY receive
        inputs the median hold slack at FF is 18.5 ps against the flow's
        margin of 8 ps, and the late budget at the pins leaves out the

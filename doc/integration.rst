@@ -9,15 +9,14 @@ faces the four PHY modules of its link on its north edge and the die
 adapter on its south edge, and takes its core clock, resets, APB and scan
 at the southwest corner, on the west edge.
 
-The figures below come from the final layouts that sign-off judged: the top
-of holbaek_fec sign-off 10 (variant ``timing``, after the edge ECO and
-timing ECO 4) and the partition of fec_module sign-off 7 (variant ``eco``,
-the layout of fec_module sign-off 6). Both end ``SIGNOFF PASS``, each in a
-run of its own. The block is not yet released: flat timing across the
+The figures below come from the final layouts of release 1.0, which make
+signoff 3 (``make signoff`` on a clean checkout) built and judged: the top
+of variant ``timing`` (the flow's top after the edge ECO and the timing
+ECO) and the partition of variant ``eco``. Both end ``SIGNOFF PASS``. The
+block is not signed off against its specification: flat timing across the
 hierarchy misses setup at the partitions' PHY receive inputs, the flat
-core_clk insertion and skew miss their targets, and no ``make signoff``
-from a clean checkout has repeated these layouts (see What was not
-checked). Figures measured for these notes name the make target that
+core_clk insertion and skew miss their targets, and the partition's
+utilization is over its target (see What was not checked). Figures measured for these notes name the make target that
 produced them and the layout that it read. Figures that rest on the
 typical-only models of the memory macros are marked as estimates.
 
@@ -50,7 +49,7 @@ and the adapter pins of module m stand under its column of the top's strip,
 off the span of its replay memory. The exact shapes are in the LEF
 abstract. ``make handoff`` checks the abstract against the netlist: every
 one of the 4,263 port bits has exactly one pin, 2,619 on M3, 131 on M4 and
-1,513 on M5 (the hand-off of holbaek_fec sign-off 10).
+1,513 on M5 (the hand-off of make signoff 3).
 
 Layers
 ------
@@ -81,18 +80,18 @@ a partition, and the drops of the two levels add.
 ===============  ====  =====  =====  ====================================================
 level            rail  drop   share  worst point, run
 ===============  ====  =====  =====  ====================================================
-``holbaek_fec``  VDD   1.82%  2.2%   ``u_module1`` (234.8, 152.6), holbaek_fec sign-off 10
-``holbaek_fec``  VSS   1.88%  2.2%   ``u_module0`` (76.2, 152.3), holbaek_fec sign-off 10
-``fec_module``   VDD   0.68%  0.8%   an ``rx_clk`` buffer (74.9, 88.8), fec_module sign-off 6
-``fec_module``   VSS   0.59%  0.8%   the same buffer, fec_module sign-off 6
+``holbaek_fec``  VDD   1.82%  2.2%   ``u_module1`` (234.8, 152.6), make signoff 3
+``holbaek_fec``  VSS   1.89%  2.2%   ``u_module0`` (76.2, 152.3), make signoff 3
+``fec_module``   VDD   0.67%  0.8%   an ``rx_clk`` buffer (74.9, 88.8), make signoff 3
+``fec_module``   VSS   0.59%  0.8%   the same buffer, make signoff 3
 ===============  ====  =====  =====  ====================================================
 
-Taken at each level's own worst point, the drops add to 2.50% on VDD and
-2.47% on VSS, within the limit of 3%. Sign-off's power
-run, on the testbench's sustained workload at TT and 0.7 V, gives 266.1 mW
-for the block (holbaek_fec sign-off 10), or 380 mA of supply current, of
-which each partition draws 47.62 mW, or 68 mA (fec_module sign-off 6). The
-memory macros account for 234.0 mW of the total, from their Liberty models
+Taken at each level's own worst point, the drops add to 2.49% on VDD and
+2.48% on VSS, within the limit of 3%. Sign-off's power
+run, on the testbench's sustained workload at TT and 0.7 V, gives 266.3 mW
+for the block (make signoff 3), or 380 mA of supply current, of
+which each partition draws 47.66 mW, or 68 mA (make signoff 3). The
+memory macros account for 234.2 mW of the total, from their Liberty models
 and the 2 mW for each ``fakeregfile_64x64`` and 8 mW for each
 ``fakeram7_256x256`` that the limits assign them, so the power and IR drop
 are estimates. The activity comes from a simulation without cell delays,
@@ -115,23 +114,22 @@ clocks are asynchronous to each other. The PHY's and the adapter's trees
 must match this block's insertion delays, because the port budgets count
 from the mean clock arrival at the registers (below). The insertion delays
 at the top's own registers, from ``make handoff`` on the final layout of
-holbaek_fec sign-off 10, midway between early and late with the 5% derates,
+make signoff 3, midway between early and late with the 5% derates,
 are:
 
 .. include:: generated/insertion.rst
 
 ``rx_clk<m>`` reaches no register of the top. It passes a port buffer in
 the band above the partition and reaches the partition's pin after
-58.1 ps at SS. Every ``core_clk`` budget of the hand-off SDC, the PHY
+59.5 ps at SS. Every ``core_clk`` budget of the hand-off SDC, the PHY
 transmit ports' included, counts from the reference register in the table
 above, and the PHY receive inputs count from the ``rx_clk<m>`` edge at the
 pin. Flat across the hierarchy, with the registers inside the partitions,
 the mean arrival of ``core_clk`` over every register and macro clock pin is
-580.5 ps at SS, and that of ``rx_clk<m>`` is 291.5 ps (make skew-table, on
-the netlists and sign-off extractions of holbaek_fec sign-off 10 and
-fec_module sign-off 7). The latest ``core_clk`` sink, a decode buffer's
-read clock at 630.8 ps, misses the insertion limit of 600 ps (see Skew
-schedule).
+590.9 ps at SS, and that of ``rx_clk<m>`` is 293.9 ps (make skew-table, on
+the netlists and sign-off extractions of make signoff 3). The latest
+``core_clk`` sink, a decode buffer's read clock at 645.2 ps, misses the
+insertion limit of 600 ps (see Skew schedule).
 
 Port budgets
 ------------
@@ -208,7 +206,7 @@ needed. The ASAP7 scan flop has only an inverted output, so a chain inverts
 once for each flop on it, and a chain of an odd length returns its input
 inverted. The lengths are those of the scan shift simulation (``make
 scan-shift``, one of the project's own checks) on the final layouts of
-holbaek_fec sign-off 10 and fec_module sign-off 7, which shifted a pattern
+make signoff 3, which shifted a pattern
 through all 20 chains of the top and got every bit out as sent; the
 specification's section Scan gives the top's lengths of its placement runs.
 
@@ -220,11 +218,10 @@ each level in a folder of its own, with a ``README.txt`` that lists every
 file with its source, its sha256 and the sign-off report that judged the
 database. It stops when a database or stream is not the one that sign-off
 judged, unless ``HANDOFF_UNJUDGED=1`` is given, and then marks the file so
-in ``README.txt``. On the layouts of holbaek_fec sign-off 10 and fec_module
-sign-off 7 its views took 34 min 18 s of wall time, one session after another
-on two threads (``make handoff-levels``, run while sign-off 10 ran), and the
-list of files (``README.txt``, the last step of ``make handoff``) was written
-once sign-off 10 had passed; it marks both databases and streams as judged.
+in ``README.txt``. On the layouts of make signoff 3, ``make handoff`` took 30 min 56 s of
+wall time, one session after another on two threads, beside the release
+run of the top's sign-off; its ``README.txt`` marks both databases and
+streams as judged.
 
 =========================  =====================================  ==============================================
 file                       contents                               rests on
@@ -279,9 +276,9 @@ What was not checked
   see ``signoff/pending`` for its figures on these layouts. The models of
   the top carry the partition's own views, in which the PHY receive inputs
   meet their budgets at the partition's pins.
-- No ``make signoff`` from a clean checkout has rebuilt these layouts;
-  they come from the steps of the flow run one by one in one build folder,
-  at the thread counts that ``make signoff`` pins.
+- make signoff 3 was stopped once by the machine, a minute into the top's
+  timing ECO, and its last three steps were run afterwards in the same
+  build with the recipe's own command lines.
 - The hand-off SDC was read back only by ``make handoff`` itself, which
   checks that no clock port keeps a driving cell in the model's session.
 - The IR drop was analysed with sign-off's bump map and the workload of the

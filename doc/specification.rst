@@ -393,8 +393,9 @@ holbaek_fec    6,690 / 6,690 / 6,688  6,690 flops
                / 91 (own chains)
 =============  =====================  ================
 
-The lengths are those of the final layouts of fec_module sign-off 7 and
-holbaek_fec sign-off 10, traced and shifted by ``make scan-shift``; the
+The lengths are those of the final layouts of make signoff 3 (the layouts
+of release 1.0), traced and shifted by ``make scan-shift``, and equal those
+of fec_module sign-off 7 and holbaek_fec sign-off 10; the
 top's earlier placement runs in the run records had 6,684 flops on each of
 its own core_clk chains. The top's chains 0-15 are the
 partitions' chains, passed through.
@@ -542,11 +543,14 @@ registers than for 30. Its whole sign-off passes 27 groups but fails the
 partition's IR drop (VDD 0.802% against 0.8%, at a clock buffer by the east
 edge, its clock buffers drawing 1 mW more; fec_module clock tree 17 in the
 run records), so the partition is built with the stock tree. The trunk's stages on the final
-top are listed below (``make trunk-table``), from the layout of holbaek_fec
-timing ECO 4 (variant ``timing``, clock tree 8 routed again after the
-repair; holbaek_fec sign-off 10) with its own extraction: the taps are
-reached in 294.5 to 306.4 ps at SS (206.6 to 218.6 ps at FF), so two of
-them miss the 300 ps budget, by 0.6 and 6.4 ps. The middle node drives both
+top are listed below (``make trunk-table``), from the layout of make
+signoff 3 (variant ``timing``: the flow's top, the edge ECO and the timing
+ECO, with the whole top routed again after the repair) with its own
+extraction: the taps are reached in 302.9 to 317.9 ps at SS (214.2 to
+228.6 ps at FF), so all four miss the 300 ps budget, by 2.9 to 17.9 ps. On
+the layout of holbaek_fec sign-off 10, from the same flow in a working
+build, they were reached in 294.5 to 306.4 ps, two of them late by 0.6 and
+6.4 ps; the routes of the two differ. The middle node drives both
 branches (317 um of pins' span) and is the slowest stage. Stage delays are
 from a buffer's input to the latest input that it drives, and the span is
 that of the net's pins.

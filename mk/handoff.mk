@@ -9,8 +9,8 @@ HANDOFF_PARTITION_VARIANT ?= $(PARTITION_VARIANT)
 HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 HANDOFF_PARTITION_RESULTS ?= $(BUILD)/fec_module/results/asap7/fec_module/$(HANDOFF_PARTITION_VARIANT)
 HANDOFF_TOP_RESULTS ?= $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(HANDOFF_TOP_VARIANT)
-HANDOFF_PARTITION_RUN ?= fec_module sign-off 7
-HANDOFF_TOP_RUN ?= holbaek_fec sign-off 10
+HANDOFF_PARTITION_RUN ?= make signoff 3
+HANDOFF_TOP_RUN ?= make signoff 3
 HANDOFF_PARTITION_REPORT ?= $(SIGNOFF_OUT)/fec_module/report.json
 HANDOFF_TOP_REPORT ?= $(SIGNOFF_OUT)/holbaek_fec/report.json
 
@@ -79,7 +79,7 @@ SKEW_TABLE_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/fec_module/parasitics
 SKEW_TABLE_TOP_SCHEDULE ?= $(CURDIR)/flow/holbaek_fec/skew_schedule.tcl
 SKEW_TABLE_PARTITION_SCHEDULE ?= $(CURDIR)/flow/fec_module/skew_schedule.tcl
 SKEW_TABLE_OUTPUT ?= doc/generated/skew_schedule.rst
-SKEW_TABLE_SOURCES ?= the netlists and sign-off extractions of $(HANDOFF_TOP_RUN) and $(HANDOFF_PARTITION_RUN)
+SKEW_TABLE_SOURCES ?= the netlists and sign-off extractions of $(HANDOFF_TOP_RUN) (holbaek_fec) and $(HANDOFF_PARTITION_RUN) (fec_module)
 
 .PHONY: skew-table hold-table
 skew-table:

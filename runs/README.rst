@@ -109,6 +109,8 @@ holbaek_fec timing ECO 4        eco         +8.6      0         +10.0 FF   n/a  
 holbaek_fec sign-off 9          stopped     n/a       n/a       n/a        n/a       n/a  n/a
 holbaek_fec sign-off 10         signoff     +12.2     0         +3.3 FF    n/a       0    12,694
 CI of 36a47ab to 840a483        ci          n/a       n/a       n/a        n/a       n/a  n/a
+make signoff 3, fec_module      signoff     +12.1     0         +2.2 FF    n/a       0    8,683
+make signoff 3, holbaek_fec     signoff     +7.6      0         +3.4 FF    n/a       0    12,714
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -134,7 +136,7 @@ fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
 route 9, the variants of clock tree 7 and global routes 10 to 15 are read
 the same way. make signoff 1 stopped at the top's edge ECO; the areas of
 sign-off 4, make signoff 2 and sign-off 5 are the top's standard cells
-alone, without its partitions and memories; make signoff 2's row is its top's sign-off. The
+alone, without its partitions and memories; make signoff 2's row is its top's sign-off. make signoff 3 has a row for the sign-off of each level (its top's area is the top's standard cells alone, its partition's with the macros), and was stopped once and resumed in its own build (its record). The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 The clock tree runs of the partition (6 to 17) and of the top (8) are judged
