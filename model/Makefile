@@ -1,4 +1,5 @@
-BUILD ?= /var/cache/holbaek/model
+# build folder under the project's build/
+BUILD ?= $(abspath ../build)/model
 THREADS ?= 2
 TIME_LIMIT ?= 900
 TX_BUFFER_BEATS ?= 10

@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-BUILD ?= /var/cache/holbaek/fec_module/unit
+# build folder under the project's build/
+BUILD ?= $(abspath ../../build)/fec_module/unit
 RTL ?= ../../rtl
 
 SOURCES := \

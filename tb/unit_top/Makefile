@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 ROOT := $(abspath ../..)
-BUILD_DIR ?= /var/cache/holbaek/top/unit_top
+# build folder under the project's build/
+BUILD_DIR ?= $(abspath ../../build)/top/unit_top
 TX_BUFFER_BEATS ?= 10
 RX_FIFO_BEATS ?= 6
 SEED ?= 1

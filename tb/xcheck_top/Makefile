@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-BUILD ?= /var/cache/holbaek/top/xcheck
+# build folder under the project's build/
+BUILD ?= $(abspath ../../build)/top/xcheck
 RTL ?= ../../rtl
 
 SOURCES := \
