@@ -108,9 +108,10 @@ holbaek_fec sign-off 8          signoff     +5.5      0         -0.8 FF    n/a  
 holbaek_fec timing ECO 4        eco         +8.6      0         +10.0 FF   n/a       0    n/a
 holbaek_fec sign-off 9          stopped     n/a       n/a       n/a        n/a       n/a  n/a
 holbaek_fec sign-off 10         signoff     +12.2     0         +3.3 FF    n/a       0    12,694
-CI of 36a47ab to 840a483        ci          n/a       n/a       n/a        n/a       n/a  n/a
+CI of 36a47ab to 8245408        ci          n/a       n/a       n/a        n/a       n/a  n/a
 make signoff 3, fec_module      signoff     +12.1     0         +2.2 FF    n/a       0    8,683
 make signoff 3, holbaek_fec     signoff     +7.6      0         +3.4 FF    n/a       0    12,714
+fec_module PHY inputs 2         5_1 grt     +0.2      0         +1.7 FF    0         n/a  n/a
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all

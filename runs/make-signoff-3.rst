@@ -214,3 +214,17 @@ check and ``make handoff``. Both reports carry ``"release": true`` and
 nothing in ``not_run``, with the figures of make signoff 3 above. ``lock``
 is not applicable in this folder, which has no locked limits beside it; the
 working checkout's ``signoff lock`` compares them.
+
+Hand-off
+--------
+
+``make handoff`` ran twice on this run's databases, in the same folder:
+first on the checkout of c0e8983 with the hand-off tables' labels given on
+the command line (30 min 56 s, beside the top's release run), then from the
+release commit 20f2b25 itself with no variable given (30 min 50 s, beside
+CI). The second manifest reads ``from commit 20f2b25`` and marks every
+database and stream as judged; its 50 files have the same sha256 as the
+first run's. ``make hold-table``, ``make trunk-table``, ``make
+insertion-table`` and ``make skew-table`` (29 min 34 s) generated the
+committed tables from the same databases and sign-off extractions, and
+``make pictures-final VARIANT=timing`` the layout pictures.

@@ -222,3 +222,41 @@ Still open
   checking document now says so plainly and names what covers the wrap.
   ``make model`` was not run.
 * No test failed, so no miss is listed.
+
+A probe at the partitions' ports
+--------------------------------
+
+After release 1.0 a check was tried in the top bench that would catch
+partition mutant 102 with the design's own bench: for each partition, the
+flit status that ``hdr_status`` gives with ``hdr_valid`` was queued, and
+each flit taken on ``dec_*`` with ``dec_start`` had to carry the same
+``dec_status``, the two read through ``dut.u_moduleN``. Run with
+``signoff run signoff/holbaek_fec.toml --only design,bench -j 3``:
+
+::
+
+   FAIL  design       13 of 14 items passed, 1 s
+           fail bench/inside: 28 places where the bench reaches inside the design: tb/holbaek_fec_tb.sv:281 dut.u_module0, ...
+   FAIL  bench        15 of 20 items passed, 165 s
+           fail run/test=replay,seed=3: BENCH FAIL: 401 errors, after: ERROR at 537.000 ns: module 0: dec_status 000110 with dec_start, hdr_status of the flit 000000; ...
+
+The sign-off keeps the design's bench at the design's ports, so a probe of a
+partition's ports from the top bench fails ``design`` whatever it finds, and
+the check was taken out again; the bench is as released. The top reads
+``dec_status`` only in the simulation assertion of ``hb_rx_deliver``, so no
+port of the top shows mutant 102, and only the partition unit bench, which
+the sign-off counts as an extra bench but not at a release, catches it.
+
+The probe's own misses were not analysed. Five of the twelve runs saw
+``dec_status`` differ from the queued ``hdr_status`` (for example 000110
+against 000000), while the partition unit bench, which compares both ports
+with its own expected status of each flit, passes. Either the probe's model
+of the ``dec_ready`` handshake or of the order is wrong, or the two ports
+disagree in the full design; this is listed as a weakness found by a probe
+and stays open. In the workload run the probe compared 402 flits of each
+module without a difference, all of them with status 0, so an offset
+between its queue and ``dec_*`` would not show there; in the runs with
+errors every difference had 000000 on the queued side, and the top's
+counters of corrected symbols, which count from ``hdr_status``, pass the
+bench's check against the injected errors. An offset in the probe's queue
+is therefore the likelier cause, but it was not confirmed.
