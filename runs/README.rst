@@ -112,6 +112,7 @@ CI of 36a47ab to 8245408        ci          n/a       n/a       n/a        n/a  
 make signoff 3, fec_module      signoff     +12.1     0         +2.2 FF    n/a       0    8,683
 make signoff 3, holbaek_fec     signoff     +7.6      0         +3.4 FF    n/a       0    12,714
 fec_module PHY inputs 2         5_1 grt     +0.2      0         +1.7 FF    0         n/a  n/a
+fec_module rx tree 1            5_1 grt     n/a       0         +8.0 FF    0         n/a  8,559
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
