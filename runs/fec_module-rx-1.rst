@@ -54,3 +54,13 @@ trees, and the header gate's two delay buffers) must be made shorter in the
 same step, so that the whole rx tree comes near the 150 ps that the
 specification's clock section plans for it. Neither a detailed route nor a
 sign-off was run on this trial, and no top was built on it.
+
+A second trial (``/var/cache/holbaek/rxshort2``, also not committed) took
+out every ``delaybuf_*_rx_clk`` of the tree, the header gate's two as well,
+with the same budget. It inserted 4,520 hold buffers after the tree and
+149 at global route, with no setup to repair, and read rx_clk at 121.4 to
+286.1 ps (mean 248.0) with 88.3 ps of skew: the three clock gate pins came
+to 121.4 to 125.5 ps, but the latest registers are still
+``u_rx_syndrome/holding_header``, which hang on the holding gate's own
+tree, about 160 ps from its gate. That subtree is what a shorter rx tree
+must shorten.
