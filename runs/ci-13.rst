@@ -19,6 +19,9 @@ a24193b    sign-off 8 to 10 records, pending rows, README,             14 min 39
 8245408    release 1.0 (20f2b25: records, documents, generated         15 min 33s  ci: 17 passed, 0 failed
            tables and pictures of make signoff 3), then the unit
            benches' and models' build folders under build/
+d199b71    the PHY budget and rx tree trials' records, README and      15 min 1s   ci: 17 passed, 0 failed
+           pending rows
+697790c    the second rx trial's record and pending row                15 min 24s  ci: 17 passed, 0 failed
 =========  ==========================================================  ==========  ===========================
 
 The first ran beside the detailed route of timing ECO 4, the second beside
@@ -26,4 +29,6 @@ the whole sign-off of the partition's gate-level tree, the third and fourth
 alone, the fifth beside ``make handoff`` from the release commit, two bench runs
 of a probe (3 threads each) and the
 partition's global route with a late PHY budget of 390 ps (4 threads).
-The commits after 8245408 add records only.
+The commits after 8245408 add records only; the sixth ran beside the
+second rx tree trial (6 threads), the seventh alone, and the commit after
+697790c adds their rows.
