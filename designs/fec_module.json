@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/hb_reset_pipe.sv",
     "rtl/macros/fakeregfile_64x64.sv",
     "rtl/fec_tx_encoder.sv",
     "rtl/fec_rx_syndrome.sv",

@@ -28,6 +28,7 @@ module fec_module #(
   output logic [3:0]   scan_out
 );
 
+  logic         rx_sync_n;
   logic         rx_srst_n;
 
   logic         rx_alive;
@@ -95,7 +96,16 @@ module fec_module #(
     .clk        (rx_clk),
     .rst_n      (rx_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (rx_srst_n)
+    .rst_sync_n (rx_sync_n)
+  );
+
+  // the synchronizer's output falls as soon as rx_rst_n is asserted, between
+  // clock edges; the receive registers take it from a pipeline, so that they
+  // all see it at the same rx_clk edge
+  hb_reset_pipe #(.STAGES(2)) u_rx_reset_pipe (
+    .clk     (rx_clk),
+    .in_n    (rx_sync_n),
+    .out_n   (rx_srst_n)
   );
 
   fec_rx_slots u_rx_slots (

@@ -13,6 +13,7 @@ module hb_reset_ctrl #(
 );
 
   logic core_sync_n;
+  logic apb_sync_n;
 
   // one synchronizer for every core_clk destination
   reset_sync u_core_sync (
@@ -26,7 +27,16 @@ module hb_reset_ctrl #(
     .clk        (apb_clk),
     .rst_n      (apb_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (apb_srst_n)
+    .rst_sync_n (apb_sync_n)
+  );
+
+  // A synchronizer's output falls as soon as its reset is asserted, between
+  // clock edges; the APB side's registers take it from a pipeline, so that
+  // they all see it at the same apb_clk edge.
+  hb_reset_pipe #(.STAGES(PIPE_STAGES)) u_apb_pipe (
+    .clk     (apb_clk),
+    .in_n    (apb_sync_n),
+    .out_n   (apb_srst_n)
   );
 
   // One pipeline a destination, each a module instance of its own, so that

@@ -2000,22 +2000,22 @@ module holbaek_fec_tb;
     for (int m = 0; m < MODULES; m++)
       drv_tx_enable[m] = 0;
 
-    // receive reset: the permit handshake lets the rx side take a flit from rx edge 6 after the release, in every phase
+    // receive reset: the permit handshake lets the rx side take a flit from rx edge 8 after the release, in every phase
     for (int round = 0; round < 3; round++) begin
       for (int m = 0; m < MODULES; m++)
         rx_shift[m] = core_period * 0.173;
       cycles(20);
       fork
-        rx_release_expect(0, 5, 0);
-        rx_release_expect(1, 5, 0);
-        rx_release_expect(2, 5, 0);
-        rx_release_expect(3, 5, 0);
+        rx_release_expect(0, 7, 0);
+        rx_release_expect(1, 7, 0);
+        rx_release_expect(2, 7, 0);
+        rx_release_expect(3, 7, 0);
       join
       fork
-        rx_release_expect(0, 7, 1);
-        rx_release_expect(1, 7, 1);
-        rx_release_expect(2, 7, 1);
-        rx_release_expect(3, 7, 1);
+        rx_release_expect(0, 9, 1);
+        rx_release_expect(1, 9, 1);
+        rx_release_expect(2, 9, 1);
+        rx_release_expect(3, 9, 1);
       join
     end
 
@@ -2234,7 +2234,7 @@ module holbaek_fec_tb;
         apb_penable = 0;
       end
     join
-    apb_cycles(2);
+    apb_cycles(4);
     expect_read(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after an APB reset");
     drain(4000);
   endtask

@@ -12,6 +12,7 @@ export VERILOG_FILES = $(RTL_DIR)/fec_module.sv \
 	$(filter-out $(RTL_DIR)/fec_module.sv,$(sort $(wildcard $(RTL_DIR)/fec_*.sv))) \
 	$(RTL_DIR)/sync_bit.sv \
 	$(RTL_DIR)/reset_sync.sv \
+	$(RTL_DIR)/hb_reset_pipe.sv \
 	$(PROJECT_DIR)/flow/synth/clock_gate_icg.v
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fec_module_func.sdc
 export FLOW_SDC = $(SDC_FILE)

@@ -20,8 +20,8 @@ report::item inputs [expr {[$block getName] eq $level}] "[file tail $::env(CHECK
 
 # partition: cells, taps and macros over the core, with filler and decap cells left out
 if {$level eq "fec_module"} {
-  set target 54.0
-  set tolerance 2.0
+  # the specification's limit: 54% at most, for die cost
+  set limit 54.0
   lassign [design::core] core_x0 core_y0 core_x1 core_y1
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   set cells 0.0
@@ -43,8 +43,8 @@ if {$level eq "fec_module"} {
   }
   set used [expr {$cells + $taps + $macros}]
   set percent [expr {$core_area > 0.0 ? 100.0 * $used / $core_area : 0.0}]
-  report::item utilization [expr {$core_area > 0.0 && $cells > 0.0 && abs($percent - $target) <= $tolerance}] \
-    "[format %.2f $percent]% ([format %.1f $cells] um2 cells, [format %.1f $taps] um2 taps, [format %.1f $macros] um2 macros over [format %.1f $core_area] um2 of core, $left_out filler and decap cells left out), target $target% with a tolerance of +-$tolerance points ([expr {$target - $tolerance}] to [expr {$target + $tolerance}]%)"
+  report::item utilization [expr {$core_area > 0.0 && $cells > 0.0 && $percent <= $limit}] \
+    "[format %.2f $percent]% ([format %.1f $cells] um2 cells, [format %.1f $taps] um2 taps, [format %.1f $macros] um2 macros over [format %.1f $core_area] um2 of core, $left_out filler and decap cells left out), limit $limit% at most"
 }
 
 # top: gaps between neighbouring partitions, west to east

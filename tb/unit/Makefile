@@ -10,6 +10,7 @@ SOURCES := \
   $(RTL)/clock_gate.sv \
   $(RTL)/sync_bit.sv \
   $(RTL)/reset_sync.sv \
+  $(RTL)/hb_reset_pipe.sv \
   $(RTL)/macros/fakeregfile_64x64.sv \
   $(RTL)/fec_tx_encoder.sv \
   $(RTL)/fec_rx_syndrome.sv \

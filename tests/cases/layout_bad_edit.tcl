@@ -30,7 +30,7 @@ proc add_cells {master prefix area} {
   return $count
 }
 
-# partition: cells enough for 60% utilization, well above the 56% bound
+# partition: cells enough for 55% utilization, above the 54% limit
 if {$level eq "fec_module"} {
   lassign [design::core] x0 y0 x1 y1
   set used 0.0
@@ -39,7 +39,7 @@ if {$level eq "fec_module"} {
     if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILL|DECAP)} [$master getName]]} continue
     set used [expr {$used + [design::um [$master getWidth]] * [design::um [$master getHeight]]}]
   }
-  set missing [expr {0.60 * ($x1 - $x0) * ($y1 - $y0) - $used}]
+  set missing [expr {0.55 * ($x1 - $x0) * ($y1 - $y0) - $used}]
   if {$missing > 0.0} {
     set count [add_cells [$db findMaster BUFx4_ASAP7_75t_R] layout_bad_buffer $missing]
     puts "layout_bad_edit: $count buffers added for utilization"
