@@ -173,9 +173,10 @@ reset              minimum length       note
 
 The lengths are those of the specification, section Clocks, resets and
 crossings, and the port effects and edges are given in the Holbaek-FEC
-interface, section Resets. ``core_rst_n`` reaches the logic through a
-two-stage pipeline after its synchronizer, so every part of the block
-leaves reset in the same cycle.
+interface, section Resets. Each reset reaches the logic through a
+two-stage pipeline after its synchronizer, and ``core_rst_n`` through one
+such pipeline for each destination, so every part of the block leaves
+reset in the same cycle.
 
 Scan
 ----

@@ -63,7 +63,8 @@ beats accepted after the restart are dropped up to the next flit boundary.
 
 The PHY ports have no backpressure. ``phy_tx<m>_valid`` is high in every
 cycle after the end of core reset, and ``phy_tx<m>_start`` marks beat 0 of
-each nine-beat frame, or of a replay frame that cut a frame short.
+every frame. A frame has nine beats, unless a new replay request or a link
+restart cuts it short.
 
 On ``phy_rx<m>_*`` a beat counts only in a cycle in which
 ``phy_rx<m>_valid`` is high, and ``phy_rx<m>_start`` is ignored in a cycle
@@ -142,15 +143,15 @@ The flit status is ``{uncorrectable, corrected_symbols[4:0]}``, where
 ``corrected_symbols`` counts the symbols changed over all eight codewords,
 parity symbols included (0 to 16), and is zero for an uncorrectable flit.
 The codewords of an uncorrectable flit that can be corrected are still
-corrected on ``dec_*``.
+corrected on ``dec_*``, and the bytes of the others pass unchanged.
 
-The top sends a flit to the partition as eight ``tx_valid`` beats, the
-first with ``tx_start``, followed by at least one idle cycle, in which the
-partition sends the parity beat. A ``tx_start`` before the parity beat, in the
-parity cycle too, abandons the flit in progress, and no parity is sent for
-it. The partition's
-``phy_tx_*`` follows ``tx_*`` by three cycles (input register, encoder
-register, output register), and the parity beat follows the eighth data beat.
+The top sends a flit to the partition as eight ``tx_valid`` beats, the first
+with ``tx_start``, followed by at least one idle cycle, in which the
+partition sends the parity beat. Idle cycles between the beats are allowed.
+A ``tx_start`` before the parity beat, in the parity cycle too, abandons the
+flit in progress, and no parity is sent for it. The partition's ``phy_tx_*``
+follows ``tx_*`` by three cycles (input register, encoder register, output
+register), and the parity beat follows the eighth data beat.
 
 ``hdr_valid`` is high for one cycle for each flit that the core side
 captured, in the order of arrival, and the same flits later appear on
@@ -169,25 +170,24 @@ logic is reset synchronously, so every clock must run while its reset is
 asserted. The minimum lengths and the internal effects are given in the
 specification, section Clocks, resets and crossings.
 
-``core_rst_n`` passes a two-stage synchronizer and a two-stage pipeline to
-every part of the block. The registers take their reset values at the
-third ``core_clk`` rising edge after the fall of ``core_rst_n`` and leave
-them at the fifth rising edge after its rise. The receive resets and
-``apb_rst_n`` pass a two-stage synchronizer alone, so their registers take
-their reset values at the next rising edge of their clock after the fall
-and leave them at the third rising edge after the rise. In the ``shift``
-mode ``scan_mode`` bypasses every synchronizer, so ``core_rst_n`` passes
-the pipeline alone and the other resets reach their logic directly.
+Each reset passes a two-stage synchronizer and then a two-stage pipeline
+in its own clock, so its fall and its rise reach the logic only at a clock
+edge. The registers take their reset values at the third rising edge of
+their clock after the fall of the reset and leave them at the fifth rising
+edge after its rise. In the ``shift`` mode ``scan_mode`` bypasses every
+synchronizer, so each reset passes its pipeline alone.
 
 =================  ===================================================  ===========================================
 reset              ports while the logic is in reset                    after the reset
 =================  ===================================================  ===========================================
-``core_rst_n``     ``adp_tx<m>_ready``, ``adp_rx<m>_valid``,            every module is in the init link state; the
-                   ``phy_tx<m>_valid`` and ``phy_tx<m>_start`` low;     received flits are discarded for 256 core
-                   every PHY receive beat dropped; an APB access        cycles, the reset value of
-                   completes with ``apb_pslverr`` and reads zero;       ``replay_timeout``; the first APB accesses
-                   the registers take their reset values                complete with ``apb_pslverr`` (see
-                                                                        Registers)
+``core_rst_n``     ``adp_tx<m>_ready``, ``adp_rx<m>_valid``,            every module is in the init link state; a
+                   ``phy_tx<m>_valid`` and ``phy_tx<m>_start`` low;     received flit whose ``hdr_valid`` comes at
+                   every PHY receive beat dropped; an APB access        the 5th to the 260th ``core_clk`` rising
+                   completes with ``apb_pslverr`` and reads zero;       edge after the rise of ``core_rst_n`` is
+                   the registers take their reset values                discarded (256 cycles, the reset value of
+                                                                        ``replay_timeout``); the first APB
+                                                                        accesses complete with ``apb_pslverr``
+                                                                        (see Registers)
 ``rx_rst<m>_n``    module m's PHY receive beats dropped; no other       module m's receive side runs once the core
                    port changes                                         side has cleared its copies of the crossing
                                                                         state; the link state and the registers
@@ -212,10 +212,13 @@ acknowledge toggle, so ``apb_pready`` is low for several ``apb_clk`` cycles.
 An access to an address that is not listed completes with ``apb_pslverr``,
 reads zero and has no effect. An access during a core reset completes at
 once with ``apb_pslverr``, reads zero and has no effect. The APB side holds
-the crossing until it has seen the core side leave reset, so an access in
-the first four ``apb_clk`` cycles after the end of a core reset also
-completes with ``apb_pslverr``. Every transfer has at least one wait state,
-because the APB inputs and outputs are registered.
+the crossing until it has seen the core side leave reset, so a transfer
+whose setup phase falls in the ``apb_clk`` cycle in which ``core_rst_n``
+rises, or in the next, also completes with ``apb_pslverr``. A transfer whose
+setup phase falls in the cycle after those can complete either way,
+depending on the phase of the clocks, and later transfers are performed.
+Every transfer has at least one wait state, because the APB inputs and
+outputs are registered.
 
 =======================  =======  ======  ============  ==================================================
 register                 address  access  reset         function
@@ -230,10 +233,10 @@ register                 address  access  reset         function
                          +0x10m
 ``UNCORRECTABLE<m>``     0x014    RO/W1C  0             uncorrectable flits received by module m
                          +0x10m
-``REPLAY_REQUESTS<m>``   0x018    RO/W1C  0             new replay requests made by module m's receiver
-                         +0x10m
-``REPLAYS<m>``           0x01C    RO/W1C  0             replays started by module m's transmitter
-                         +0x10m
+``REPLAY_REQUESTS<m>``   0x018    RO/W1C  0             new replay requests made by module m's receiver,
+                         +0x10m                         the timer's included
+``REPLAYS<m>``           0x01C    RO/W1C  0             replays started by module m's transmitter, one
+                         +0x10m                         for every request whose range is not empty
 =======================  =======  ======  ============  ==================================================
 
 Addresses are byte addresses of 32-bit words. An access with
@@ -262,16 +265,16 @@ increment of the same cycle. Only one access is in flight at a time,
 because the APB side takes no new setup phase until the previous transfer
 has completed.
 
-The counters are 32 bits wide and saturate. They count flits seen on
-``hdr_*``, whether delivered or not, and they count in the active link state
-only. A write of any value to a counter clears it. If the counter is
-incremented in the cycle of the write, it takes the value of that increment
-alone, so no event is lost. A write to ``ID`` or ``STATUS`` completes without
-an error and has no effect. A counter that has reached 0xFFFFFFFF stays
-there until it is cleared or reset. A write of ``replay_timeout`` takes
-effect for the next timer start, and a timer that starts in the cycle of
-the write still takes the old value. The timer repeats a replay request
-every ``replay_timeout`` core cycles while the expected flit does not
-arrive, and a value of 0 acts as 1. The flush after a core reset always
-lasts the reset value, because ``CONTROL`` is reset with the rest of the
-block and the timer starts during the reset.
+The counters are 32 bits wide and saturate, and they count in the active
+link state only. ``CORRECTED`` and ``UNCORRECTABLE`` count from every flit
+seen on ``hdr_*``, init flits included, whether it is delivered or not. A
+write of any value to a counter clears it. If the counter is incremented in
+the cycle of the write, it takes the value of that increment alone, so no
+event is lost. A write to ``ID`` or ``STATUS`` completes without an error
+and has no effect. A counter that has reached 0xFFFFFFFF stays there until
+it is cleared or reset. A write of ``replay_timeout`` takes effect for the
+next timer start, and a timer that starts in the cycle of the write still
+takes the old value. The timer repeats a replay request every
+``replay_timeout`` core cycles while the expected flit does not arrive, and
+a value of 0 acts as 1. The flush after a core reset always lasts the reset
+value, because ``CONTROL`` is reset with the rest of the block.

@@ -18,6 +18,7 @@ instance             module                 clock       contents
 ===================  =====================  ==========  ===================================================
 ``u_tx_encoder``     ``fec_tx_encoder``     core        ``tx_*`` register, parity, ``phy_tx_*`` register
 ``u_rx_reset_sync``  ``reset_sync``         rx          synchronizer of ``rx_rst_n``
+``u_rx_reset_pipe``  ``hb_reset_pipe``      rx          two-stage pipeline after the synchronizer
 ``u_rx_slots``       ``fec_rx_slots``       rx          framing, admission, commit pointer, request toggle
 ``u_rx_syndrome``    ``fec_rx_syndrome``    rx          beat register, syndromes, holding register
 ``u_decode_buffer``  ``fec_decode_buffer``  rx, core    four ``fakeregfile_64x64``, read data register

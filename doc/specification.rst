@@ -233,10 +233,13 @@ flits, with type 2 until it has received an init flit of the peer and type 3
 after that.
 
 After each of its core resets, an end discards every received flit for one
-replay timeout, counted from the end of the reset. Flits from the peer's
-earlier session are still in flight for up to one round trip, and this
-flush keeps them from being taken as confirmation. The replay timeout must
-therefore be at least one link round trip.
+replay timeout after the end of the reset. The cycles are given in the
+Holbaek-FEC interface, section Resets. Flits from the peer's earlier
+session are still in flight for up to one round trip, and this flush keeps
+them from being taken as confirmation. The replay timeout must therefore be
+at least one link round trip. The flush always lasts the reset value of
+``replay_timeout``, 256 core cycles, so the block supports link round trips
+of up to 256 core cycles.
 
 ====================================  ============================================
 event in init                         action
@@ -256,7 +259,8 @@ data flit in the active state, because only then has the peer confirmed the
 init as well. Until then ``adp_tx<m>_ready`` stays low. An init flit of
 type 3 in the active state is the peer's last init and is ignored. An init
 flit of type 2 in the active state means that the peer has been reset. The
-end then restarts: it clears its sequence and acknowledgement state, drops
+end then restarts. It abandons the frame in progress, clears its sequence
+and acknowledgement state, including req and the last req value seen, drops
 the flits that were not acknowledged together with the beats in its flit
 buffer, goes to init with the peer seen, and drops further adapter beats up
 to the next flit boundary. A core reset at one end is therefore a link
@@ -293,12 +297,15 @@ total                                                          29
 ``hdr_valid`` of a flit comes at least ``HDR_DEPTH_MIN`` core cycles after
 the flit's first beat at ``phy_rx<m>_data``, and exactly that many in the
 fastest phase of the crossing. ``HDR_DEPTH_MIN`` is 23 for ``NUM_SOLVERS``
-of 4 to 7 and 19 for 8. The partition's own share of the decode latency,
+of 4 to 7 and 19 for 8. Eleven steps of that path are ``rx_clk<m>`` cycles,
+so an ``rx_clk<m>`` faster than ``core_clk`` can bring ``hdr_valid`` one
+cycle earlier. The partition's own share of the decode latency,
 from the first beat at ``phy_rx`` to the first beat on ``dec_*``, is 25 or 26
 cycles with four solvers. A testbench, which sees only the ports,
 measures replay latency from the first beat of the NAK-carrying flit at
-``phy_rx<m>_data`` plus ``HDR_DEPTH_MIN``, so that its figure is never below
-the true latency.
+``phy_rx<m>_data`` plus ``HDR_DEPTH_MIN``, or plus ``HDR_DEPTH_MIN`` - 1
+where ``rx_clk<m>`` runs faster than ``core_clk``, so that its figure is
+never below the true latency.
 
 Clocks, resets and crossings
 ----------------------------
@@ -323,9 +330,12 @@ two stages.
 ``core_rst_n`` is synchronized once at the top and sent through pipelines of
 equal depth to the top logic and to each partition (``core_srst_n``), so
 that every part leaves reset in the same cycle. ``rx_rst<m>_n`` is
-synchronized in partition m. ``apb_rst_n`` is synchronized at the top. Only
-the reset synchronizers use flops with an asynchronous reset, and the rest
-of the logic is reset synchronously.
+synchronized in partition m and ``apb_rst_n`` at the top, and each passes a
+two-stage pipeline of its own clock after its synchronizer. Only the reset
+synchronizers use flops with an asynchronous reset, and the rest of the
+logic is reset synchronously. A synchronizer's output falls as soon as its
+reset is asserted, so no logic but a pipeline reads it, and every register
+sees the reset at the same clock edge.
 
 =====================  ==========================================================
 reset alone            effect
