@@ -193,8 +193,9 @@ reset              ports while the logic is in reset                    after th
                                                                         state; the link state and the registers
                                                                         are kept
 ``apb_rst_n``      an APB access completes with ``apb_pslverr`` and     a transfer whose setup phase falls in the
-                   reads zero; the core side and every other port       cycle in which ``apb_rst_n`` rises or the
-                   run on                                               next completes with ``apb_pslverr``
+                   reads zero; the core side and every other port       cycle in which ``apb_rst_n`` rises or in
+                   run on                                               the next three completes with
+                                                                        ``apb_pslverr``
 =================  ===================================================  ===========================================
 
 The receive side of partition m runs only while ``rx_rst<m>_n`` is high,

@@ -44,9 +44,9 @@ BENCH := \
 OBJ := $(BUILD_DIR)/tx$(TX_BUFFER_BEATS)_rx$(RX_FIFO_BEATS)
 BINARY := $(OBJ)/Vunit_top_tb
 
-.PHONY: all lint run depth
+.PHONY: all lint run depth reset-edges reset-edges-bad
 
-all: lint run
+all: lint run reset-edges
 
 # the partition's own waivers apply to its files
 lint:
@@ -85,3 +85,33 @@ depth:
 	grep -q "does not sustain one flit per nine cycles" $(BUILD_DIR)/depth.log
 	test "$$(grep -c '^ERROR' $(BUILD_DIR)/depth.log)" = "$$(grep -c 'does not sustain one flit per nine cycles' $(BUILD_DIR)/depth.log)"
 	grep -q "^BENCH FAIL" $(BUILD_DIR)/depth.log
+
+# every reset must reach the synchronous logic at an edge of its own clock, and apb
+# transfers cut by a reset must end once, with an error. RESET_EDGES_RTL points the
+# bench at another copy of the rtl
+RESET_EDGES_RTL ?= $(ROOT)/rtl
+RESET_EDGES_DIR ?= $(BUILD_DIR)/reset_edges
+RESET_EDGES_SOURCES := $(patsubst rtl/%,$(RESET_EDGES_RTL)/%,$(RTL)) $(ROOT)/tb/unit_top/reset_edges_tb.sv
+
+$(RESET_EDGES_DIR)/Vreset_edges_tb: $(RESET_EDGES_SOURCES)
+	mkdir -p $(RESET_EDGES_DIR)
+	verilator --binary --timing --assert --unroll-count 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -j 2 --timescale 1ns/1ps --top-module reset_edges_tb \
+	  --Mdir $(RESET_EDGES_DIR) $(RESET_EDGES_SOURCES) > $(RESET_EDGES_DIR)/build.log 2>&1
+
+reset-edges: $(RESET_EDGES_DIR)/Vreset_edges_tb
+	@cd $(ROOT) && timeout 120 $< > $(RESET_EDGES_DIR)/run.log 2>&1; status=$$?; \
+	verdict="$$(grep -E '^(PASS|FAIL) reset_edges' $(RESET_EDGES_DIR)/run.log | tail -n 1)"; \
+	echo "$${verdict:-FAIL reset_edges (no verdict, see $(RESET_EDGES_DIR)/run.log)}"; \
+	test $$status -eq 0 -a "$$verdict" = "PASS reset_edges"
+
+# the rtl with both reset pipelines bypassed must fail on resets that change between edges
+RESET_EDGES_BAD := $(BUILD_DIR)/reset_edges_bad
+
+reset-edges-bad:
+	rm -rf $(RESET_EDGES_BAD)
+	tclsh $(ROOT)/tests/cases/reset_edges_bad_edit.tcl $(ROOT)/rtl $(RESET_EDGES_BAD)/rtl
+	! $(MAKE) --no-print-directory reset-edges RESET_EDGES_RTL=$(RESET_EDGES_BAD)/rtl RESET_EDGES_DIR=$(RESET_EDGES_BAD) \
+	  > $(RESET_EDGES_BAD)/make.log 2>&1
+	grep -E "^FAIL reset_edges " $(RESET_EDGES_BAD)/run.log
+	grep -E "^changes between clock edges: apb [1-9][0-9]*, core 0, rx [1-9][0-9]*$$" $(RESET_EDGES_BAD)/run.log
