@@ -1,0 +1,90 @@
+holbaek_fec RTL 2: reset pipelines after the APB and receive synchronizers
+=========================================================================
+
+The APB side and each partition's receive side read their reset straight
+from the second stage of a reset synchronizer. That flop is cleared
+asynchronously, so its output falls as soon as ``apb_rst_n`` (``rx_rst_n``)
+falls, between clock edges. In ``hb_apb`` it reaches the ``waiting`` and
+``request_toggle`` registers, the enable of ``u_request_gate``,
+``apb_pready``, ``apb_pslverr`` and ``apb_clear`` through ``blocked``,
+``hold`` and ``start``; in ``fec_rx_slots`` it reaches the framing
+registers, the decode buffer's write enable and the holding register's
+commit through ``running``. A fall just ahead of an edge can then be taken
+by some of these registers at that edge and by the others one edge later.
+Nothing bounds that skew, since the port has a maximum delay only. Two
+outcomes follow on the APB side: a read in its access phase loses
+``waiting`` while ``apb_pready`` still takes 0, and never completes; or a
+new setup phase toggles the request while the request registers keep the
+previous transfer, so the core side performs the previous access again (a
+second clear of a counter). ``core_rst_n`` was already followed by a
+two-stage pipeline and was not affected.
+
+Change
+------
+
+``hb_reset_ctrl`` adds ``u_apb_pipe`` and ``fec_module`` adds
+``u_rx_reset_pipe``, each a two-stage ``hb_reset_pipe`` in the reset's own
+clock after its synchronizer (commit 8ab121b). Both resets now act two
+cycles later at both edges, as ``core_rst_n`` does: the registers take
+their reset values at the third rising edge after the fall and leave them
+at the fifth after the rise. The design bench expected the old edges and
+failed two of its 20 runs on the new RTL (``apb``: a read of ID two cycles
+after an APB reset errored; ``corners``: a flit at rx edge 7 after the
+release of ``rx_rst_n`` was dropped). Its two expectations moved by the same
+two cycles (ID read four cycles after the reset, flits taken from rx edge 8),
+and it then passed 20 of 20 runs (``make bench``, 198 s).
+
+Test
+----
+
+``tb/unit_top/reset_edges_tb.sv`` (``make -C tb/unit_top reset-edges``)
+drives one top with each module's PHY looped back. ``apb_rst_n`` falls at
+12 phases of the ``apb_clk`` period (1 ps to 9,999 ps after an edge) into
+each phase of a transfer, ``rx_rst<m>_n`` at 11 phases of ``rx_clk`` and
+``core_rst_n`` at 4. An RTL run has no skew, so the check that catches the
+fault is that the reset as the synchronous logic receives it
+(``u_apb.apb_srst_n``, ``u_rx_slots.srst_n`` of each partition and the core
+resets) changes only in the time step of a rising edge of its clock. The
+bench also fails a transfer that does not complete within 40 cycles, ends
+with an error while the reset had not reached the APB side, or is performed
+twice on the core side.
+
+==========================================  ========================  =====================================
+RTL                                         verdict                   first error
+==========================================  ========================  =====================================
+73245ac, before the change                  FAIL (204 errors)         ``u_apb.apb_srst_n changed at 145001
+                                                                      ps, between rising edges of its
+                                                                      clock (last at 145000 ps)``
+copy with both pipelines bypassed           FAIL (160 apb, 44 rx)     the same
+(``make -C tb/unit_top reset-edges-bad``)
+8ab121b                                     PASS                      none (0 changes between edges)
+==========================================  ========================  =====================================
+
+With a 3 ps delay written by hand into scratch copies of ``hb_apb`` in front
+of ``apb_pready`` and ``apb_pslverr``, the old RTL hung two counter clears
+(``not complete after 40 cycles``) and the new RTL passed. That copy is not
+kept, so the bench's transfer checks have not been seen to fail on a
+committed input.
+
+Edges measured by the bench, edge 1 being the first rising edge after the
+event; every phase and every module gave the same edges:
+
+==========================================================  ======  ======
+event                                                       before  after
+==========================================================  ======  ======
+``apb_rst_n`` falls: ``waiting``, ``apb_pready`` take it    1       3
+``apb_rst_n`` falls: ``apb_clear`` high                     2       4
+``apb_rst_n`` rises: ``hold`` low                           4       6
+transfers that error, by the cycle of their setup phase     0-1     0-3
+``rx_rst<m>_n`` falls: ``srst_n`` low                       1       3
+``rx_rst<m>_n`` rises: ``srst_n`` high                      3       5
+``rx_rst<m>_n`` rises: first commit of a flit               38-39   42
+==========================================================  ======  ======
+
+The bench reads internal names (``u_apb.blocked``, ``hold``, ``waiting``,
+``u_rx_slots.running``), so a rename breaks its build and shows as a run
+without a verdict, which fails. Its sweep is fixed, with no seed. Its
+receive check asks only that commits resume; data after a receive reset is
+the ``rxreset`` test's. An early draft of the bench held ``core_rst_n`` for
+20 ns, half the specified minimum, and the core side then performed the last
+APB transfer a second time; at the minimum of 40 ns it does not.
