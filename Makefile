@@ -46,7 +46,7 @@ report_and_stream = $(call orfs,$(1)) do-6_final.sdc do-6_report && \
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco trunk-table fec_module-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco trunk-table fec_module-eco fec_module-timing-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -125,12 +125,14 @@ views-present:
 
 # The partition's setup mended on its routed database by VT swaps of hold
 # buffers (flow/fec_module/eco.tcl), as the variant eco, with its final
-# report and stream; the views and sign-off of the partition come from it
-PARTITION_VARIANT := eco
+# report and stream, then its timing ECO (fec_module-timing-eco below), as
+# the variant timing, from which its views and sign-off come
+PARTITION_VARIANT := timing
 # the top's sign-off and views come from its timing ECO after the edge ECO
 # (holbaek_fec-edge-eco and holbaek_fec-timing-eco below)
 TOP_VARIANT := timing
 PARTITION_BASE = $(BUILD)/fec_module/results/asap7/fec_module/base
+PARTITION_ECO = $(BUILD)/fec_module/results/asap7/fec_module/eco
 fec_module-eco: VARIANT = eco
 fec_module-eco:
 	mkdir -p $(call RESULTS,fec_module) $(call LOGS,fec_module)
@@ -138,6 +140,24 @@ fec_module-eco:
 	ECO_INPUT=$(PARTITION_BASE)/6_1_fill.odb ECO_SPEF=$(PARTITION_BASE)/6_final.spef \
 		ECO_OUTPUT=$(call RESULTS,fec_module)/6_1_fill.odb \
 		$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/fec_module/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call report_and_stream,fec_module)
+
+# Hold, setup and slew repair on the partition's routed database after its
+# setup ECO, by the top's timing ECO script, and the whole partition routed
+# again from its guides, as the variant timing. Ahead of the repair, clock
+# sinks far from their leaf move to a nearer one and the clock pin's net
+# loses its spacing rule (flow/fec_module/timing_eco.tcl). make signoff 4's
+# partition, built from the same flow on new RTL, missed hold by 4.0 ps at
+# FF at a PHY input, the slew limit at 13 scan enable pins and the clock
+# slew limit at one synchronizer
+fec_module-timing-eco: VARIANT = timing
+fec_module-timing-eco:
+	mkdir -p $(call RESULTS,fec_module) $(call LOGS,fec_module) $(call REPORTS,fec_module)
+	cp $(PARTITION_ECO)/5_route.sdc $(PARTITION_ECO)/6_1_fill.sdc $(call RESULTS,fec_module)/
+	ECO_INPUT=$(PARTITION_ECO)/6_1_fill.odb ECO_SPEF=$(PARTITION_ECO)/6_final.spef \
+		ECO_OUTPUT=$(call RESULTS,fec_module)/6_1_fill.odb ECO_ROUTE_ALL=1 \
+		ECO_PRE_REPAIR=$(CURDIR)/flow/fec_module/timing_eco.tcl \
+		$(call orfs,fec_module) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco
 	$(call report_and_stream,fec_module)
 
 # The grid of pdn.tcl on a top routed with an earlier grid, as the variant
@@ -301,6 +321,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
 	$(MAKE) --no-print-directory fec_module-final NUM_CORES=8
 	$(MAKE) --no-print-directory fec_module-eco NUM_CORES=8
+	$(MAKE) --no-print-directory fec_module-timing-eco NUM_CORES=8
 	$(MAKE) --no-print-directory fec_module-views NUM_CORES=8 \
 		VIEW_ODB=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.odb \
 		VIEW_SPEF=$(BUILD)/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.spef

@@ -2,7 +2,7 @@ include = "signoff/fec_module.limits.toml"
 design = "designs/fec_module.json"
 
 [vars]
-# -D variant=eco for the partition after flow/fec_module/eco.tcl
+# -D variant=timing for the partition after its ECOs (make fec_module-timing-eco)
 variant = "base"
 synthesized = "build/fec_module/results/asap7/fec_module/base"
 results = "build/fec_module/results/asap7/fec_module/$variant"

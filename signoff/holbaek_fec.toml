@@ -8,7 +8,7 @@ patience = 3
 variant = "base"
 synthesized = "build/holbaek_fec/results/asap7/holbaek_fec/base"
 results = "build/holbaek_fec/results/asap7/holbaek_fec/$variant"
-# -D partition_variant=eco for the partition after flow/fec_module/eco.tcl
+# -D partition_variant=timing for the partition after its ECOs (make fec_module-timing-eco)
 partition_variant = "base"
 partition = "build/fec_module/results/asap7/fec_module/$partition_variant"
 views = "build/fec_module/views"

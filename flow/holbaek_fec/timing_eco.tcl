@@ -67,6 +67,11 @@ foreach net [$block getNets] {
 
 remove_fillers
 
+# a level's own repairs ahead of the common ones (ECO_PRE_REPAIR)
+if {[info exists ::env(ECO_PRE_REPAIR)] && $::env(ECO_PRE_REPAIR) ne ""} {
+  source $::env(ECO_PRE_REPAIR)
+}
+
 # Hold first with a margin for what this extraction and sign-off's differ
 # by, then setup. Pin swaps would move a routed pin without a new cell, so
 # they are left out. repair_design is not run here: on this database it
@@ -102,11 +107,36 @@ set sizes {x1 x2 x3 x4 x5 x6 x8 x10 x12 x16 x24}
 set upsized 0
 set buffered 0
 set slew_buffer BUFx4_ASAP7_75t_R
+# A load pin over the limit stands for its net's driver. make signoff 4's
+# partition had 13 scan enable pins of u_correct over the limit, and this
+# stage had upsized the loads' own flops, which left the slew as it was.
+set drivers [dict create]
 foreach name [slew_violators] {
-  set inst [[sta::get_port_pin_error pin $name] instance]
+  if {[catch {sta::sta_to_db_pin [sta::get_port_pin_error pin $name]} iterm] || $iterm eq "NULL"} {
+    puts "timing_eco: $name over the slew limit is a port, left as it is"
+    continue
+  }
+  if {![$iterm isOutputSignal]} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      puts "timing_eco: $name over the slew limit, its net has no driving cell, left as it is"
+      continue
+    }
+    set iterm $driver
+  }
+  dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+}
+dict for {driver name} $drivers {
+  set pin [sta::get_port_pin_error pin $driver]
+  set inst [$pin instance]
   set cell [[$inst liberty_cell] name]
   if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $cell -> base size flag tail]} {
-    puts "timing_eco: $name: no size in $cell"
+    puts "timing_eco: $driver (for $name): no size in $cell"
     continue
   }
   set bigger ""
@@ -119,7 +149,7 @@ foreach name [slew_violators] {
   }
   if {$bigger eq ""} {
     set location [[sta::sta_to_db_inst $inst] getLocation]
-    set net [get_full_name [get_nets -of_objects [sta::get_port_pin_error pin $name]]]
+    set net [get_full_name [get_nets -of_objects $pin]]
     insert_buffer -buffer_cell $slew_buffer -net $net \
       -location [lmap value $location {ord::dbu_to_microns $value}] \
       -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
@@ -129,7 +159,7 @@ foreach name [slew_violators] {
   }
   replace_cell [get_full_name $inst] $bigger
   incr upsized
-  puts "timing_eco: $name over the slew limit, [get_full_name $inst] from $cell to $bigger"
+  puts "timing_eco: $name over the slew limit, its driver [get_full_name $inst] from $cell to $bigger"
 }
 puts "timing_eco: $upsized drivers upsized and $buffered buffered for slew, [llength [slew_violators]] pins left over the limit"
 eco_report repaired
