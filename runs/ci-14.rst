@@ -11,8 +11,12 @@ commit     content                                                     wall time
 f430b59    reset pipelines after the APB and receive synchronizers,    26 min 54s  ci: 17 passed, 0 failed
            the utilization limit of 54%, the interface and
            specification sentences, the reset_edges unit test
+f857854    the partition's timing ECO stage in make signoff, the       21 min 30s  ci: 17 passed, 0 failed
+           slew repair on a load pin's driver
 =========  ==========================================================  ==========  ===========================
 
 The first ran beside the partition's detailed route of make signoff 4
 (8 threads), so the machine had about 18 threads of work on 15 cores and
-the top's bench took 979 s of the run.
+the top's bench took 979 s of the run. The second ran beside the top's
+timing ECO of make signoff 4 (10 threads). The commits after f857854 add
+records, the README and pictures.
