@@ -1,5 +1,5 @@
 holbaek_fec RTL 2: reset pipelines after the APB and receive synchronizers
-=========================================================================
+==========================================================================
 
 The APB side and each partition's receive side read their reset straight
 from the second stage of a reset synchronizer. That flop is cleared
