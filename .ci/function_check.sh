@@ -26,6 +26,7 @@ step() {
 step reference-model python3 tests/cases/check_model.py
 step unit-fec_module make --no-print-directory -C tb/unit
 step unit-holbaek_fec make --no-print-directory -C tb/unit_top
+step reset-edges-bad make --no-print-directory -C tb/unit_top reset-edges-bad reset-edges-skew-bad
 # the two levels side by side
 step signoff-fec_module signoff run signoff/fec_module.toml -j "$jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_fec_module > "$log/side.out" 2>&1 &

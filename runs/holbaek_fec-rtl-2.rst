@@ -60,11 +60,26 @@ copy with both pipelines bypassed           FAIL (160 apb, 44 rx)     the same
 8ab121b                                     PASS                      none (0 changes between edges)
 ==========================================  ========================  =====================================
 
-With a 3 ps delay written by hand into scratch copies of ``hb_apb`` in front
-of ``apb_pready`` and ``apb_pslverr``, the old RTL hung two counter clears
-(``not complete after 40 cycles``) and the new RTL passed. That copy is not
-kept, so the bench's transfer checks have not been seen to fail on a
-committed input.
+The transfer checks are seen to fail on a committed input by
+``make -C tb/unit_top reset-edges-skew-bad``. It takes the bypassed copy and
+lets ``tests/cases/reset_edges_skew_edit.tcl`` delay the reset term of
+``blocked`` by 20 ps, so that ``apb_clear``, ``request_toggle``,
+``apb_pready`` and ``apb_pslverr`` take a fall less than 20 ps before an
+``apb_clk`` edge one edge after ``waiting`` and the request gate do. The
+transfer kinds of the stream turn with the run, so that the falls at each
+phase meet every kind. On that copy the bench printed (Verilator, 28 s):
+
+.. code-block:: text
+
+   ERROR at 30618500 ps: transfer 522: core access write 1 word 1 data 108 repeats the previous access, the transfer is write 0 word 0 data 000
+   transfer failures: not complete 5, previous access again 3, performed twice 0, other core access 0
+   FAIL reset_edges (217 errors, first: u_apb.apb_srst_n changed at 145001 ps, between rising edges of its clock (last at 145000 ps))
+
+These are the hang and the repeated counter clear of the fault. The present
+RTL with the same 20 ps delay passed in a scratch copy, since the pipeline
+takes the fall at one edge for every register. Only the three falls at 9,997
+to 9,999 ps land inside the 20 ps window, and the skew is modelled for the
+fall on the APB side only. Both bad cases run in CI.
 
 Edges measured by the bench, edge 1 being the first rising edge after the
 event; every phase and every module gave the same edges:
@@ -83,7 +98,9 @@ transfers that error, by the cycle of their setup phase     0-1     0-3
 
 The bench reads internal names (``u_apb.blocked``, ``hold``, ``waiting``,
 ``u_rx_slots.running``), so a rename breaks its build and shows as a run
-without a verdict, which fails. Its sweep is fixed, with no seed. Its
+without a verdict, which fails. Its sweep is fixed and draws nothing at
+random, so it needs no seed. On the present RTL it counted 726 transfers,
+371 without an error and 355 with one, and measured the edges above. Its
 receive check asks only that commits resume; data after a receive reset is
 the ``rxreset`` test's. An early draft of the bench held ``core_rst_n`` for
 20 ns, half the specified minimum, and the core side then performed the last

@@ -44,7 +44,7 @@ BENCH := \
 OBJ := $(BUILD_DIR)/tx$(TX_BUFFER_BEATS)_rx$(RX_FIFO_BEATS)
 BINARY := $(OBJ)/Vunit_top_tb
 
-.PHONY: all lint run depth reset-edges reset-edges-bad
+.PHONY: all lint run depth reset-edges reset-edges-bad reset-edges-skew-bad
 
 all: lint run reset-edges
 
@@ -115,3 +115,18 @@ reset-edges-bad:
 	  > $(RESET_EDGES_BAD)/make.log 2>&1
 	grep -E "^FAIL reset_edges " $(RESET_EDGES_BAD)/run.log
 	grep -E "^changes between clock edges: apb [1-9][0-9]*, core 0, rx [1-9][0-9]*$$" $(RESET_EDGES_BAD)/run.log
+
+# the same rtl, with the apb reset reaching part of hb_apb 20 ps after the rest, must
+# hang a transfer and repeat a previous access. without the skew the fall reaches
+# every register at once and the transfer checks never trip
+RESET_EDGES_SKEW_BAD := $(BUILD_DIR)/reset_edges_skew_bad
+
+reset-edges-skew-bad:
+	rm -rf $(RESET_EDGES_SKEW_BAD)
+	tclsh $(ROOT)/tests/cases/reset_edges_bad_edit.tcl $(ROOT)/rtl $(RESET_EDGES_SKEW_BAD)/rtl
+	tclsh $(ROOT)/tests/cases/reset_edges_skew_edit.tcl $(RESET_EDGES_SKEW_BAD)/rtl
+	! $(MAKE) --no-print-directory reset-edges RESET_EDGES_RTL=$(RESET_EDGES_SKEW_BAD)/rtl RESET_EDGES_DIR=$(RESET_EDGES_SKEW_BAD) \
+	  > $(RESET_EDGES_SKEW_BAD)/make.log 2>&1
+	grep -E "^FAIL reset_edges " $(RESET_EDGES_SKEW_BAD)/run.log
+	grep -E "^ERROR at [0-9]+ ps: transfer [0-9]+ \(kind [0-9]+\) not complete after [0-9]+ cycles$$" $(RESET_EDGES_SKEW_BAD)/run.log
+	grep -E "^transfer failures: not complete [1-9][0-9]*, previous access again [1-9][0-9]*, " $(RESET_EDGES_SKEW_BAD)/run.log

@@ -288,19 +288,47 @@ module reset_edges_tb;
   int          current_accesses;
   logic [11:0] control_value = 12'h100;
 
+  bit          previous_valid = 0;
+  bit          previous_write;
+  logic [9:0]  previous_word;
+  logic [11:0] previous_wdata;
+
+  // transfer failures by kind
+  int transfer_hangs = 0;
+  int previous_again = 0;
+  int performed_twice = 0;
+  int wrong_accesses = 0;
+
   always @(posedge core_clk) begin
     if (dut.u_registers.access) begin
       current_accesses++;
       if (!transfer_open) begin
+        wrong_accesses++;
         fail("core access without an apb transfer");
       end else if (dut.u_registers.access_write != current_write || dut.u_registers.access_word != current_word
                    || (current_write && dut.u_registers.access_wdata != current_wdata)) begin
-        fail($sformatf("transfer %0d: core access write %0d word %0d data %03h, the transfer is write %0d word %0d data %03h",
-                       transfers, dut.u_registers.access_write, dut.u_registers.access_word, dut.u_registers.access_wdata,
-                       current_write, current_word, current_wdata));
+        if (previous_valid && dut.u_registers.access_write == previous_write && dut.u_registers.access_word == previous_word
+            && (!previous_write || dut.u_registers.access_wdata == previous_wdata)) begin
+          previous_again++;
+          fail($sformatf("transfer %0d: core access write %0d word %0d data %03h repeats the previous access, the transfer is write %0d word %0d data %03h",
+                         transfers, dut.u_registers.access_write, dut.u_registers.access_word, dut.u_registers.access_wdata,
+                         current_write, current_word, current_wdata));
+        end else begin
+          wrong_accesses++;
+          fail($sformatf("transfer %0d: core access write %0d word %0d data %03h, the transfer is write %0d word %0d data %03h",
+                         transfers, dut.u_registers.access_write, dut.u_registers.access_word, dut.u_registers.access_wdata,
+                         current_write, current_word, current_wdata));
+        end
       end
-      if (current_accesses > 1) fail($sformatf("transfer %0d performed %0d times on the core side", transfers, current_accesses));
+      if (current_accesses > 1) begin
+        performed_twice++;
+        fail($sformatf("transfer %0d performed %0d times on the core side", transfers, current_accesses));
+      end
       if (dut.u_registers.access_write && dut.u_registers.access_word == 10'd1) control_value = dut.u_registers.access_wdata;
+      previous_valid = 1;
+      previous_write = dut.u_registers.access_write;
+      previous_word = dut.u_registers.access_word;
+      previous_wdata = dut.u_registers.access_wdata;
     end
   end
 
@@ -371,6 +399,7 @@ module reset_edges_tb;
     if (kind == KIND_READ_CONTROL) expect_data = {20'd0, control_value};
 
     if (!apb_pready) begin
+      transfer_hangs++;
       fail($sformatf("transfer %0d (kind %0d) not complete after %0d cycles", transfers, kind, TRANSFER_BOUND));
       error = 1;
     end else if (apb_pslverr) begin
@@ -399,12 +428,13 @@ module reset_edges_tb;
   int stream_ok_after = 0;
   bit stream_count_ok = 0;
 
+  // the kinds turn with the run, so that a fall at each phase meets every kind
   task automatic stream();
     bit error;
     int count;
     count = 0;
     while (!stream_stop) begin
-      transfer((transfers * 3) % 5, error);
+      transfer((transfers * 3 + run) % 5, error);
       if (stream_count_ok && !error) stream_ok_after++;
       count++;
       if (count % 3 != 0) apb_idle(count % 3);
@@ -660,6 +690,8 @@ module reset_edges_tb;
     // measurements
     $display("transfers: %0d, %0d without an error, %0d with an error", transfers, transfers_ok, transfers_error);
     $display("changes between clock edges: apb %0d, core %0d, rx %0d", off_edge[0], off_edge[1], off_edge[2]);
+    $display("transfer failures: not complete %0d, previous access again %0d, performed twice %0d, other core access %0d",
+             transfer_hangs, previous_again, performed_twice, wrong_accesses);
     $display("apb reset taken with the apb side in setup %0d, access %0d, response %0d, idle %0d",
              block_phase_hits[PHASE_SETUP], block_phase_hits[PHASE_ACCESS], block_phase_hits[PHASE_RESPONSE], block_phase_hits[PHASE_IDLE]);
     $display("apb_rst_n fall, ps after an apb_clk rising edge, and the rising edges after it at which the apb side samples");
