@@ -41,11 +41,6 @@ set_io_pin_constraint -pin_names $control -region bottom:[expr {$die_x0 + 1.0}]-
 set clock_x [expr {[design::snap [expr {$middle - 0.012}] 0.048] + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_y0 + 0.2}]] -pin_size {0.024 0.4}
 
-# no other pin on the tracks beside core_clk: the tree's double spacing on
-# its net reaches the next M5 track, and a data pin placed there left the
-# router a spacing marker it could not mend
-set ::env(PLACE_PINS_ARGS) "[env_var_or_empty PLACE_PINS_ARGS] -exclude bottom:[format %.3f [expr {$clock_x - 0.1}]]-[format %.3f [expr {$clock_x + 0.1}]]"
-
 # resets and scan at the south-west corner, on the west edge
 set test [concat core_srst_n rx_rst_n scan_en scan_mode [bus scan_in 0 3] [bus scan_out 0 3]]
 set_io_pin_constraint -pin_names $test -region left:[expr {$die_y0 + 1.0}]-[expr {$die_y0 + $corner}]

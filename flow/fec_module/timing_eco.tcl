@@ -77,11 +77,11 @@ if {$moved} {
   }
 }
 
-# The clock pin's net loses the tree's double spacing before the whole
-# route. The pin is 0.4 um long, and where another wire took the next M5
-# track the router kept one spacing marker against it through all its
-# passes (make signoff 4, with a data pin there, which the pin placement
-# now keeps off). The net runs only from the pin to the tree's first buffer.
+# The clock pin's net loses the tree's double spacing. The pin placer may
+# put a data pin on the next M5 track, 0.024 um away, which the technology
+# allows and the rule does not, and the router then keeps one marker there
+# through all its passes. The net runs only from the pin to the tree's
+# first buffer.
 set clock_pin_net [[$block findBTerm core_clk] getNet]
 if {[$clock_pin_net getNonDefaultRule] ne "NULL"} {
   $clock_pin_net setNonDefaultRule NULL
