@@ -1,0 +1,105 @@
+make signoff 6 (checkout of ee68e56)
+====================================
+
+``git clone`` of main at ee68e56 into ``/var/cache/holbaek/ms5b``, then
+``time make signoff``, started at 22:28 on 28 December. The flow is make
+signoff 4's with the partition's timing ECO stage (variant ``timing``), from
+which the partition's views and sign-off now come, and the top's slew repair
+on a load pin's driver.
+
+The partition's stages through its final report were not run again. Their
+inputs are the same files as in make signoff 4 (``git diff 8ab121b ee68e56``
+touches only the timing ECO scripts, the trunk table script and the
+recipe's new stage), and make signoff 5 had just rebuilt them at the same
+thread count with the same sha1 for every database up to the point where
+its inputs differed. make signoff 4's ``base`` variant of the partition
+(results, logs, reports and objects) was copied into the new build and
+given one timestamp, so that ``make`` found it up to date. Every later step
+ran in this build: the partition's setup ECO, timing ECO, views and
+sign-off, and the whole top.
+
+Steps
+-----
+
+==================================  ======================================
+step                                result
+==================================  ======================================
+fec_module to its final report      up to date (make signoff 4's
+                                    databases); stream written again
+fec_module ECO                      22:28 to 22:30; 3 endpoints mended
+                                    with 3 swaps to LVT, as in make
+                                    signoff 4
+fec_module timing ECO               8 threads, 22:30 to 23:16 with its
+                                    final report and stream; own view
+                                    before the repair setup +16.9 ps, hold
+                                    -2.6 ps; ``u_dispatch/u_request_sync/
+                                    stage1`` moved from a leaf 109.1 um
+                                    away to one 36.4 um away; 185 hold
+                                    buffers, 1 slew driver upsized (BUFx5
+                                    to BUFx8), the clock pin's net without
+                                    the spacing rule; whole partition
+                                    routed again (passes 15,738, 2,069,
+                                    1,167, 51, 11, 5, 0); after the route
+                                    setup +12.8 ps, hold +8.6 ps
+fec_module views                    23:16 to 23:19
+fec_module sign-off, -j 6           23:19 to 23:47 beside the top,
+                                    ``SIGNOFF PASS``, 28 groups
+holbaek_fec to global route         4 threads, 23:19 to 23:56
+holbaek_fec detailed route          10 threads, from 23:56
+==================================  ======================================
+
+The partition's sign-off
+------------------------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 415 s
+   PASS  slack        48 of 48 items passed, 415 s
+   PASS  clocks       16 of 16 items passed, 1226 s
+   PASS  ir           2 of 2 items passed, 1327 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fec_module: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=================================  ===============  ===============
+figure                             make signoff 4   make signoff 6
+=================================  ===============  ===============
+verdict                            FAIL, 25 pass    PASS, 28 pass
+setup at SS                        +16.8 ps         +9.8 ps
+hold at FF                         -4.0 ps          +7.2 ps
+worst slew (limit 320 ps)          331.8 ps         310.7 ps
+clock slew at TT (limit 60 ps)     76.8 ps          36.8 ps
+port register skew, core_clk, SS   n/a              36.3 ps
+static IR drop, worst rail         0.72%            0.72%
+power                              47.6 mW          47.6 mW
+cell area                          n/a              7,730.2 um2
+=================================  ===============  ===============
+
+The three groups that failed in make signoff 4 pass. The worst hold is at
+FF, and the worst slew is now a solver's logic pin.
+
+The partition's own checks
+--------------------------
+
+Run by hand on this build while the top routed, with the commands of
+``flow/scripts/own_checks.sh``:
+
+- layout: utilization 56.54% against 54% (fails), 6,325 hold buffers,
+  5.98% of the cell area (passes), no SLVT cell (passes);
+- scan shift: 4 of 4 chains pass;
+- clock skew: core_clk 148.0 ps after offsets against 100 ps (fails),
+  from ``u_dispatch/g_held.held_syndromes[54]`` at 277.9 ps to the read
+  clock of ``u_decode_buffer/g_bank[0].u_regfile`` at 425.9 ps. The same
+  check on make signoff 4's partition read 148.6 ps.
+
+Each macro's clock pin is hung, through a buffer of its own beside the
+macro, on the parent of the leaf that clocks the nearest ungated register.
+For three of the four read clocks that register is
+``u_dispatch/u_request_sync/stage1``, whose leaf buffer stands 109 um from
+it, and the fourth hangs beside the next leaf. All four buffers are fed from
+``clknet_2_3__leaf_core_clk_regs``, whose buffer stands 166 um from that of
+bank 0. The timing ECO moves the register to a nearer leaf after the
+macros have been hung, so their branch stays long. The remedy, hanging each
+macro on the leaf buffer nearest to it in the tree step, needs both levels
+built again and was not tried. The row ``fec_module_clock_skew`` stands in
+``signoff/pending``.
