@@ -25,6 +25,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) \
 	DONT_USE_CELLS='$(DONT_USE_$(1))' \
+	PARTITION_VARIANT=$(PARTITION_VARIANT) \
 	$(ORFS_ARGS)
 
 openroad_run = openroad -exit -no_init -threads $(NUM_CORES)
@@ -46,7 +47,7 @@ report_and_stream = $(call orfs,$(1)) do-6_final.sdc do-6_report && \
 .PHONY: all synth floorplan place early early-fec_module early-holbaek_fec bench model signoff ci ci-flow ci-function pictures \
 	check-floorplan check-floorplan-bad check-gpl check-gpl-bad \
 	$(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clean) \
-	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco trunk-table fec_module-eco fec_module-timing-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
+	holbaek_fec-netlist holbaek_fec-grid-eco holbaek_fec-edge-eco holbaek_fec-timing-eco holbaek_fec-slew-eco trunk-table fec_module-eco fec_module-timing-eco pictures-final fec_module-arrival fec_module-units fec_module-count fec_module-views views-present
 
 all: place
 
@@ -128,9 +129,10 @@ views-present:
 # report and stream, then its timing ECO (fec_module-timing-eco below), as
 # the variant timing, from which its views and sign-off come
 PARTITION_VARIANT := timing
-# the top's sign-off and views come from its timing ECO after the edge ECO
-# (holbaek_fec-edge-eco and holbaek_fec-timing-eco below)
-TOP_VARIANT := timing
+# the top's sign-off and views come from its slew ECO after the edge and
+# timing ECOs (holbaek_fec-edge-eco, holbaek_fec-timing-eco and
+# holbaek_fec-slew-eco below)
+TOP_VARIANT := slew
 PARTITION_BASE = $(BUILD)/fec_module/results/asap7/fec_module/base
 PARTITION_ECO = $(BUILD)/fec_module/results/asap7/fec_module/eco
 fec_module-eco: VARIANT = eco
@@ -219,6 +221,19 @@ holbaek_fec-timing-eco:
 		printf '%s\n' $$pins >> $(call RESULTS,holbaek_fec)/timing_eco_pins.txt; \
 		test $$try -lt 5 || exit 1; \
 	done
+	$(call report_and_stream,holbaek_fec)
+
+# Drivers of pins near the slew limit swapped for their LVT twins on the
+# routed top after its timing ECO, as the variant slew
+# (flow/holbaek_fec/slew_eco.tcl): same footprints, so no wire changes
+SLEW_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/timing
+holbaek_fec-slew-eco: VARIANT = slew
+holbaek_fec-slew-eco:
+	mkdir -p $(call RESULTS,holbaek_fec) $(call LOGS,holbaek_fec)
+	cp $(SLEW_FROM_RESULTS)/5_route.sdc $(SLEW_FROM_RESULTS)/6_1_fill.sdc $(call RESULTS,holbaek_fec)/
+	ECO_INPUT=$(SLEW_FROM_RESULTS)/6_1_fill.odb ECO_SPEF=$(SLEW_FROM_RESULTS)/6_final.spef \
+		ECO_OUTPUT=$(call RESULTS,holbaek_fec)/6_1_fill.odb \
+		$(call orfs,holbaek_fec) run RUN_SCRIPT=$(CURDIR)/flow/holbaek_fec/slew_eco.tcl RUN_LOG_NAME_STEM=slew_eco
 	$(call report_and_stream,holbaek_fec)
 
 # the core_clk trunk's stages on the final top, for the specification's clock section
@@ -335,6 +350,7 @@ signoff:
 	$(MAKE) --no-print-directory holbaek_fec-final NUM_CORES=10 || exit 1; \
 	$(MAKE) --no-print-directory holbaek_fec-edge-eco NUM_CORES=10 || exit 1; \
 	$(MAKE) --no-print-directory holbaek_fec-timing-eco NUM_CORES=10 || exit 1; \
+	$(MAKE) --no-print-directory holbaek_fec-slew-eco NUM_CORES=10 || exit 1; \
 	signoff run signoff/holbaek_fec.toml -D variant=$(TOP_VARIANT) -D partition_variant=$(PARTITION_VARIANT) -j $(TOP_SIGNOFF_JOBS) || status=1; \
 	bash flow/scripts/own_checks.sh || status=1; \
 	exit $$status

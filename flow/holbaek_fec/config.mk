@@ -126,6 +126,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # the partition's layout goes into the stream
-# the partition after its ECO (flow/fec_module/eco.tcl)
-PARTITION_VARIANT ?= eco
+# the partition after its timing ECO, as its views and sign-off take it;
+# make passes its own PARTITION_VARIANT
+PARTITION_VARIANT ?= timing
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/fec_module/results/asap7/fec_module/$(PARTITION_VARIANT)/6_final.gds
