@@ -45,8 +45,71 @@ fec_module views                    23:16 to 23:19
 fec_module sign-off, -j 6           23:19 to 23:47 beside the top,
                                     ``SIGNOFF PASS``, 28 groups
 holbaek_fec to global route         4 threads, 23:19 to 23:56
-holbaek_fec detailed route          10 threads, from 23:56
+holbaek_fec detailed route          10 threads, 23:56 to 01:00; passes
+                                    25,021, 3,056, 1,604, 29, 7, 7, 0
+holbaek_fec edge ECO                ``edge_eco: 0 markers in
+                                    5_route_drc.rpt``, 01:06 to 01:13
+holbaek_fec timing ECO              10 threads, 01:13 to 02:25 with its
+                                    final report and stream; own view
+                                    before the repair setup +12.4 ps, hold
+                                    -0.1 ps, 4 pins over the slew limit;
+                                    9 hold buffers in the repair's
+                                    report, 892 cells added in the
+                                    stage's own count, 4 slew drivers
+                                    upsized; whole top routed again
+                                    (passes 25,213, 3,065, 1,755, 51, 0);
+                                    after the route setup +17.3 ps, hold
+                                    +7.4 ps
+holbaek_fec sign-off, -j 10         02:25 to 02:48, stopped (below)
+holbaek_fec slew ECO                4 threads, 02:40 to 02:52, by hand
+                                    from a checkout of 5a136f2 on this
+                                    build (below)
+holbaek_fec sign-off, -j 10         from 02:53, on variant ``slew``
 ==================================  ======================================
+
+The counts of the timing ECO differ: the hold repair reported 9 buffers in
+its last round, and the stage counted 892 instances that were not in the
+database before it. The difference was not traced.
+
+The top's first sign-off
+------------------------
+
+The sign-off of the timing variant failed two groups in its first 11
+minutes and was stopped at 02:48, with ``make signoff``:
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed, 298 s
+           fail gds/cells: 1 cells differ between the GDS and the database: fec_module is not drawn as in its library
+   FAIL  electrical   11 of 13 items passed, 664 s
+           fail slew/func/SS: 2 pins over; worst g_column[2].u_logic/u_tx_frame/_1949_/Y 0.323 ns (at most 0.32), g_column[3].u_logic/u_tx_frame/_1990_/Y 0.3209 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed, 668 s
+
+The top's stream took the partition's layout from ``PARTITION_VARIANT`` in
+the top's ``config.mk``, which still named the ``eco`` variant, while the
+partition's sign-off and views had moved to ``timing``. The Makefile's own
+``PARTITION_VARIANT`` did not reach the flow, since it was not passed to
+ORFS. Make now passes it, and the top's default is ``timing``.
+
+The timing ECO had upsized the drivers of the four pins over the limit
+before its route. The whole route then lengthened two other nets of
+``u_tx_frame`` to just over the limit. The new stage ``holbaek_fec-slew-eco``
+(``flow/holbaek_fec/slew_eco.tcl``, variant ``slew``) swaps the driver of
+every pin within 20 ps of the limit for its LVT twin, which has the same
+footprint, so no wire moves. It swapped 17 drivers: 14 of them in the
+``u_tx_frame`` of columns 0, 2 and 3, and 3 buffers that drive partition
+inputs. In
+the flow's extraction three partition inputs stay over the limit
+(``u_module2/scan_in[0]`` 399.6 ps, ``rx_rst_n`` 388.8 ps, ``scan_in[3]``
+384.3 ps), behind long wires that a swap does not mend. Sign-off's
+extraction had found no partition input over the limit. Setup (+17.3 ps)
+and hold (+7.4 ps) did not move in the stage's view. It streamed the top
+with the partition's timing variant.
+
+The stage ran from a second checkout (commit 5a136f2, the Makefile and
+scripts of the next ``make signoff``) whose ``build`` is a link to this
+run's build, and sign-off and the own checks followed from there by hand,
+with the recipe's command lines.
 
 The partition's sign-off
 ------------------------
