@@ -398,16 +398,16 @@ inverts once for each flop on it.
 level          chains                 longest chain
 =============  =====================  ================
 fec_module     1,814 / 1,814 / 1,813  1,814 flops
-               / 827
+               / 829
 holbaek_fec    6,690 / 6,690 / 6,688  6,690 flops
-               / 91 (own chains)
+               / 93 (own chains)
 =============  =====================  ================
 
-The lengths are those of the final layouts of make signoff 3 (the layouts
-of release 1.0), traced and shifted by ``make scan-shift``, and equal those
-of fec_module sign-off 7 and holbaek_fec sign-off 10; the
-top's earlier placement runs in the run records had 6,684 flops on each of
-its own core_clk chains. The top's chains 0-15 are the
+The lengths are those of the final layouts of make signoff 6, traced and
+shifted by ``make scan-shift``. The two-stage reset pipelines on
+``rx_clk`` and ``apb_clk`` made the receive and APB chains two flops longer
+than in the layouts of release 1.0; the top's earlier placement runs in the
+run records had 6,684 flops on each of its own core_clk chains. The top's chains 0-15 are the
 partitions' chains, passed through.
 
 Memories

@@ -64,7 +64,10 @@ holbaek_fec sign-off, -j 10         02:25 to 02:48, stopped (below)
 holbaek_fec slew ECO                4 threads, 02:40 to 02:52, by hand
                                     from a checkout of 5a136f2 on this
                                     build (below)
-holbaek_fec sign-off, -j 10         from 02:53, on variant ``slew``
+holbaek_fec sign-off, -j 10         02:53 to 03:01 on variant ``slew``,
+                                    killed by the kernel for memory
+                                    beside a CI run; again from 03:05,
+                                    alone
 ==================================  ======================================
 
 The counts of the timing ECO differ: the hold repair reported 9 buffers in
