@@ -66,8 +66,10 @@ holbaek_fec slew ECO                4 threads, 02:40 to 02:52, by hand
                                     build (below)
 holbaek_fec sign-off, -j 10         02:53 to 03:01 on variant ``slew``,
                                     killed by the kernel for memory
-                                    beside a CI run; again from 03:05,
-                                    alone
+                                    beside a CI run; again 03:05 to
+                                    03:57, alone, ``SIGNOFF PASS``, 29
+                                    groups
+own checks                          by hand, 23:50 to 03:55 (below)
 ==================================  ======================================
 
 The counts of the timing ECO differ: the hold repair reported 9 buffers in
@@ -169,3 +171,61 @@ macros have been hung, so their branch stays long. The remedy, hanging each
 macro on the leaf buffer nearest to it in the tree step, needs both levels
 built again and was not tried. The row ``fec_module_clock_skew`` stands in
 ``signoff/pending``.
+
+The top's sign-off
+------------------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 661 s
+   PASS  slack        45 of 45 items passed, 663 s
+   PASS  lvs          7 of 7 items passed, 719 s
+   PASS  ir           2 of 2 items passed, 1897 s
+   PASS  drc          3 of 3 items passed, 3001 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS holbaek_fec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=================================  ===============  ===============
+figure                             make signoff 4   make signoff 6
+=================================  ===============  ===============
+verdict                            FAIL (levels)    PASS, 29 groups
+setup, worst corner                +1.0 ps          +17.3 ps (SS)
+hold, worst corner                 +4.9 ps          +3.9 ps (FF)
+port register skew                 27.5 ps          33.5 ps
+clock slew at TT (limit 60 ps)     57.8 ps          54.9 ps
+static IR drop, worst rail         1.88%            1.89% (VSS)
+power                              266.1 mW         266.2 mW
+standard-cell area                 12,663 um2       12,671 um2
+=================================  ===============  ===============
+
+Own checks
+----------
+
+``flow/scripts/own_checks.sh`` was not run through on this layout. Each of
+its nine checks was run by hand with its own command, after the stage that
+it reads: the partition's on this build from the checkout of ee68e56, the
+top's layout check, clock check and flat timing from the checkout of
+5a136f2 on the variant ``slew``.
+
+======================  ======  ==============================================
+check                   result  figures
+======================  ======  ==============================================
+fec_module_layout       fails   utilization 56.54% against 54%; hold buffers
+                                5.98%, no SLVT
+holbaek_fec_layout      passes  hold buffers 5.03%, no SLVT, channels
+                                10.368 um
+fec_module_scan_shift   passes  4 chains (1,814, 1,814, 1,813, 829 flops)
+holbaek_fec_scan_shift  passes  20 chains; run on the variant ``timing``,
+                                which the slew ECO changed only by the cell
+                                flavour of 17 drivers, and again on ``slew``
+fec_module_clock_skew   fails   core_clk 148.0 ps against 100
+holbaek_fec_clock_skew  fails   core_clk 723.3 / 177.0 ps against 600 / 100
+flat_timing             fails   setup -24.9 ps at SS in func, 325 endpoints,
+                                all ``beat_data`` behind PHY inputs; hold
+                                +3.8 ps at FF
+fec_module_xcheck       passes  four-state run of the partition
+holbaek_fec_xcheck      passes  four-state run of the top
+======================  ======  ==============================================
+
+The four misses stand in ``signoff/pending`` with these figures.
