@@ -17,6 +17,8 @@ a6da821    the reset_edges bad case with a modelled skew, both bad     19 min 19
            cases of reset_edges in CI, the trunk table's source
            path and column width, the partition's pins kept off the
            tracks beside core_clk (taken back in ee68e56)
+2b59941    the slew ECO stage, PARTITION_VARIANT passed to the flow,   22 min 5s   ci: 18 passed, 0 failed
+           make signoff 6's records, README and pending rows
 =========  ==========================================================  ==========  ===========================
 
 The first ran beside the partition's detailed route of make signoff 4
@@ -25,4 +27,5 @@ the top's bench took 979 s of the run. The second ran beside the top's
 timing ECO of make signoff 4 (10 threads). The commits after f857854 add
 records, the README and pictures. The third ran beside make signoff 5's
 partition (8 threads) and counts one step more, the ``reset-edges-bad``
-step.
+step. The fourth ran alone, after make signoff 6. A run of fe95576 beside the
+top's sign-off was stopped, since the two did not fit in memory.
