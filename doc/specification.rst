@@ -570,8 +570,11 @@ that of the net's pins.
 Macro clock pins are taken off the clock nets before the tree is built,
 because the tree builder would otherwise give them a tree of their own and
 delay the register tree to match it. After the tree each macro clock pin
-gets a clock buffer of its own, driven from the net above the leaf buffer
-of the nearest ungated register, so that it is clocked at the leaf level.
+gets a clock buffer of its own, driven from the net above the ungated
+registers' leaf buffer nearest to the pin, so that it is clocked at the
+leaf level. The leaf is found by the buffers' positions, which later stages
+keep, and not through a register, which a later stage can move to another
+leaf.
 The buffer stands on the nearest M5 VDD strap to the left of the pin,
 because beside the macro's halo, where the core straps are cut, a pair of
 ``BUFx24`` drew its current along 3 um of rail and read 1.08% of drop

@@ -101,8 +101,9 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/setup.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-# tree levels above the nearest ungated register's leaf buffer from which a
-# replay memory's clock buffer is driven (clock::attach_macros)
+# tree levels above the ungated registers' leaf buffer nearest to a replay
+# memory's clock pin from which its clock buffer is driven
+# (clock::attach_macros)
 export MACRO_CLOCK_LEVELS ?= 2
 # the stock arguments and level balancing: the strip's gated registers were
 # clocked up to 53 ps at FF after the port registers' mean without it, and the

@@ -33,7 +33,7 @@ proc clock::ungated_port {iterm} {
 # The tree builder puts macro clock pins on a tree of their own and delays
 # the register tree to match it, which skews the registers against each other
 # and costs hold buffers. The pins are taken off before the tree is built and
-# joined to the leaf net of the nearest ungated register afterwards.
+# joined to the register tree near the leaf buffer nearest to them afterwards.
 proc clock::detach_macros {masters} {
   set ::clock_detached {}
   foreach inst [design::macros] {
@@ -56,24 +56,33 @@ proc clock::detach_macros {masters} {
   }
 }
 
-# each macro clock pin gets a buffer of its own on the nearest supply strap to
-# its left, driven from the net above the leaf buffer of the nearest ungated
-# register, so that it sits at the leaf level of the tree without a long leaf
-# wire. With levels 2 or more it is
-# driven from that many tree levels above the register, for a macro whose pin
-# stands so far from the registers that the wire to its buffer takes the time
-# of a tree level: the top's first attempt at level 1 clocked the replay
-# memories 75 to 130 ps after the registers at FF (hold -700 ps at ce_in).
+# Each macro clock pin gets a buffer of its own on the nearest supply strap
+# to its left, driven from the net above the leaf buffer nearest to the pin
+# among those that clock the port's ungated registers, so that it sits at
+# the leaf level of the tree without a long leaf wire. The leaf is chosen by
+# the buffers' own positions, which later stages keep, not by a register's:
+# a register can hang on a leaf far from it and be moved to a nearer one
+# afterwards (the partition's timing ECO does), and on make signoff 6 all
+# four decode-buffer read clocks of the partition were hung, through the
+# far register u_dispatch/u_request_sync/stage1, on a node 166 um from bank
+# 0, which gave 148.0 ps of core_clk skew in the partition against 100. With
+# levels 2 or more the buffer is driven from that many tree levels above
+# the leaf, for a macro whose pin stands so far from the registers that the
+# wire to its buffer takes the time of a tree level: the top's first attempt
+# at level 1 clocked the replay memories 75 to 130 ps after the registers at
+# FF (hold -700 ps at ce_in).
 proc clock::attach_macros {{levels 1}} {
   set block [design::block]
-  set sinks {}
+  # {port {leaf-name leaf}} over the ungated registers' leaf buffers
+  set leaves {}
   foreach inst [$block getInsts] {
     if {![design::is_flop $inst]} continue
     set clock_pin [$inst findITerm CLK]
     set port [clock::ungated_port $clock_pin]
     if {$port eq ""} continue
-    lassign [$inst getLocation] x y
-    dict lappend sinks $port [list $x $y [$clock_pin getNet]]
+    set leaf [clock::net_driver [$clock_pin getNet]]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL" || [[$leaf findITerm A] getNet] eq "NULL"} continue
+    dict set leaves $port [$leaf getName] $leaf
   }
   set index 0
   foreach entry $::clock_detached {
@@ -81,36 +90,22 @@ proc clock::attach_macros {{levels 1}} {
     set inst [$block findInst $name]
     set iterm [$inst findITerm $pin]
     lassign [clock::pin_location $iterm] x0 y0
-    if {![dict exists $sinks $port]} {
-      error "no ungated register on $port for $name/$pin"
+    if {![dict exists $leaves $port]} {
+      error "no leaf buffer of an ungated register on $port for $name/$pin"
     }
-    set best ""
+    set leaf ""
     set best_distance 0
-    foreach sink [dict get $sinks $port] {
-      lassign $sink x y net
+    dict for {leaf_name candidate} [dict get $leaves $port] {
+      lassign [clock::centre $candidate] x y
       set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
+      if {$leaf eq "" || $distance < $best_distance} {
+        set leaf $candidate
         set best_distance $distance
       }
     }
-    set leaf ""
-    foreach other [$best getITerms] {
-      if {[$other isOutputSignal]} {
-        set leaf [$other getInst]
-      }
-    }
-    if {$leaf eq "" || [[$leaf findITerm A] getNet] eq "NULL"} {
-      error "no leaf buffer drives [$best getName]"
-    }
     set parent [[$leaf findITerm A] getNet]
     for {set level 1} {$level < $levels} {incr level} {
-      set driver ""
-      foreach other [$parent getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
+      set driver [clock::net_driver $parent]
       if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} break
       set parent [[$driver findITerm A] getNet]
     }
@@ -123,7 +118,8 @@ proc clock::attach_macros {{levels 1}} {
     set width [[$buffer getMaster] getWidth]
     $buffer setLocation [expr {[clock::strap_x [expr {$x0 - [design::dbu 2.0]}] $y0] - $width / 2}] $y0
     $buffer setPlacementStatus PLACED
-    puts "clock: $name/$pin on [$buffer getName], beside [$leaf getName] on [$parent getName]"
+    puts [format "clock: %s/%s on %s, beside %s (%.1f um away) on %s" $name $pin [$buffer getName] \
+      [$leaf getName] [design::um $best_distance] [$parent getName]]
     incr index
   }
 }
