@@ -198,10 +198,10 @@ reset              ports while the logic is in reset                    after th
                                                                         ``apb_pslverr``
 =================  ===================================================  ===========================================
 
-The receive side of partition m runs only while ``rx_rst<m>_n`` is high,
-the core side is out of reset, and the core side has seen the receive
-side's reset state. A flit whose beats arrive while it does not run is
-dropped. A flit that the core side had captured before an
+The receive side of partition m runs only while its registers are out of
+reset (see the edges above), the core side is out of reset, and the core
+side has seen the receive side's reset state. A flit whose beats arrive
+while it does not run is dropped. A flit that the core side had captured before an
 ``rx_rst<m>_n`` is still delivered.
 
 Registers

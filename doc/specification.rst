@@ -209,7 +209,7 @@ replay request. The transmitter then abandons the frame in progress and
 replays from the flit named by ack, up to the last fully stored flit. A new
 request during a replay restarts it from the new point. A header with
 nak = 0 updates the last req value without a replay. A request whose
-range is empty (ack equal to the next flit to be sent whole) still abandons
+range is empty (ack equal to the next flit to be fully stored) still abandons
 the frame in progress, so a partly sent flit is resumed at once. A request
 whose ack lies outside the window is ignored, apart from the req value. A
 replay continues through flits that are acknowledged while it runs.
