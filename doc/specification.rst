@@ -574,14 +574,14 @@ gets a clock buffer of its own, driven from the net above the ungated
 registers' leaf buffer nearest to the pin, so that it is clocked at the
 leaf level. The leaf is found by the buffers' positions, which later stages
 keep, and not through a register, which a later stage can move to another
-leaf.
-The buffer stands on the nearest M5 VDD strap to the left of the pin,
+leaf. The buffer stands on the nearest M5 VDD strap to the left of the pin,
 because beside the macro's halo, where the core straps are cut, a pair of
 ``BUFx24`` drew its current along 3 um of rail and read 1.08% of drop
 (fec_module sign-off 2). A replay memory, whose pin stands far from the
-registers, is driven from one level higher. Clock gate clock pins stand
-above their own subtrees, so skew is measured at registers and macro pins
-only.
+registers, is driven from one level higher, and so is a decode buffer's
+read clock, whose nearest ``core_clk`` leaf stands 56 to 71 um away. Clock
+gate clock pins stand above their own subtrees, so skew is measured at
+registers and macro pins only.
 
 A planned offset is allowed only at an SRAM clock pin or a solver loop
 register group, never at a port register, and is at most 120 ps. Port

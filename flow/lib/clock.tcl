@@ -70,7 +70,8 @@ proc clock::detach_macros {masters} {
 # the leaf, for a macro whose pin stands so far from the registers that the
 # wire to its buffer takes the time of a tree level: the top's first attempt
 # at level 1 clocked the replay memories 75 to 130 ps after the registers at
-# FF (hold -700 ps at ce_in).
+# FF (hold -700 ps at ce_in). levels is one count for every port, or a list
+# of port and count pairs.
 proc clock::attach_macros {{levels 1}} {
   set block [design::block]
   # {port {leaf-name leaf}} over the ungated registers' leaf buffers
@@ -103,8 +104,15 @@ proc clock::attach_macros {{levels 1}} {
         set best_distance $distance
       }
     }
+    if {[llength $levels] == 1} {
+      set port_levels $levels
+    } elseif {[dict exists $levels $port]} {
+      set port_levels [dict get $levels $port]
+    } else {
+      error "no tree level given for the macro clock pins on $port"
+    }
     set parent [[$leaf findITerm A] getNet]
-    for {set level 1} {$level < $levels} {incr level} {
+    for {set level 1} {$level < $port_levels} {incr level} {
       set driver [clock::net_driver $parent]
       if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} break
       set parent [[$driver findITerm A] getNet]
