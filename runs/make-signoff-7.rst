@@ -1,0 +1,58 @@
+make signoff 7 (checkout of 7a4d55a)
+====================================
+
+``git clone`` of main into ``/var/cache/holbaek/ms7``, then ``time make
+signoff``, started at 15:08 on 29 December on commit 7a4d55a. The flow is
+make signoff 6's with the macro clock pins hung by their own positions
+(``clock::attach_macros`` in ``flow/lib/clock.tcl``): each pin's buffer is
+driven from above the ungated registers' leaf buffer nearest to the pin,
+no longer from above the leaf of the nearest ungated register, and the
+partition's decode-buffer read clocks from two levels above that leaf.
+
+The partition's synthesis, floorplan and placement were not run again.
+Their inputs are the same files as in make signoff 6 (``git diff ee68e56
+7a4d55a`` touches the clock tree step, the top's flow and documents only),
+which had them from make signoff 4. Its ``base`` results, logs and objects
+up to ``3_place.odb`` were copied from make signoff 6's build
+(``3_place.odb`` with the same sha1) and given one timestamp, so that
+``make`` began at the clock tree. Every later step ran in this build.
+
+The tree step at placement
+--------------------------
+
+The run was first started at 14:33 on commit fc4c7dc, with every macro
+clock pin driven from one level above its nearest leaf, and stopped in the
+partition's detailed route when the tree check read the read clocks late.
+``make clock-skew LEVEL=fec_module STAGE=cts`` (placement parasitics, SS)
+on the partition's tree:
+
+==========================  ============================  ===========  ===========
+tree                        read clocks (``rclk``)        core_clk     rx_clk skew
+                                                          skew
+==========================  ============================  ===========  ===========
+make signoff 6 (nearest     on ``clknet_2_3__leaf_core_   133.0 ps     n/a
+register's leaf)            clk_regs``, latest 426.4 ps   (fails)
+fc4c7dc (nearest leaf, one  362.8 to 379.0 ps; the        87.9 ps      26.3 ps
+level above it)             latest register 355.7 ps
+7a4d55a (read clocks two    among the registers, the      89.0 ps      26.3 ps
+levels above it)            latest of which 358.4 ps
+==========================  ============================  ===========  ===========
+
+In each of the three the latest core_clk sink is
+``u_dispatch/u_request_sync/stage1`` (381.3 to 382.4 ps), on a leaf 109 um
+from it, which the partition's timing ECO moves to a nearer leaf. A trial of
+two levels for the write clocks too (a scratch checkout, not kept) brought
+them to 252.0 to 259.1 ps against the rx_clk registers' mean of 284.1 ps
+(52.5 ps of rx_clk skew), so they stay one level above their leaf. The
+nearest core_clk leaf stands 56.1 to 70.7 um from a read clock pin, the
+nearest rx_clk leaf 10.3 to 19.3 um from a write clock pin.
+
+Steps
+-----
+
+==================================  ======================================
+step                                result
+==================================  ======================================
+fec_module to placement             up to date (make signoff 6's
+                                    databases)
+==================================  ======================================
