@@ -55,4 +55,53 @@ step                                result
 ==================================  ======================================
 fec_module to placement             up to date (make signoff 6's
                                     databases)
+fec_module tree to final report     8 threads, 15:08 to 16:14; tree 15:08
+                                    to 15:09, global route to 15:16 (0
+                                    overflow), detailed route to 16:11
+                                    (1 marker left, mended by the
+                                    timing ECO's route)
+fec_module ECO                      16:14 to 16:17; 1 endpoint mended
+                                    with 1 swap to LVT
+fec_module timing ECO               8 threads, 16:17 to 17:06 with its
+                                    final report and stream; own view
+                                    before the repair setup +10.4 ps,
+                                    hold -2.1 ps, 4 pins over the slew
+                                    limit; ``u_dispatch/u_request_sync/
+                                    stage1`` moved from a leaf 109.1 um
+                                    away to one 36.4 um away; 167 hold
+                                    buffers, 1 slew driver upsized; whole
+                                    partition routed again (passes
+                                    15,904, 1,847, 1,278, 21, 8, 8, 0);
+                                    after the route setup +12.7 ps, hold
+                                    +8.1 ps
+fec_module views                    17:06 to 17:09; mean inner arrival
+                                    core_clk 258.8 ps and rx_clk 213.5 ps
+                                    at SS (make signoff 6: 258.2 and
+                                    214.5)
+fec_module sign-off, -j 6           17:09 to about 17:38 beside the top,
+                                    ``SIGNOFF PASS``, 28 groups: setup
+                                    +15.4 ps, hold +8.1 ps, clock slew
+                                    37.0 ps, port register skew 37.5 ps,
+                                    IR drop 0.72%, 47.6 mW, 7,730.5 um2
+holbaek_fec to global route         4 threads, from 17:09
 ==================================  ======================================
+
+The partition's own checks
+--------------------------
+
+Run by hand on this build as soon as the partition's sign-off had ended,
+with the commands that ``flow/scripts/own_checks.sh`` runs:
+
+==========================  =======  ======================================
+check                       result   figures
+==========================  =======  ======================================
+fec_module_clock_skew       passes   core_clk latest sink 348.1 ps
+                                     (``u_tx_encoder/tx_data_q[152]``),
+                                     skew 67.9 ps from
+                                     ``u_dispatch/raw_header[9]``; rx_clk
+                                     287.1 ps and 28.3 ps (make signoff 6:
+                                     425.9 / 148.0 and 288.3 / 29.1 ps)
+fec_module_layout           fails    utilization 56.54% against 54% (as
+                                     in make signoff 6); SLVT 0%; hold
+                                     buffers 6,326, 5.98% of the cell area
+==========================  =======  ======================================
