@@ -83,7 +83,22 @@ fec_module sign-off, -j 6           17:09 to about 17:38 beside the top,
                                     +15.4 ps, hold +8.1 ps, clock slew
                                     37.0 ps, port register skew 37.5 ps,
                                     IR drop 0.72%, 47.6 mW, 7,730.5 um2
-holbaek_fec to global route         4 threads, from 17:09
+holbaek_fec to global route         4 threads, 17:09 to 17:44; tree
+                                    17:20 to 17:31, global route to 17:44
+                                    (0 overflow)
+holbaek_fec detailed route          10 threads, 17:44 to 18:50; passes
+                                    25,136, 2,945, 1,654, 47, 11, 11, 1,
+                                    1, 0
+holbaek_fec edge ECO                ``edge_eco: 0 markers in
+                                    5_route_drc.rpt``, 18:56 to 19:04
+holbaek_fec timing ECO              10 threads, from 19:04; own view
+                                    before the repair setup +12.6 ps,
+                                    hold -4.5 ps, 6 pins over the slew
+                                    limit (worst 368.8 ps at a
+                                    ``g_column[2].u_logic/u_tx_frame``
+                                    driver); 790 hold buffers; whole top
+                                    routed again (passes 24,943, 2,790,
+                                    ...)
 ==================================  ======================================
 
 The partition's own checks
