@@ -98,7 +98,8 @@ holbaek_fec timing ECO              10 threads, from 19:04; own view
                                     ``g_column[2].u_logic/u_tx_frame``
                                     driver); 790 hold buffers; whole top
                                     routed again (passes 24,943, 2,790,
-                                    ...)
+                                    1,576, 41, 2, 2, 0) to 20:20; after
+                                    the route setup +8.3 ps, hold +4.5 ps
 ==================================  ======================================
 
 The partition's own checks
