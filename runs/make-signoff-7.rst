@@ -100,7 +100,50 @@ holbaek_fec timing ECO              10 threads, from 19:04; own view
                                     routed again (passes 24,943, 2,790,
                                     1,576, 41, 2, 2, 0) to 20:20; after
                                     the route setup +8.3 ps, hold +4.5 ps
+holbaek_fec slew ECO                20:27 to 20:37; 15 drivers swapped to
+                                    LVT, 2 pins left over the limit in
+                                    the flow's extraction
+holbaek_fec sign-off, -j 10         20:37 to 21:33 on variant ``slew``,
+                                    ``SIGNOFF PASS``, 29 groups: setup
+                                    +8.3 ps, hold +4.5 ps, port register
+                                    skew 35.1 ps, clock slew 59.9 ps, IR
+                                    drop 1.88%, 266.2 mW, 12,670.7 um2,
+                                    coverage 99.75% / 99.71%
+own checks                          from 21:33, by ``make signoff``
 ==================================  ======================================
+
+Flat checks by hand
+-------------------
+
+While the top's sign-off ran, once it had written its netlists and
+extractions, the flat clock check and the flat timing of func at SS and FF
+were run by hand with the own checks' commands, each with an output folder
+of its own:
+
+==========================  =======  ======================================
+check                       result   figures
+==========================  =======  ======================================
+holbaek_fec_clock_skew      fails    core_clk latest sink 632.3 ps
+                                     (``u_module0/u_tx_encoder/
+                                     tx_data_q[152]``) against 600; skew
+                                     99.6 ps, within 100; rx_clk<m> 321.1
+                                     and 28.3 ps (make signoff 6: 723.3 /
+                                     177.0 ps; make signoff 3: 645.2 /
+                                     110.6 ps)
+flat_timing, func SS / FF   fails    setup -25.5 ps at SS, 481 endpoints,
+                                     480 of them partitions'
+                                     ``u_rx_syndrome/beat_data`` behind
+                                     the PHY receive inputs, one a
+                                     column's ``u_tx_buffer`` clock gate
+                                     enable; hold +28.0 ps at SS and
+                                     +4.3 ps at FF (make signoff 6:
+                                     -24.9 ps; make signoff 3: -24.7 ps)
+==========================  =======  ======================================
+
+The flat core_clk figures are better than release 1.0's, and the skew now
+meets its target. The flat setup is 0.8 ps worse than release 1.0's, at
+the same registers, whose budget leaves out the top's port buffer; this
+run does not change that cause.
 
 The partition's own checks
 --------------------------
