@@ -110,6 +110,13 @@ holbaek_fec sign-off, -j 10         20:37 to 21:33 on variant ``slew``,
                                     drop 1.88%, 266.2 mW, 12,670.7 um2,
                                     coverage 99.75% / 99.71%
 own checks                          from 21:33, by ``make signoff``
+                                    (``flow/scripts/own_checks.sh``); at
+                                    21:51 fec_module_layout open
+                                    (utilization), holbaek_fec_layout,
+                                    both scan shift checks and
+                                    fec_module_clock_skew passed,
+                                    holbaek_fec_clock_skew open, flat
+                                    timing and the two xchecks running
 ==================================  ======================================
 
 Flat checks by hand
