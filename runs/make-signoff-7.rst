@@ -116,7 +116,12 @@ own checks                          from 21:33, by ``make signoff``
                                     both scan shift checks and
                                     fec_module_clock_skew passed,
                                     holbaek_fec_clock_skew open, flat
-                                    timing and the two xchecks running
+                                    timing and the two xchecks running;
+                                    at 22:11 flat timing in func read
+                                    as by hand at SS and FF, and at TT
+                                    setup +143.4 ps, hold +13.1 ps; its
+                                    shift sessions and the xchecks were
+                                    still running
 ==================================  ======================================
 
 Flat checks by hand
