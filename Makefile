@@ -223,9 +223,10 @@ holbaek_fec-timing-eco:
 	done
 	$(call report_and_stream,holbaek_fec)
 
-# Drivers of pins near the slew limit swapped for their LVT twins on the
-# routed top after its timing ECO, as the variant slew
-# (flow/holbaek_fec/slew_eco.tcl): same footprints, so no wire changes
+# The PHY receive inputs' port buffers and the drivers of pins near the slew
+# limit swapped for their LVT twins on the routed top after its timing ECO,
+# as the variant slew (flow/holbaek_fec/slew_eco.tcl): same footprints, so
+# no wire changes
 SLEW_FROM_RESULTS = $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/timing
 holbaek_fec-slew-eco: VARIANT = slew
 holbaek_fec-slew-eco:

@@ -1,8 +1,18 @@
-# Drivers of pins near the slew limit on the routed top, swapped for their
-# LVT twins, which have the same footprint and pins, so that no wire moves.
-# The timing ECO's whole route lengthened two nets of u_tx_frame that it had
-# left under the limit, and sign-off read 0.323 ns against 0.32 at SS
-# (make signoff 6).
+# Two sets of drivers on the routed top swapped for their LVT twins, which
+# have the same footprint and pins, so that no wire moves.
+#
+# The PHY receive inputs' port buffers in the band above each partition:
+# the partition's late budget at its pins (350 ps from the rx_clk edge)
+# leaves out the top's port buffer, and flat across the hierarchy the
+# receive registers behind it missed setup at SS by about the buffer's
+# delay (make signoff 7: -25.5 ps at 480 beat_data registers, the
+# BUFx2_ASAP7_75t_R 35.6 ps of it). The flat check on make signoff 7's
+# netlists with these buffers in LVT read -16.0 ps at 232 of them, and hold
+# at FF unchanged at +4.3 ps (not on these paths).
+#
+# Drivers of pins near the slew limit: the timing ECO's whole route
+# lengthened two nets of u_tx_frame that it had left under the limit, and
+# sign-off read 0.323 ns against 0.32 at SS (make signoff 6).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/lib/design.tcl
@@ -47,11 +57,56 @@ proc driver_of {name} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+proc receive_pin_slacks {} {
+  set pins [get_pins -quiet {u_module*/phy_rx_data* u_module*/phy_rx_valid u_module*/phy_rx_start}]
+  if {[llength $pins] != 4 * 258} {
+    error "slew_eco: [llength $pins] PHY receive pins at the partitions, 1032 expected"
+  }
+  foreach kind {max min} {
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+      if {![string is double -strict $slack]} {
+        error "slew_eco: [get_full_name $pin] has no $kind slack ($slack)"
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    # in the library's unit, ps
+    puts [format "slew_eco: PHY receive pins, worst %s slack %.1f ps" \
+      [expr {$kind eq "max" ? "setup" : "hold"}] $worst]
+  }
+}
+
+set block [design::block]
+receive_pin_slacks
+set receive 0
+foreach inst [$block getInsts] {
+  if {![string match phybuf_phy_rx* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![regsub {_R$} [$master getName] {_L} twin_name]} {
+    puts "slew_eco: port buffer [$inst getName] is [$master getName], left as it is"
+    continue
+  }
+  # the band places its buffers do-not-touch, which a swap would refuse
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $twin_name
+  $inst setDoNotTouch 1
+  incr receive
+}
+if {$receive != 4 * 258} {
+  error "slew_eco: $receive PHY receive port buffers swapped, 1032 expected"
+}
+puts "slew_eco: $receive PHY receive port buffers swapped to LVT"
+receive_pin_slacks
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # this extraction and sign-off's differ by a few ps of slew, hence the margin
 set limit 320.0
 set margin 20.0
 set_max_transition [expr {$limit - $margin}] [current_design]
-set block [design::block]
 set swapped {}
 foreach name [slew_violators] {
   set driver [driver_of $name]
