@@ -9,8 +9,8 @@ HANDOFF_PARTITION_VARIANT ?= $(PARTITION_VARIANT)
 HANDOFF_TOP_VARIANT ?= $(TOP_VARIANT)
 HANDOFF_PARTITION_RESULTS ?= $(BUILD)/fec_module/results/asap7/fec_module/$(HANDOFF_PARTITION_VARIANT)
 HANDOFF_TOP_RESULTS ?= $(BUILD)/holbaek_fec/results/asap7/holbaek_fec/$(HANDOFF_TOP_VARIANT)
-HANDOFF_PARTITION_RUN ?= make signoff 3
-HANDOFF_TOP_RUN ?= make signoff 3
+HANDOFF_PARTITION_RUN ?= make signoff 7
+HANDOFF_TOP_RUN ?= make signoff 7
 HANDOFF_PARTITION_REPORT ?= $(SIGNOFF_OUT)/fec_module/report.json
 HANDOFF_TOP_REPORT ?= $(SIGNOFF_OUT)/holbaek_fec/report.json
 
