@@ -265,9 +265,10 @@ now.
      - Measured. On the routed layout of timing ECO 4 (holbaek_fec
        sign-off 10) the taps are reached in 294.5 to 306.4 ps at SS, so
        two taps miss the 300 ps budget, by 0.6 and 6.4 ps; on that of
-       make signoff 3 (the stage table in the specification) in 302.9 to
-       317.9 ps, so all four miss it, by 2.9 to 17.9 ps. The wider
-       wire stays out (``GRT-0228``).
+       make signoff 3 in 302.9 to 317.9 ps, so all four missed it, by 2.9
+       to 17.9 ps; on that of make signoff 7 (the stage table in the
+       specification) in 294.7 to 304.0 ps, so two miss it, by 1.7 and
+       4.0 ps. The wider wire stays out (``GRT-0228``).
    * - CR-5
      - The middle node drives both branches (317 um), the root was
        legalized 19.5 um from its spot inside a replay memory's outline,
@@ -300,13 +301,14 @@ now.
      - moderate
      - Open. With the platform's delay cells the hold repair stopped 35 ps
        short at FF within the PHY inputs' setup window (fec_module hold
-       cells 2), so the partition keeps ``BUFx2`` and 56.56% (56.64% in make signoff
-       3). The
+       cells 2), so the partition keeps ``BUFx2`` and 56.54% (make signoff 7;
+       56.64% in make signoff 3). The
        padding is also looser than it needs: over the 258 PHY receive
        inputs the median hold slack at FF is 18.5 ps against the flow's
        margin of 8 ps, and the late budget at the pins leaves out the
        top's port buffer, so flat timing misses setup there (fec_module
-       PHY inputs 1).
+       PHY inputs 1); with those port buffers in LVT (the top's slew ECO)
+       the miss is -16.0 ps at SS (make signoff 7).
    * - CR-11
      - Port register skew has not been reported on the new tree.
      - moderate

@@ -9,14 +9,15 @@ faces the four PHY modules of its link on its north edge and the die
 adapter on its south edge, and takes its core clock, resets, APB and scan
 at the southwest corner, on the west edge.
 
-The figures below come from the final layouts of release 1.0, which make
-signoff 3 (``make signoff`` on a clean checkout) built and judged: the top
-of variant ``timing`` (the flow's top after the edge ECO and the timing
-ECO) and the partition of variant ``eco``. Both end ``SIGNOFF PASS``. The
-block is not signed off against its specification: flat timing across the
-hierarchy misses setup at the partitions' PHY receive inputs, the flat
-core_clk insertion and skew miss their targets, and the partition's
-utilization is over its target (see What was not checked). Figures measured for these notes name the make target that
+The figures below come from the final layouts of make signoff 7
+(``make signoff`` on a clean checkout), on the RTL with the two-stage reset
+pipelines: the top of variant ``slew`` (the flow's top after the edge,
+timing and slew ECOs) and the partition of variant ``timing`` (after its
+setup and timing ECOs). Both end ``SIGNOFF PASS``. No release was made
+from them. The block is not signed off against its specification: flat
+timing across the hierarchy misses setup at the partitions' PHY receive
+inputs, the flat core_clk insertion misses its target, and the
+partition's utilization is over its target (see What was not checked). Figures measured for these notes name the make target that
 produced them and the layout that it read. Figures that rest on the
 typical-only models of the memory macros are marked as estimates.
 
@@ -49,7 +50,7 @@ and the adapter pins of module m stand under its column of the top's strip,
 off the span of its replay memory. The exact shapes are in the LEF
 abstract. ``make handoff`` checks the abstract against the netlist: every
 one of the 4,263 port bits has exactly one pin, 2,619 on M3, 131 on M4 and
-1,513 on M5 (the hand-off of make signoff 3).
+1,513 on M5 (the hand-off of make signoff 7).
 
 Layers
 ------
@@ -80,18 +81,18 @@ a partition, and the drops of the two levels add.
 ===============  ====  =====  =====  ====================================================
 level            rail  drop   share  worst point, run
 ===============  ====  =====  =====  ====================================================
-``holbaek_fec``  VDD   1.82%  2.2%   ``u_module1`` (234.8, 152.6), make signoff 3
-``holbaek_fec``  VSS   1.89%  2.2%   ``u_module0`` (76.2, 152.3), make signoff 3
-``fec_module``   VDD   0.67%  0.8%   an ``rx_clk`` buffer (74.9, 88.8), make signoff 3
-``fec_module``   VSS   0.59%  0.8%   the same buffer, make signoff 3
+``holbaek_fec``  VDD   1.81%  2.2%   ``u_module1`` (234.8, 152.6), make signoff 7
+``holbaek_fec``  VSS   1.88%  2.2%   ``u_module0`` (76.2, 152.3), make signoff 7
+``fec_module``   VDD   0.56%  0.8%   a solver clock buffer (74.9, 66.7), make signoff 7
+``fec_module``   VSS   0.72%  0.8%   a syndrome clock buffer (74.9, 88.6), make signoff 7
 ===============  ====  =====  =====  ====================================================
 
-Taken at each level's own worst point, the drops add to 2.49% on VDD and
-2.48% on VSS, within the limit of 3%. Sign-off's power
-run, on the testbench's sustained workload at TT and 0.7 V, gives 266.3 mW
-for the block (make signoff 3), or 380 mA of supply current, of
-which each partition draws 47.66 mW, or 68 mA (make signoff 3). The
-memory macros account for 234.2 mW of the total, from their Liberty models
+Taken at each level's own worst point, the drops add to 2.37% on VDD and
+2.60% on VSS, within the limit of 3%. Sign-off's power
+run, on the testbench's sustained workload at TT and 0.7 V, gives 266.2 mW
+for the block (make signoff 7), or 380 mA of supply current, of
+which each partition draws 47.59 mW, or 68 mA (make signoff 7). The
+memory macros account for 233.9 mW of the total, from their Liberty models
 and the 2 mW for each ``fakeregfile_64x64`` and 8 mW for each
 ``fakeram7_256x256`` that the limits assign them, so the power and IR drop
 are estimates. The activity comes from a simulation without cell delays,
@@ -114,7 +115,7 @@ clocks are asynchronous to each other. The PHY's and the adapter's trees
 must match this block's insertion delays, because the port budgets count
 from the mean clock arrival at the registers (below). The insertion delays
 at the top's own registers, from ``make handoff`` on the final layout of
-make signoff 3, midway between early and late with the 5% derates,
+make signoff 7, midway between early and late with the 5% derates,
 are:
 
 .. include:: generated/insertion.rst
@@ -146,7 +147,11 @@ retimer can read them without the project's scripts. The top's registers
 stand in the strip, so the PHY inputs of a partition have no register at
 the top and are counted from the ideal ``rx_clk<m>`` edge at the pin.
 
-Each port is driven by ``BUFx4_ASAP7_75t_R`` and loads 5 fF (PHY) or
+Each PHY port passes a port buffer of the block in the band above its
+partition: ``BUFx2_ASAP7_75t_L`` for the receive inputs,
+``BUFx2_ASAP7_75t_R`` for the transmit outputs and ``BUFx4_ASAP7_75t_R``
+for ``rx_clk<m>``. Each port is driven by
+``BUFx4_ASAP7_75t_R`` and loads 5 fF (PHY) or
 10 fF (adapter, APB and scan outputs) in the SDC. A neighbour with a
 stronger load or weaker driver must repeat timing.
 
@@ -195,11 +200,11 @@ chains   clock           flops       inverting    level
 4m       ``core_clk``    1,814       no           partition m
 4m+1     ``core_clk``    1,814       no           partition m
 4m+2     ``core_clk``    1,813       yes          partition m
-4m+3     ``rx_clk<m>``   827         yes          partition m
+4m+3     ``rx_clk<m>``   829         yes          partition m
 16-18    ``core_clk``    6,690,      no           top
                          6,690,
                          6,688
-19       ``apb_clk``     91          yes          top
+19       ``apb_clk``     93          yes          top
 =======  ==============  ==========  ===========  ==========
 
 Each chain holds the flops of one clock domain, so no lockup latch is
@@ -207,9 +212,8 @@ needed. The ASAP7 scan flop has only an inverted output, so a chain inverts
 once for each flop on it, and a chain of an odd length returns its input
 inverted. The lengths are those of the scan shift simulation (``make
 scan-shift``, one of the project's own checks) on the final layouts of
-make signoff 3, which shifted a pattern
-through all 20 chains of the top and got every bit out as sent; the
-specification's section Scan gives the top's lengths of its placement runs.
+make signoff 7, which shifted a pattern
+through all 20 chains of the top and got every bit out as sent.
 
 Views
 -----
@@ -277,9 +281,10 @@ What was not checked
   see ``signoff/pending`` for its figures on these layouts. The models of
   the top carry the partition's own views, in which the PHY receive inputs
   meet their budgets at the partition's pins.
-- make signoff 3 was stopped once by the machine, a minute into the top's
-  timing ECO, and its last three steps were run afterwards in the same
-  build with the recipe's own command lines.
+- In make signoff 7 the top's slew ECO, its sign-off and the own checks
+  were run a second time in the same build with the recipe's own command
+  lines, once the ECO also swapped the PHY receive port buffers to LVT;
+  the figures here are of that second pass.
 - The hand-off SDC was read back only by ``make handoff`` itself, which
   checks that no clock port keeps a driving cell in the model's session.
 - The IR drop was analysed with sign-off's bump map and the workload of the

@@ -403,7 +403,7 @@ holbaek_fec    6,690 / 6,690 / 6,688  6,690 flops
                / 93 (own chains)
 =============  =====================  ================
 
-The lengths are those of the final layouts of make signoff 6, traced and
+The lengths are those of the final layouts of make signoff 7, traced and
 shifted by ``make scan-shift``. The two-stage reset pipelines on
 ``rx_clk`` and ``apb_clk`` made the receive and APB chains two flops longer
 than in the layouts of release 1.0; the top's earlier placement runs in the
@@ -554,13 +554,12 @@ partition's IR drop (VDD 0.802% against 0.8%, at a clock buffer by the east
 edge, its clock buffers drawing 1 mW more; fec_module clock tree 17 in the
 run records), so the partition is built with the stock tree. The trunk's stages on the final
 top are listed below (``make trunk-table``), from the layout of make
-signoff 3 (variant ``timing``: the flow's top, the edge ECO and the timing
-ECO, with the whole top routed again after the repair) with its own
-extraction: the taps are reached in 302.9 to 317.9 ps at SS (214.2 to
-228.6 ps at FF), so all four miss the 300 ps budget, by 2.9 to 17.9 ps. On
-the layout of holbaek_fec sign-off 10, from the same flow in a working
-build, they were reached in 294.5 to 306.4 ps, two of them late by 0.6 and
-6.4 ps; the routes of the two differ. The middle node drives both
+signoff 7 (variant ``slew``: the flow's top, the edge, timing and slew
+ECOs, with the whole top routed again after the timing repair) with its
+own extraction: the taps are reached in 294.7 to 304.0 ps at SS (207.2 to
+217.1 ps at FF), so two of them miss the 300 ps budget, by 1.7 and
+4.0 ps. The routes of earlier layouts of the same flow reached them in
+294.5 to 317.9 ps. The middle node drives both
 branches (317 um of pins' span) and is the slowest stage. Stage delays are
 from a buffer's input to the latest input that it drives, and the span is
 that of the net's pins.
@@ -616,7 +615,11 @@ margin of 8 ps, and the median setup slack at SS 67.7 ps. So the
 partition's late PHY receive budget needs the top's port buffer and clock
 derate, about 40 ps, on top of the 350 ps, and its hold repair a closer
 fit; neither is in the layouts signed off so far (fec_module PHY inputs 1
-in the run records). The other ports
+in the run records). The top's slew ECO swaps the receive inputs' port
+buffers (``BUFx2_ASAP7_75t_R``) for their LVT twins, of the same
+footprint, which takes about 8 ps off that path at SS: on the layouts of
+make signoff 7 flat setup misses by 16.0 ps with them, against 25.5 ps
+without. The other ports
 face the top's strip across the channel. A top register that faces a
 partition pin sits in its module's column, at most 90 um (strip) and 10 um
 (channel) below the pin and 60 um to its side. Its 160 um of M4 and M5
