@@ -49,8 +49,8 @@ The PHY pins of module m stand directly above the PHY pins of partition m,
 and the adapter pins of module m stand under its column of the top's strip,
 off the span of its replay memory. The exact shapes are in the LEF
 abstract. ``make handoff`` checks the abstract against the netlist: every
-one of the 4,263 port bits has exactly one pin, 2,619 on M3, 131 on M4 and
-1,513 on M5 (the hand-off of make signoff 7).
+one of the 4,263 port bits has exactly one pin, 2,625 on M3, 131 on M4 and
+1,507 on M5 (the hand-off of make signoff 7).
 
 Layers
 ------
@@ -122,15 +122,15 @@ are:
 
 ``rx_clk<m>`` reaches no register of the top. It passes a port buffer in
 the band above the partition and reaches the partition's pin after
-59.5 ps at SS. Every ``core_clk`` budget of the hand-off SDC, the PHY
+62.3 ps at SS. Every ``core_clk`` budget of the hand-off SDC, the PHY
 transmit ports' included, counts from the reference register in the table
 above, and the PHY receive inputs count from the ``rx_clk<m>`` edge at the
 pin. Flat across the hierarchy, with the registers inside the partitions,
 the mean arrival of ``core_clk`` over every register and macro clock pin is
-590.9 ps at SS, and that of ``rx_clk<m>`` is 293.9 ps (make skew-table, on
-the netlists and sign-off extractions of make signoff 3). The latest
-``core_clk`` sink, a decode buffer's read clock at 645.2 ps, misses the
-insertion limit of 600 ps (see Skew schedule).
+592.1 ps at SS, and that of ``rx_clk<m>`` is 304.1 ps (make skew-table, on
+the netlists and sign-off extractions of make signoff 7). The latest
+``core_clk`` sink, a register of ``u_module0/u_tx_encoder`` at 632.3 ps,
+misses the insertion limit of 600 ps (see Skew schedule).
 
 Port budgets
 ------------
@@ -223,9 +223,9 @@ each level in a folder of its own, with a ``README.txt`` that lists every
 file with its source, its sha256 and the sign-off report that judged the
 database. It stops when a database or stream is not the one that sign-off
 judged, unless ``HANDOFF_UNJUDGED=1`` is given, and then marks the file so
-in ``README.txt``. On the layouts of make signoff 3, ``make handoff`` took 30 min 56 s of
-wall time, one session after another on two threads, beside the release
-run of the top's sign-off; its ``README.txt`` marks both databases and
+in ``README.txt``. On the layouts of make signoff 7, ``make handoff`` took 36 min 45 s of
+wall time, one session after another on two threads, beside the own checks
+and ``make skew-table``; its ``README.txt`` marks both databases and
 streams as judged.
 
 =========================  =====================================  ==============================================

@@ -120,6 +120,8 @@ fec_module timing ECO 1         eco         +16.9     0         +10.0 FF   n/a  
 make signoff 5                  5_1 failed  n/a       n/a       n/a        n/a       n/a  n/a
 make signoff 6, fec_module      signoff     +9.8      0         +7.2 FF    n/a       0    8,667
 make signoff 6, holbaek_fec     signoff     +17.3     0         +3.9 FF    n/a       0    12,671
+make signoff 7, fec_module      signoff     +15.4     0         +8.1 FF    n/a       0    8,667
+make signoff 7, holbaek_fec     signoff     +8.3      0         +4.5 FF    n/a       0    12,671
 ==============================  ==========  ========  ========  =========  ========  ===  ==========
 
 The WNS and TNS of fec_module placement 2 and holbaek_fec placement 1 are all
@@ -145,7 +147,7 @@ fec_module sign-off 6 is the rebuild of route 3 on a new machine. Global
 route 9, the variants of clock tree 7 and global routes 10 to 15 are read
 the same way. make signoff 1 stopped at the top's edge ECO; the areas of
 sign-off 4, make signoff 2 and sign-off 5 are the top's standard cells
-alone, without its partitions and memories; make signoff 2's row is its top's sign-off. make signoff 3 has a row for the sign-off of each level (its top's area is the top's standard cells alone, its partition's with the macros), and was stopped once and resumed in its own build (its record). make signoff 4's partition row is its failed sign-off (area with the macros), its top's row the top's sign-off, which failed only ``levels`` (the top's standard cells alone); the DRC column of fec_module timing ECO 1 is the router's one marker, on which the stage stopped, and its slacks are the stage's own before the route. make signoff 5 stopped in the partition's global route (GRT-0183). make signoff 6's partition row is its sign-off on the timing ECO's layout (area with the macros), its top's row the sign-off of the slew ECO's layout (the top's standard cells alone). The
+alone, without its partitions and memories; make signoff 2's row is its top's sign-off. make signoff 3 has a row for the sign-off of each level (its top's area is the top's standard cells alone, its partition's with the macros), and was stopped once and resumed in its own build (its record). make signoff 4's partition row is its failed sign-off (area with the macros), its top's row the top's sign-off, which failed only ``levels`` (the top's standard cells alone); the DRC column of fec_module timing ECO 1 is the router's one marker, on which the stage stopped, and its slacks are the stage's own before the route. make signoff 5 stopped in the partition's global route (GRT-0183). make signoff 6's partition row is its sign-off on the timing ECO's layout (area with the macros), its top's row the sign-off of the slew ECO's layout (the top's standard cells alone). make signoff 7's rows are read the same way; its top's row is the second pass, whose slew ECO also swapped the PHY receive port buffers to LVT (its record). The
 DRC column of holbaek_fec route 3 gives the router's markers before and
 after the edge ECO; that of sign-off 3 its shorts (routing check).
 The clock tree runs of the partition (6 to 17) and of the top (8) are judged

@@ -154,8 +154,8 @@ flat_timing, func SS / FF   fails    setup -25.5 ps at SS, 481 endpoints,
 
 The flat core_clk figures are better than release 1.0's, and the skew now
 meets its target. The flat setup is 0.8 ps worse than release 1.0's, at
-the same registers, whose budget leaves out the top's port buffer; this
-run does not change that cause.
+the same registers, whose budget leaves out the top's port buffer. The
+second pass below takes about 8 ps of that buffer's delay off.
 
 The partition's own checks
 --------------------------
@@ -176,3 +176,113 @@ fec_module_layout           fails    utilization 56.54% against 54% (as
                                      in make signoff 6); SLVT 0%; hold
                                      buffers 6,326, 5.98% of the cell area
 ==========================  =======  ======================================
+
+Second pass: the PHY receive port buffers in LVT
+------------------------------------------------
+
+The first pass's own checks were stopped with the session at 22:11, with
+flat timing in shift and the two xchecks unfinished, and ``make
+handoff`` and the skew table beside them (``make handoff`` had reached the
+top's shift views), so the run's exit status was not read.
+
+On 30 December the flat setup miss was read path by path on the first
+pass's flat report (func SS). The worst path, ``phy_rx0_data[119]`` to
+``u_module0/u_rx_syndrome/beat_data[119]``, starts at the input delay of
+350 ps after the reference register's clock (305.6 ps), passes the top's
+port buffer ``phybuf_phy_rx0_data_119_`` (``BUFx2_ASAP7_75t_R``, 35.6 ps)
+and then 19 of the partition's hold and input buffers (about 546 ps), and
+is captured at 1260.6 ps, missing by 25.5 ps. The partition's budget at its
+pins leaves that port buffer out. The flat check was run by hand on the
+first pass's netlists with the 1,032 receive port buffers
+(``phybuf_phy_rx*``) edited to ``BUFx2_ASAP7_75t_L`` in a copy of the top's
+netlist, on the same extractions: setup -16.0 ps at 233 endpoints, hold
+at FF unchanged at +4.3 ps (not on these paths). The LVT twin has the
+same footprint and pins, so the swap needs no wire.
+
+The top's slew ECO (``flow/holbaek_fec/slew_eco.tcl``, commit aec24e5)
+now makes that swap ahead of its slew fixes, and its sign-off and the own
+checks were run again in this build with the recipe's own command lines
+(``make holbaek_fec-slew-eco NUM_CORES=10``, ``signoff run
+signoff/holbaek_fec.toml -D variant=slew -D partition_variant=timing -j
+10``, ``flow/scripts/own_checks.sh``). The partition and every earlier
+step of the top are unchanged.
+
+==================================  ======================================
+step                                result
+==================================  ======================================
+holbaek_fec slew ECO                00:20 to 00:30, 9 min 50 s with its
+                                    final report and stream; own view at
+                                    the 1,032 partition receive pins
+                                    before the swap setup +26.1 ps, hold
+                                    +203.6 ps; after it setup
+                                    +34.2 ps, hold +201.5 ps; 1,032 port
+                                    buffers swapped, then the same 15
+                                    slew drivers as the first pass, 2
+                                    pins left over the limit in the
+                                    flow's extraction; setup +8.3 ps and
+                                    hold +4.5 ps before and after
+holbaek_fec sign-off, -j 10         00:30 to 01:21 (50 min 46 s),
+                                    ``SIGNOFF PASS holbaek_fec: 29
+                                    passed``: setup +8.3 ps, hold
+                                    +4.5 ps, port register skew 35.1 ps,
+                                    clock slew 59.9 ps, IR drop 1.88%
+                                    (VSS; VDD 1.81%), 266.2 mW (leakage
+                                    0.606 mW, first pass 0.605),
+                                    12,670.7 um2, 0 router and 0 DRC
+                                    violations
+hold and trunk tables               00:31 to 00:33, beside the sign-off
+flat timing by hand, func SS / FF   about 00:55 to 01:05, on the sign-off's
+                                    netlist and extractions: setup
+                                    -16.0 ps at SS, 233 endpoints, TNS
+                                    -1.21 ns; hold +28.0 ps at SS and
+                                    +4.3 ps at FF, as in the trial
+own checks                          01:29 to 02:04 (35 min 28 s): ``own
+                                    checks: 6 passed, 3 open, 0 failed``
+make handoff, insertion table       01:29 to 02:06 (wall time 2,205 s,
+                                    2 threads), beside the own checks;
+                                    both databases and streams judged
+make skew-table                     01:29 to 02:05, beside them
+==================================  ======================================
+
+The own checks of the second pass:
+
+==========================  =======  ======================================
+check                       result   figures
+==========================  =======  ======================================
+fec_module_layout           open     utilization 56.54% against 54%
+holbaek_fec_layout          passes   hold buffers 5.07%, SLVT 0%
+fec_module_scan_shift       passes   4 chains
+holbaek_fec_scan_shift      passes   20 chains (1,814 / 1,814 / 1,813 /
+                                     829 in each partition, 6,690 /
+                                     6,690 / 6,688 / 93 at the top),
+                                     every bit out as sent
+fec_module_clock_skew       passes   core_clk 348.1 ps latest, 67.9 ps
+                                     skew; rx_clk 287.1 / 28.3 ps
+holbaek_fec_clock_skew      open     core_clk 632.3 ps latest (limit
+                                     600), 99.6 ps skew (limit 100);
+                                     rx_clk<m> 321.1 / 28.3 ps
+flat_timing                 open     func SS setup -16.0 ps at 233
+                                     endpoints (232 ``beat_data``
+                                     registers, one ``u_tx_buffer``
+                                     clock gate enable at -1.1 ps); func
+                                     TT +143.4 / +13.1 ps, FF +207.9 /
+                                     +4.3 ps; shift SS +5,023.0 /
+                                     +28.0 ps, TT +5,293.6 / +13.1 ps, FF
+                                     +5,445.7 / +4.3 ps (setup / hold)
+fec_module_xcheck           passes
+holbaek_fec_xcheck          passes
+==========================  =======  ======================================
+
+Flat setup now reads -16.0 ps, 8.7 ps better than release 1.0's -24.7 ps.
+The one clock gate enable, ``g_column[0].u_logic/u_tx_buffer/
+g_entry[5].u_gate/u_icg/ENA`` at -1.1 ps, is reached from
+``u_module0/u_header/hdr_status[5]`` through the partition's output buffer
+and four gates of the column; the top's own sign-off, which times the
+partition through its views, meets it. It was not mended in this run.
+
+The hand-off's abstract check passed at both levels: the top's 4,263
+port bits each have one pin (2,625 on M3, 131 on M4, 1,507 on M5), the
+partition's 1,076 (742, 12, 322). The insertion table gives the
+partitions' ``rx_clk`` pins 62.3 ps after the top's pins at SS, and the
+skew table a flat mean of 592.1 ps for ``core_clk`` and 304.1 ps for
+``rx_clk<m>`` at SS.
