@@ -286,3 +286,7 @@ partition's 1,076 (742, 12, 322). The insertion table gives the
 partitions' ``rx_clk`` pins 62.3 ps after the top's pins at SS, and the
 skew table a flat mean of 592.1 ps for ``core_clk`` and 304.1 ps for
 ``rx_clk<m>`` at SS.
+
+``make pictures-final VARIANT=slew`` on the second pass's databases drew
+both pictures of the README byte for byte as the first pass had (the swap
+changes no outline or position).
