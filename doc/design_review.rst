@@ -69,7 +69,8 @@ figures of the first complete layouts.
      - serious
      - Each side's reset state is synchronized into the other, both ends are
        cleared when either resets, and an access during core reset completes
-       at once with ``apb_pslverr``.
+       with ``apb_pslverr``, at once from the time the APB side sees the
+       reset.
      - ``reset_core``, ``reset_apb``, ``apb``
    * - DR-8
      - After a one-sided init, the far end's old flits took new sequence

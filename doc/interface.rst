@@ -211,9 +211,15 @@ The registers live in ``core_clk``. An APB access is carried into
 ``core_clk`` by a request toggle, performed there, and answered by an
 acknowledge toggle, so ``apb_pready`` is low for several ``apb_clk`` cycles.
 An access to an address that is not listed completes with ``apb_pslverr``,
-reads zero and has no effect. An access during a core reset completes at
-once with ``apb_pslverr``, reads zero and has no effect. The APB side holds
-the crossing until it has seen the core side leave reset, so a transfer
+reads zero and has no effect. The APB side sees a core reset at the second
+rising edge of ``apb_clk`` after the core logic's reset, which falls at the
+second rising edge of ``core_clk`` after the fall of ``core_rst_n``. From
+then until the core side leaves reset, an access completes at once with
+``apb_pslverr``, reads zero and has no effect. An access whose setup phase
+falls earlier completes either normally or with ``apb_pslverr``. The core
+side may have performed it even when it completes with ``apb_pslverr``; a
+write is then cleared by the reset with the other registers. The APB side
+holds the crossing until it has seen the core side leave reset, so a transfer
 whose setup phase falls in the ``apb_clk`` cycle in which ``core_rst_n``
 rises, or in the next, also completes with ``apb_pslverr``. A transfer whose
 setup phase falls in the cycle after those can complete either way,

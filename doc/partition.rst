@@ -285,10 +285,11 @@ is derived from the tables above and was not measured.
 Resets
 ------
 
-``rx_rst_n`` is synchronized by ``u_rx_reset_sync`` into ``rx_srst_n``, and
-``core_srst_n`` comes synchronized from the top. The crossing state of each
-side is cleared through the permit handshake rather than by its own reset
-alone, so both sides restart from cleared state together.
+``rx_rst_n`` passes ``u_rx_reset_sync`` and the two-stage
+``u_rx_reset_pipe`` into ``rx_srst_n``, and ``core_srst_n`` comes from the
+top's reset pipeline, already in step with ``core_clk``. The crossing
+state of each side is cleared through the permit handshake rather than by
+its own reset alone, so both sides restart from cleared state together.
 
 ==================================  ====================================================
 condition                           registers cleared
@@ -309,8 +310,9 @@ no reset. Each of them is qualified by a valid bit or a pointer that has one.
 
 An ``rx_rst_n`` alone runs in this order:
 
-#. ``rx_srst_n`` falls at once. Framing stops, and the next ``rx_clk`` edge
-   clears ``rx_alive``. Incoming beats are dropped.
+#. ``rx_srst_n`` falls at the second ``rx_clk`` edge after the fall of
+   ``rx_rst_n``. Framing stops, and the next ``rx_clk`` edge clears
+   ``rx_alive``. Later beats are dropped.
 #. Two ``core_clk`` edges later the core side sees ``rx_alive`` low and
    stops capturing. A flit that was committed but not yet captured is lost.
 #. The core side solves and delivers every flit that it has captured, with

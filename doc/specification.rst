@@ -344,8 +344,8 @@ reset alone            effect
                        the decode buffer, holding registers and output FIFOs
                        are cleared, and the rx side of each partition drops
                        incoming flits until the core side is out of reset;
-                       APB accesses during it complete at once with
-                       ``apb_pslverr`` and no effect
+                       once the APB side has seen it, APB accesses
+                       complete at once with ``apb_pslverr`` and no effect
 ``rx_rst<m>_n``        partition m's rx side is cleared and drops incoming
                        flits; the core side first delivers every flit whose
                        syndromes it had captured, then clears its copies of

@@ -105,3 +105,45 @@ receive check asks only that commits resume; data after a receive reset is
 the ``rxreset`` test's. An early draft of the bench held ``core_rst_n`` for
 20 ns, half the specified minimum, and the core side then performed the last
 APB transfer a second time; at the minimum of 40 ns it does not.
+
+Documents
+---------
+
+The partition document's Resets section still gave the receive reset as it
+was before the change: ``rx_srst_n`` came straight from the synchronizer
+and fell at once, so framing stopped at the fall of ``rx_rst_n``. In the
+RTL ``rx_srst_n`` falls only at the second ``rx_clk`` edge after the fall
+and the registers take their reset values at the third, as the interface's
+Resets section says, so a flit whose ninth beat is registered at the first
+edge after the fall is delivered whole. The section now names ``u_rx_reset_pipe``
+and the second edge.
+
+The interface's Registers section, the specification's reset table and
+DR-7 of the design review said that an APB access during a core reset
+completes at once with ``apb_pslverr``. That holds only once the APB side
+has seen the reset. ``core_running`` in ``hb_apb`` is ``core_srst_n`` passed
+through ``u_core_state_sync``, so it falls at the second ``apb_clk`` edge
+after ``core_srst_n``, which falls at the second ``core_clk`` edge after
+``core_rst_n``. A bench that was run once and not kept (``hb_reset_ctrl``
+and ``hb_apb`` alone, Verilator, a read of ID answered by the core side with
+a fixed word, ``core_rst_n`` falling at 11 phases of ``apb_clk`` and the
+setup phase at five cycles around it) gave, by the time from the setup
+phase to the fall:
+
+=================  ==========================  ==============  ===================
+setup to fall      answer                      wait states     performed by core
+=================  ==========================  ==============  ===================
+-49.4 to -24.0 ns  data                        4               yes
+-23.1 to -15.8 ns  ``apb_pslverr``, zero       4               yes
+-14.9 to -0.4 ns   ``apb_pslverr``, zero       2 to 4          no
++0.6 to +6.0 ns    ``apb_pslverr``, zero       2               no
++6.9 to +49.6 ns   ``apb_pslverr``, zero       1               no
+=================  ==========================  ==============  ===================
+
+The APB side saw the reset 11.9 to 21.0 ns after the fall of
+``core_rst_n``. The three documents now state the window, and the interface
+adds that an access answered with ``apb_pslverr`` may still have been
+performed, a write then being cleared by the reset. Writes were not run in
+the bench; that a performed write is cleared rests on every register taking
+its reset value at the third ``core_clk`` edge. No test or layout was run for
+these changes.
